@@ -23,19 +23,35 @@ route: cts
 	@cat $(B)/reports/route_summary.txt
 
 finish: route
-	@$(STAGE) 12_finish --out $(B)/12_finish.odb $(B)/final.odb $(B)/final.def $(B)/final.v \
+	@$(STAGE) 12_finish --out $(B)/12_finish.odb $(B)/12_finish.def \
 		--in flow/finish.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/11_route.odb \
 		-- $(layout_run) flow/finish.tcl
 
-# The ECO starts from the finished layout and sign-off's parasitics of it, and writes the final views again.
-ECO_PARASITICS ?= build/signoff/frombork_htt/parasitics
-eco: finish
-	@$(STAGE) 13_eco --out $(B)/13_eco.odb $(B)/final.odb $(B)/final.def $(B)/final.v \
-		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/12_finish.odb \
-		$(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef \
-		-- env ECO_PARASITICS=$(ECO_PARASITICS) $(layout_run) flow/eco.tcl
+# Each ECO round takes sign-off's parasitics of its input layout from a run of the slack check, which fails
+# while the window is still to be set, and moves the transmit window. The second round corrects what the
+# first one's estimates missed, and writes the final layout.
+define eco_round
+	@$(STAGE) $(1)_parasitics --out $(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
+		--in $(B)/$(1).def $(SIGNOFF_CONFIG) signoff/frombork_htt.limits.toml $(CONSTRAINTS) \
+		-- sh -c 'signoff run $(SIGNOFF_CONFIG) -D layout=$(1) --only slack -j 8 --out $(B)/$(1)_signoff \
+		> $(B)/logs/$(1)_signoff.txt 2>&1; tail -n 1 $(B)/logs/$(1)_signoff.txt; \
+		test -s $(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef'
+	@$(STAGE) $(1)_window --out $(B)/$(1)_window.tcl \
+		--in flow/eco_window.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb \
+		$(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
+		-- env ECO_FROM=$(1) ECO_PARASITICS=$(B)/$(1)_signoff/parasitics $(layout_run) flow/eco_window.tcl
+	@cat $(B)/reports/$(1)_window.txt
+	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def $(3) \
+		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_window.tcl \
+		-- env ECO_FROM=$(1) ECO_TO=$(2) $(4) $(layout_run) flow/eco.tcl
+	@cat $(B)/reports/$(2)_summary.txt
+endef
 
-gds: finish
+eco: finish
+	$(call eco_round,12_finish,13_eco,,)
+	$(call eco_round,13_eco,14_eco,$(B)/final.odb $(B)/final.def $(B)/final.v,ECO_FINAL=1)
+
+gds: eco
 	@$(STAGE) gds --out $(B)/final.gds \
 		--in flow/gds.py $(B)/final.def $(SRAM_LEF) \
 		-- $(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top frombork_htt --out $(B)/final.gds \
@@ -48,7 +64,7 @@ gds: finish
 # constraints.
 VIEW_INPUTS = flow/handoff.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/final.odb
 HANDOFF = $(B)/handoff/frombork_htt
-views: finish
+views: eco
 	@$(STAGE) view_abstract --out $(HANDOFF).lef --in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=abstract $(layout_run) flow/handoff.tcl
 	@$(STAGE) view_func --out $(HANDOFF)_func.sdc --in $(VIEW_INPUTS) \

@@ -270,14 +270,17 @@ proc iterm_center {iterm} {
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# delay along the worst path of a kind, from its first point to its last
-proc path_delay {arguments} {
+# delay along the worst path of a kind, from its first point to its last, or from a given time
+proc path_delay {arguments {origin ""}} {
     set paths [find_timing_paths {*}$arguments -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
         error "no path for $arguments"
     }
     set points [get_property [lindex $paths 0] points]
-    expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}
+    if {$origin eq ""} {
+        set origin [get_property [lindex $points 0] arrival]
+    }
+    expr {[get_property [lindex $points end] arrival] - $origin}
 }
 
 # latency of a clock at a pin for the pin's transition, early and late
@@ -380,18 +383,22 @@ proc cone_clock_pins {port clock} {
     return $pins
 }
 
-# Delays from a clock port to a transmit pin through the selects of its output cell, for each edge of the
-# clock and each direction of the pin.
+# Delays from a clock edge to a transmit pin through the selects of its output cell, for each edge of the
+# clock and each direction of the pin. They count from the edge at the port, as the forwarded clock's latency
+# does, so that both take in the delay of the port's driver.
 proc transmit_lane {port clock_port scene delay_kind} {
     set selects [cone_clock_pins $port $clock_port]
     if {[llength $selects] == 0} {
         error "$port has no select on $clock_port"
     }
+    set clock [lindex [get_clocks $clock_port] 0]
+    lassign [lmap edge [$clock waveform] {sta::time_sta_ui $edge}] rise_time fall_time
     set delays {}
     foreach edge {rise fall} {
         foreach transition {rise fall} {
             dict set delays $edge $transition [path_delay [list -${edge}_from [get_ports $clock_port] \
-                -through $selects -${transition}_to [get_ports $port] -path_delay $delay_kind -scenes $scene]]
+                -through $selects -${transition}_to [get_ports $port] -path_delay $delay_kind -scenes $scene] \
+                [expr {$edge eq "rise" ? $rise_time : $fall_time}]]
         }
     }
     return $delays
@@ -435,4 +442,108 @@ proc verdict {name failures} {
         exit 1
     }
     puts "PASS $name"
+}
+
+# transmit window
+# The trim of a branch is the chain of cells between its clock's port buffer and a side's root inverter.
+proc tx_trim_cells {clock side} {
+    set root [[block] findInst ${clock}_${side}_root_buffer]
+    set port [[block] findInst ${clock}_port_buffer]
+    set cells {}
+    set driver [[net_driver [[master_pin $root A] getNet]] getInst]
+    while {$driver ne $port} {
+        set cells [linsert $cells 0 $driver]
+        set driver [[net_driver [[master_pin $driver A] getNet]] getInst]
+    }
+    return $cells
+}
+
+proc tx_set_trim {clock side masters} {
+    set root [[block] findInst ${clock}_${side}_root_buffer]
+    set port [output_of [[block] findInst ${clock}_port_buffer]]
+    set old [tx_trim_cells $clock $side]
+    if {[lmap inst $old {[$inst getMaster] getName}] eq $masters} {
+        return $old
+    }
+    connect [master_pin $root A] $port
+    foreach inst $old {
+        set output [output_of $inst]
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $net setDoNotTouch $held
+        }
+        $output setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    set net $port
+    set chain {}
+    lassign [inst_center $root] x y
+    foreach master $masters {
+        set inst [new_inst $master ${clock}_${side}_trim[llength $chain]_cell]
+        set output [new_net ${clock}_${side}_trim[llength $chain]_net]
+        connect [master_pin $inst A] $net
+        connect [master_pin $inst {X Y}] $output
+        place_near $inst [expr {$x + 2.0 * ([llength $chain] + 1)}] [expr {$y + 2.72}]
+        lappend chain $inst
+        set net $output
+    }
+    connect [master_pin $root A] $net
+    return $chain
+}
+
+proc tx_trim_name {masters} {
+    format "{%s}" [lmap master $masters {string map {sky130_fd_sc_hd__ ""} $master}]
+}
+
+# Earliest and latest delay of a side's lanes after the rising and the falling edge of tx_clk, over the
+# given pairs of edge and pin transition.
+proc tx_lane_delays {side scene paths} {
+    set ports [lsort -dictionary [lmap port [get_ports [list tx${side}_cad* tx${side}_ctl]] {get_full_name $port}]]
+    set delays {}
+    foreach kind {min max} {
+        foreach port $ports {
+            set lane [transmit_lane $port tx_clk $scene $kind]
+            foreach {edge transition} $paths {
+                dict lappend delays [list $kind $edge] [dict get $lane $edge $transition]
+            }
+        }
+    }
+    set bounds {}
+    foreach edge {rise fall} {
+        lappend bounds [tcl::mathfunc::min {*}[dict get $delays [list min $edge]]] \
+            [tcl::mathfunc::max {*}[dict get $delays [list max $edge]]]
+    }
+    return $bounds
+}
+
+# A side's lanes and forwarded clock: early and late data after each tx_clk edge, early and late clock
+# edges at the pin.
+proc tx_window {side scene} {
+    set data [tx_lane_delays $side $scene {rise rise rise fall fall rise fall fall}]
+    lassign [forwarded_clock tx${side}_clk $scene min] early_rise early_fall
+    lassign [forwarded_clock tx${side}_clk $scene max] late_rise late_fall
+    list $data [list $early_rise $late_rise $early_fall $late_fall]
+}
+
+# The four output checks of a side as the constraints state them: a transition launched at a tx_clk edge
+# must lie between the forwarded clock's edges a quarter period before and after it, less the output
+# delay and the uncertainties. Setup and hold after the rising edge come first, then after the falling edge.
+proc tx_checks {data clock} {
+    set quarter 1.25
+    set output_delay 0.95
+    set setup_uncertainty 0.15
+    set hold_uncertainty 0.05
+    lassign $data early_data_rise late_data_rise early_data_fall late_data_fall
+    lassign $clock early_rise late_rise early_fall late_fall
+    list \
+        [expr {$quarter + $early_rise - $setup_uncertainty - $output_delay - $late_data_rise}] \
+        [expr {$early_data_rise - $late_fall + $quarter - $output_delay - $hold_uncertainty}] \
+        [expr {$quarter + $early_fall - $setup_uncertainty - $output_delay - $late_data_fall}] \
+        [expr {$early_data_fall - $late_rise + $quarter - $output_delay - $hold_uncertainty}]
 }

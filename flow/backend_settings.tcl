@@ -63,44 +63,27 @@ set rx_lane_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_
 set rx_column_inset 1.5
 
 # transmit branches
-# Each branch is a strong inverter at the clock pins and a local inverter of the same type beside the output
-# cells, which drives the selects of all nine lanes. Two inverting stages keep the edges of both directions
-# alike, where a buffer driving the long run delays its rising edges. The trims that may lead either branch are pairs of
-# clock inverters, whose sizes shift one edge against the other, and clock buffers for delay alone. The
-# register trunks keep two strong buffer stages.
+# Each branch is a strong inverter at the clock pins driving the run to the side's corner, where a select
+# chain and a complement chain of a lead and an inverter drive the nine lanes' gates. The leads are
+# chosen from these lists at the tree, the trims at the clock pins by the ECO stage from the second list.
+# A trim is a pair of clock inverters, whose sizes shift one edge against the other, or a clock buffer
+# for delay alone. The register trunks keep two strong buffer stages.
 set tx_branch_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
 set tx_run_buffer sky130_fd_sc_hd__clkinv_16
 set tx_local_buffer sky130_fd_sc_hd__clkinv_16
 set tx_lanes_per_buffer 9
+# Plain buffers and inverters are among the leads, since their rise and fall differ otherwise than the clock
+# cells', which lets the two chains meet on both edges.
+set tx_select_leads {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+}
+set tx_complement_leads {
+    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8
+}
 set tx_local_inset 45.0
 set tx_output_buffer sky130_fd_sc_hd__buf_8
-# The choice of trims takes this much off each hold check. Timed here at the placement's estimates, the
-# forwarded clock's late latency comes out about 0.05 ns shorter at ss than in sign-off's extracted timing,
-# while setup agrees within 0.01 ns.
-set tx_hold_allowance 0.05
-set tx_trims {
-    {}
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_8}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
-}
 set tx_column_inset 1.5
 set tx_register_near 300.0
 set tx_near_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
@@ -129,8 +112,40 @@ set layer_map $platform_dir/sky130hd.lyt
 set handoff_dir $build_dir/handoff
 
 # eco
-set signoff_parasitics build/signoff/frombork_htt/parasitics
-set eco_hold_margin 0.03
+# The ECO stage reads sign-off's parasitics of the finished layout, which a run of the slack check leaves here.
+# It moves each side's transmit window with the trims below and with these sizes of the forwarded clock's
+# cells, which give steps of 10 to 100 ps.
+set eco_parasitics $build_dir/eco_signoff/parasitics
+set tx_window_candidates 40
+set eco_reach 30.0
+set tx_window_sizes {
+    tx_clk90 out_gate {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8}
+    tx_clk90 select_lead {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    tx_clk90 output {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
+}
+set tx_trims {
+    {}
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1}
+    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2}
+    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4}
+    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_8}
+    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
+    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4}
+    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8}
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_1}
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_1}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_2}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
+}
 
 # measurements
 set lane_budget 0.25

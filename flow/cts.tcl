@@ -283,10 +283,58 @@ foreach side {a b} {
 
 # transmit branches
 # Each side gets a tx_clk branch to the selects of its lane output cells and a tx_clk90 branch to the select
-# of its forwarded clock cell. A branch is a strong cell beside the clock pins that drives a met3 run to the
-# side's corner, where local cells of one type drive the selects of a group of output cells each. The
-# forwarded clock's local cell carries dummy selector loads up to the same count, so that every select sees
-# the same edge. The register branch keeps tx_clk through its test mux.
+# of its forwarded clock cell. A branch is a strong inverter beside the clock pins that drives a met3 run to
+# the side's corner. There the run splits into a select chain and a complement chain of two local cells
+# each, a lead and an inverter. The select lead is a buffer and the complement lead an inverter, so that
+# the complement is made beside the lanes, behind the same run, and both output directions of a lane follow
+# the same long wire. The lane cells' own select inverters are taken out. The forwarded clock's
+# chains repeat the lanes' and carry dummy gates up to the same load, so that every select sees the same
+# edge. The register branch keeps tx_clk through its test mux.
+
+# select inverters of the output cells
+set tx_complement_loads {}
+foreach inst [[block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp {^u_tx_phy_([ab])\.(g_out\[[0-9]+\]\.u_out|u_clk_out)\.select_inverter$} $name -> side cell]} continue
+    set clock [expr {$cell eq "u_clk_out" ? "tx_clk90" : "tx_clk"}]
+    set inverted [output_of $inst]
+    set loads [net_loads $inverted]
+    foreach iterm $loads {
+        disconnect $iterm
+    }
+    disconnect [master_pin $inst A]
+    $inst setDoNotTouch 0
+    $inverted setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $inverted
+    dict lappend tx_complement_loads [list $side $clock] {*}$loads
+}
+foreach side {a b} {
+    foreach clock {tx_clk tx_clk90} {
+        if {![dict exists $tx_complement_loads [list $side $clock]]} {
+            error "no output cell of side $side has a select inverter on $clock"
+        }
+    }
+}
+
+# a lead cell and a local inverter from the run to a new net at the side's corner
+proc local_chain {name lead run x y} {
+    global tx_local_buffer built_insts built_nets
+    set first [new_inst $lead ${name}_lead]
+    set middle [new_net ${name}_lead_net]
+    set last [new_inst $tx_local_buffer ${name}_buffer]
+    set output [new_net ${name}_net]
+    connect [master_pin $first A] $run
+    connect [master_pin $first {X Y}] $middle
+    connect [master_pin $last A] $middle
+    connect [master_pin $last Y] $output
+    place_near $first $x $y
+    place_near $last [expr {$x + 3.0}] $y
+    lappend built_insts $first $last
+    lappend built_nets $middle $output
+    list $first $output
+}
+
 set tx_structures {}
 foreach clock {tx_clk tx_clk90} {
     lassign [loads_through_buffers [port_net $clock]] loads buffers
@@ -312,6 +360,9 @@ foreach clock {tx_clk tx_clk90} {
         set cells [lsort -real -index 1 [lmap {cell pins} $selects {
             list $cell [lindex [port_location [lindex $pins 0 1]] 1]
         }]]
+        if {[llength $cells] > $tx_lanes_per_buffer} {
+            error "$clock reaches [llength $cells] output cells of side $side, one chain drives $tx_lanes_per_buffer"
+        }
 
         lassign [port_location tx${side}_clk] port_x port_y edge
         set root [new_inst $tx_run_buffer ${clock}_${side}_root_buffer]
@@ -321,57 +372,63 @@ foreach clock {tx_clk tx_clk90} {
         place_near $root [expr {$root_x + ($side eq "a" ? -12.0 : 6.0)}] [expr {$root_y + ($clock eq "tx_clk" ? 2.0 : 5.0)}]
         lappend built_insts $root
         lappend built_nets $run
-        set local_x [expr {$edge eq "west" ? [inner_edge $edge $tx_column_inset] + $tx_local_inset \
-            : [inner_edge $edge $tx_column_inset] - $tx_local_inset}]
+        set ys [lmap entry $cells {lindex $entry 1}]
+        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+        set x [expr {$edge eq "west" ? [inner_edge $edge $tx_column_inset] + $tx_local_inset \
+            : [inner_edge $edge $tx_column_inset] - $tx_local_inset - 8.0}]
 
-        # local buffers beside the output cells
-        set locals {}
-        for {set first 0} {$first < [llength $cells]} {incr first $tx_lanes_per_buffer} {
-            set group [lrange $cells $first [expr {$first + $tx_lanes_per_buffer - 1}]]
-            set index [llength $locals]
-            set local [new_inst $tx_local_buffer ${clock}_${side}_local${index}_buffer]
-            set local_net [new_net ${clock}_${side}_local${index}_net]
-            connect [master_pin $local A] $run
-            connect [master_pin $local {X Y}] $local_net
-            set ys {}
-            foreach entry $group {
-                lassign $entry cell y
-                lappend ys $y
-                foreach pin [dict get $selects $cell] {
-                    connect [lindex $pin 0] $local_net
-                }
+        # select and complement chains beside the output cells
+        lassign [local_chain ${clock}_${side}_select [lindex $tx_select_leads end] $run $x $middle_y] select_lead select_net
+        lassign [local_chain ${clock}_${side}_complement [lindex $tx_complement_leads end] $run $x \
+            [expr {$middle_y + 2.72}]] complement_lead complement_net
+        foreach entry $cells {
+            foreach pin [dict get $selects [lindex $entry 0]] {
+                connect [lindex $pin 0] $select_net
             }
-            place_near $local $local_x [expr {[tcl::mathfunc::min {*}$ys] + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 2.0}]
-            lappend built_insts $local
-            lappend built_nets $local_net
-            lappend locals $local
         }
+        foreach iterm [dict get $tx_complement_loads [list $side $clock]] {
+            connect $iterm $complement_net
+        }
+        dict set tx_structures $side $clock leads [list $select_lead $complement_lead]
 
-        # dummy selector loads
+        # forwarded clock cell's constants and dummy selector loads
+        # The cell's fixed inputs take a tie of their own beside it. On the design's shared constant net, which
+        # repair buffers across the die, their slow edges would count in the cell's output transition. Copies
+        # of its two gates fill its select and complement nets up to the lanes' load.
         set spare [expr {$tx_lanes_per_buffer - [llength $cells]}]
-        if {$clock eq "tx_clk90" && $spare > 0} {
-            set tie [new_inst $tie_master tx_clk90_${side}_dummy_tie]
-            set low [new_net tx_clk90_${side}_dummy_low_net]
+        if {$clock eq "tx_clk90"} {
+            set tie [new_inst $tie_master tx_clk90_${side}_tie]
+            set high [new_net tx_clk90_${side}_high_net]
+            set low [new_net tx_clk90_${side}_low_net]
+            connect [master_pin $tie HI] $high
             connect [master_pin $tie LO] $low
             lappend built_insts $tie
-            set local_net [output_of [lindex $locals 0]]
-            lassign [inst_center [lindex $locals 0]] x y
+            lappend built_nets $high $low
+            set select_gate [[lindex [dict get $selects [lindex $cells 0 0]] 0 0] getInst]
+            set complement_gate [[lindex [dict get $tx_complement_loads [list $side $clock]] 0] getInst]
+            connect [master_pin $select_gate A] $high
+            connect [master_pin $complement_gate A] $low
+            place_near $tie [expr {$x + ($edge eq "west" ? 12.0 : -12.0)}] $middle_y
+        }
+        if {$clock eq "tx_clk90" && $spare > 0} {
+            set models [concat [lmap pin [dict get $selects [lindex $cells 0 0]] {list [lindex $pin 0] $select_net}] \
+                [lmap iterm [dict get $tx_complement_loads [list $side $clock]] {list $iterm $complement_net}]]
             for {set dummy 0} {$dummy < $spare} {incr dummy} {
-                foreach pin [dict get $selects [lindex $cells 0 0]] {
-                    set model [[lindex $pin 0] getInst]
+                foreach pair $models {
+                    lassign $pair pin target
+                    set model [$pin getInst]
                     set load [new_inst [[$model getMaster] getName] tx_clk90_${side}_dummy${dummy}_[string range [$model getName] [expr {[string last . [$model getName]] + 1}] end]]
                     foreach iterm [$model getITerms] {
                         if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
                         set copy [$load findITerm [[$iterm getMTerm] getName]]
-                        connect $copy [expr {[$iterm getNet] eq [[lindex $pin 0] getNet] ? $local_net : $low}]
+                        connect $copy [expr {[$iterm getNet] eq [$pin getNet] ? $target : $low}]
                     }
-                    place_near $load [expr {$x + ($edge eq "west" ? 6.0 : -6.0)}] $y
+                    place_near $load [expr {$x + ($edge eq "west" ? 8.0 : -8.0)}] $middle_y
                     lappend built_insts $load
                 }
             }
-            place_near $tie [expr {$x + ($edge eq "west" ? 10.0 : -10.0)}] $y
         }
-        dict set tx_structures $side $clock branch [list $run $locals]
+        dict set tx_structures $side $clock branch $run
     }
     if {$clock eq "tx_clk"} {
         set register_loads [lmap iterm [net_loads $source] {
@@ -623,128 +680,68 @@ foreach side {a b} {
     }
 }
 
-# transmit trims
-# Each branch may start with a short chain of clock inverters or buffers at the clock pins. A chain in the
-# tx_clk branch moves the falling edges at the selects against the rising ones, and a chain in the tx_clk90
-# branch sets the forwarded clock's delay against the lanes, for each edge. Every chain of the list is timed
-# in each branch, and each side keeps the pair whose worst output check at ss is best. The checks follow the
-# constraints: a transition launched at one tx_clk edge must lie between the forwarded clock's edges a
-# quarter period before and after it, less the output delay, the uncertainty and the derates.
-proc set_trim {clock side masters} {
-    global tx_structures
-    set root [[block] findInst ${clock}_${side}_root_buffer]
-    set port [output_of [[block] findInst ${clock}_port_buffer]]
-    connect [master_pin $root A] $port
-    set key [list $side $clock trim]
-    if {[dict exists $tx_structures {*}$key]} {
-        foreach inst [dict get $tx_structures {*}$key] {
-            set net [output_of $inst]
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-        }
-    }
-    set net $port
-    set chain {}
-    lassign [inst_center $root] x y
+# transmit local leads
+# A transition that follows its select edge directly passes the select chain, one that follows the edge of
+# the other gate the complement chain, so each lead is timed alone. Each side keeps the pair whose two kinds
+# of transition lie closest after the worse of the two edges, on both of its branches, the forwarded clock's
+# chains being copies of the lanes'. The branches take no trim here: the forwarded clock's delay against the
+# lanes depends on the two long runs as routed, so the trims are chosen by the ECO stage from sign-off's
+# parasitics.
+proc set_lead {clock side kind master} {
+    global tx_structures db
+    set index [expr {$kind eq "select" ? 0 : 1}]
+    [lindex [dict get $tx_structures $side $clock leads] $index] swapMaster [$db findMaster $master]
+}
+set lead_options {}
+foreach kind {select complement} masters [list $tx_select_leads $tx_complement_leads] \
+    paths {{rise rise fall fall} {rise fall fall rise}} {
     foreach master $masters {
-        set inst [new_inst $master ${clock}_${side}_trim[llength $chain]_cell]
-        set output [new_net ${clock}_${side}_trim[llength $chain]_net]
-        connect [master_pin $inst A] $net
-        connect [master_pin $inst {X Y}] $output
-        place_near $inst [expr {$x + 2.0 * ([llength $chain] + 1)}] [expr {$y + 2.72}]
-        lappend chain $inst
-        set net $output
-    }
-    connect [master_pin $root A] $net
-    dict set tx_structures {*}$key $chain
-}
-
-proc trim_name {masters} {
-    format "{%s}" [lmap master $masters {string map {sky130_fd_sc_hd__ ""} $master}]
-}
-
-# lane delays for each tx_clk trim, forwarded clock edges for each tx_clk90 trim
-set data_options {}
-foreach masters $tx_trims {
-    foreach side {a b} {
-        set_trim tx_clk $side $masters
-    }
-    estimate_parasitics -placement
-    foreach side {a b} {
-        set delays {}
-        foreach kind {min max} {
-            foreach edge {rise fall} {
-                dict set delays $kind $edge {}
-            }
-            foreach port [concat [ports_of tx${side}_cad*] tx${side}_ctl] {
-                dict for {edge transitions} [transmit_lane $port tx_clk ss $kind] {
-                    dict set delays $kind $edge [concat [dict get $delays $kind $edge] [dict values $transitions]]
-                }
-            }
+        foreach side {a b} {
+            set_lead tx_clk $side $kind $master
         }
-        dict set data_options $side $masters [list \
-            [tcl::mathfunc::min {*}[dict get $delays min rise]] [tcl::mathfunc::max {*}[dict get $delays max rise]] \
-            [tcl::mathfunc::min {*}[dict get $delays min fall]] [tcl::mathfunc::max {*}[dict get $delays max fall]]]
-    }
-}
-set clock_options {}
-foreach masters $tx_trims {
-    foreach side {a b} {
-        set_trim tx_clk90 $side $masters
-    }
-    estimate_parasitics -placement
-    foreach side {a b} {
-        lassign [forwarded_clock tx${side}_clk ss min] early_rise early_fall
-        lassign [forwarded_clock tx${side}_clk ss max] late_rise late_fall
-        dict set clock_options $side $masters [list $early_rise $late_rise $early_fall $late_fall]
-    }
-}
-
-set quarter 1.25
-set output_delay 0.95
-set setup_uncertainty 0.15
-set hold_uncertainty 0.05
-set trim_choice {}
-foreach side {a b} {
-    dict for {data_masters data} [dict get $data_options $side] {
-        lassign $data early_data_rise late_data_rise early_data_fall late_data_fall
-        dict for {clock_masters clock} [dict get $clock_options $side] {
-            lassign $clock early_rise late_rise early_fall late_fall
-            set checks [list \
-                [expr {$quarter + $early_rise - $setup_uncertainty - $output_delay - $late_data_rise}] \
-                [expr {$early_data_rise - $late_fall + $quarter - $output_delay - $hold_uncertainty - $tx_hold_allowance}] \
-                [expr {$quarter + $early_fall - $setup_uncertainty - $output_delay - $late_data_fall}] \
-                [expr {$early_data_fall - $late_rise + $quarter - $output_delay - $hold_uncertainty - $tx_hold_allowance}]]
-            set worst [tcl::mathfunc::min {*}$checks]
-            if {![dict exists $trim_choice $side] || $worst > [lindex [dict get $trim_choice $side] 0]} {
-                dict set trim_choice $side [list $worst $data_masters $clock_masters $data $clock $checks]
-            }
+        estimate_parasitics -placement
+        foreach side {a b} {
+            dict set lead_options $side $kind $master [tx_lane_delays $side ss $paths]
         }
     }
 }
-puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each trim of the tx_clk branch, the lanes'"
-puts $summary "earliest and latest delay after the rising and the falling edge, and for each trim of the tx_clk90 branch,"
-puts $summary "the forwarded clock's early and late rising and falling edge at its pin"
+set lead_choice {}
 foreach side {a b} {
-    dict for {masters data} [dict get $data_options $side] {
-        puts $summary [format "side %s, tx_clk trim %-22s lanes %s" $side [trim_name $masters] [lmap value $data {format %.3f $value}]]
+    dict for {select_master select} [dict get $lead_options $side select] {
+        dict for {complement_master complement} [dict get $lead_options $side complement] {
+            set spread 0.0
+            foreach early {0 2} late {1 3} {
+                set spread [expr {max($spread, max([lindex $select $late], [lindex $complement $late])
+                    - min([lindex $select $early], [lindex $complement $early]))}]
+            }
+            if {![dict exists $lead_choice $side] || $spread < [lindex [dict get $lead_choice $side] 0]} {
+                dict set lead_choice $side [list $spread $select_master $complement_master]
+            }
+        }
     }
-    dict for {masters clock} [dict get $clock_options $side] {
-        puts $summary [format "side %s, tx_clk90 trim %-20s forwarded clock %s" $side [trim_name $masters] [lmap value $clock {format %.3f $value}]]
+    lassign [dict get $lead_choice $side] spread select_master complement_master
+    foreach clock {tx_clk tx_clk90} {
+        set_lead $clock $side select $select_master
+        set_lead $clock $side complement $complement_master
     }
 }
-puts $summary "chosen, with setup and hold after the rising edge, then setup and hold after the falling edge:"
+estimate_parasitics -placement
+puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each lead, the earliest and latest delay"
+puts $summary "of the transitions that pass it, after the rising and the falling edge of tx_clk"
 foreach side {a b} {
-    lassign [dict get $trim_choice $side] worst data_masters clock_masters data clock checks
-    set_trim tx_clk $side $data_masters
-    set_trim tx_clk90 $side $clock_masters
-    foreach clock_name {tx_clk tx_clk90} {
-        set chain [dict get $tx_structures $side $clock_name trim]
-        lappend built_insts {*}$chain
-        lappend built_nets {*}[lmap inst $chain {output_of $inst}]
+    foreach kind {select complement} {
+        dict for {master data} [dict get $lead_options $side $kind] {
+            puts $summary [format "side %s, %s lead %-10s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
+                [lmap value $data {format %.3f $value}]]
+        }
     }
-    puts $summary [format "side %s, tx_clk trim %s, tx_clk90 trim %s: checks %s" $side [trim_name $data_masters] \
-        [trim_name $clock_masters] [lmap value $checks {format %.3f $value}]]
+}
+puts $summary "chosen, with the output checks at these estimates (setup and hold after the rising edge, then after the falling edge):"
+foreach side {a b} {
+    lassign [dict get $lead_choice $side] spread select_master complement_master
+    lassign [tx_window $side ss] data clock
+    puts $summary [format "side %s, leads %s and %s: checks %s" $side [string map {sky130_fd_sc_hd__ ""} $select_master] \
+        [string map {sky130_fd_sc_hd__ ""} $complement_master] [lmap value [tx_checks $data $clock] {format %.3f $value}]]
 }
 close $summary
 

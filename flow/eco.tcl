@@ -1,163 +1,209 @@
 source flow/backend_load.tcl
-read_corners
-read_db $build_dir/12_finish.odb
-source $layer_rc_file
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set ::clock_tree_built 1
-read_sdc $flow_sdc
-set_propagated_clock [all_clocks]
+set layout $::env(ECO_FROM)
+read_corner_stage $layout 1 "" ss
 set_thread_count $thread_count
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-
-# sign-off parasitics of each corner
-set parasitics_dir [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : $signoff_parasitics}]
-foreach corner $corners {
-    set spef $parasitics_dir/[dict get $corner_names $corner].spef
-    if {![file exists $spef]} {
-        error "eco: no sign-off parasitics $spef; run sign-off on the finished layout first"
-    }
-    read_spef -corner $corner $spef
-}
-proc slack_line {label} {
-    set line $label
-    foreach scene $::corners {
-        append line [format ", %s setup %.3f (%.3f), hold %.3f (%.3f)" $scene \
-            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
-    }
-    return $line
-}
-set summary [open $report_dir/eco_summary.txt w]
-puts $summary [slack_line "before"]
+set summary [open $report_dir/$::env(ECO_TO)_summary.txt w]
 
 # cells as they stand
+remove_fillers
+global_route -start_incremental
 set before {}
 foreach inst [[block] getInsts] {
     set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets \
+        [$inst getOrient] [$inst getPlacementStatus]]
 }
 
-# tx_clk register branches
-# The tree builder stacks up to four levels below each side's trunk, which puts the tx_phy registers past
-# the branch's bound of 1.9 ns at ss, where the rise registers miss their select edges. Each leaf buffer and
-# clock inverter is moved onto the trunk itself and made the strongest size, and the levels between are
-# removed. A leaf far from its side's trunk end takes the first trunk stage, which runs past it.
-proc register_insertion {scene} {
-    set arrivals {}
-    foreach pin [all_registers -clock tx_clk -clock_pins] {
-        set falling [string match *_N [get_property [get_property $pin liberty_port] name]]
-        lappend arrivals [lindex [clock_latency $pin tx_clk [expr {$falling ? "fall" : "rise"}] $scene] 1]
+# transmit window
+# Sign-off's window of each side is the base. Each change moves it by its own delay, timed at placement
+# estimates against the branches as they stand, which serve for cells at either end of the long runs. The
+# runs themselves are taken as routed, which no estimate matches closely enough for the window. A change is
+# a trim at the clock pins, which adds 0.15 ns or more, or another size of a cell already in a branch, which
+# moves it by 10 to 100 ps. Each kind is timed alone and their effects are added.
+set eco_window {}
+source $build_dir/${layout}_window.tcl
+
+# the cell of a side that a sized kind changes
+proc window_cell {kind side} {
+    lassign $kind clock role
+    set names [list output tx${side}_clk_output_buffer out_gate u_tx_phy_${side}.u_clk_out.out_gate]
+    set name [expr {[dict exists $names $role] ? [dict get $names $role] : "${clock}_${side}_$role"}]
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
     }
-    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]
+    return $inst
 }
-puts $summary [format "tx_clk registers before, ss %.3f to %.3f ns, ff %.3f to %.3f ns" \
-    {*}[lrange [register_insertion ss] 0 1] {*}[lrange [register_insertion ff] 0 1]]
+proc cell_state {kind side} {
+    lassign $kind clock role
+    if {$role eq "trim"} {
+        return [lmap inst [tx_trim_cells $clock $side] {[$inst getMaster] getName}]
+    }
+    [[window_cell $kind $side] getMaster] getName
+}
+proc apply_option {kind side option} {
+    if {$option eq "current"} {
+        set option [dict get $::original $side $kind]
+    }
+    if {[lindex $kind 1] eq "trim"} {
+        tx_set_trim [lindex $kind 0] $side $option
+    } else {
+        set inst [window_cell $kind $side]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $option]
+    }
+}
 
-set eco_register_far 600.0
+# Each kind's options begin with the branch as it stands, so that a second round may keep, change or drop
+# the first round's changes.
+set kinds {}
+foreach clock {tx_clk tx_clk90} {
+    dict set kinds [list $clock trim] [concat [list current] $tx_trims]
+}
+foreach {clock role masters} $tx_window_sizes {
+    dict set kinds [list $clock $role] [concat [list current] $masters]
+}
+set original {}
 foreach side {a b} {
-    set first [[block] findNet tx_clk_registers_${side}_stage0_net]
-    set trunk [[block] findNet tx_clk_registers_${side}_stage1_net]
-    lassign [inst_center [[net_driver $trunk] getInst]] trunk_x trunk_y
-    set leaves {}
-    set levels {}
-    set nets [list $trunk]
-    while {[llength $nets] > 0} {
+    foreach kind [dict keys $kinds] {
+        dict set original $side $kind [cell_state $kind $side]
+    }
+}
+estimate_parasitics -placement
+set estimates {}
+foreach side {a b} {
+    dict set estimates $side none [tx_window $side ss]
+}
+dict for {kind options} $kinds {
+    foreach option [lrange $options 1 end] {
+        foreach side {a b} {
+            apply_option $kind $side $option
+        }
+        estimate_parasitics -placement
+        foreach side {a b} {
+            dict set estimates $side [list $kind $option] [tx_window $side ss]
+        }
+    }
+    foreach side {a b} {
+        apply_option $kind $side [lindex $options 0]
+    }
+}
+
+# The kinds' shifts are added over every combination, and the best of these sums are then timed with all
+# their changes together, since a size and a trim on one branch do not add exactly. On a tie the fewer
+# changes win.
+proc shifts {side kind option} {
+    global estimates
+    lassign [dict get $estimates $side none] plain_data plain_clock
+    if {$option eq "current"} {
+        return [list [lrepeat 4 0.0] [lrepeat 4 0.0]]
+    }
+    lassign [dict get $estimates $side [list $kind $option]] data clock
+    list [lmap new $data old $plain_data {expr {$new - $old}}] [lmap new $clock old $plain_clock {expr {$new - $old}}]
+}
+proc apply_combination {side picked} {
+    foreach kind [dict keys $::kinds] option $picked {
+        apply_option $kind $side $option
+    }
+}
+set candidates {}
+foreach side {a b} {
+    lassign [dict get $eco_window $side] base_data base_clock
+    puts $summary [format "side %s before: checks %s" $side [lmap value [tx_checks $base_data $base_clock] {format %.3f $value}]]
+    set combinations [list [list {} $base_data $base_clock 0]]
+    dict for {kind options} $kinds {
         set next {}
-        foreach net $nets {
-            foreach iterm [net_loads $net] {
-                set inst [$iterm getInst]
-                if {![cell_is is_buffer $inst] && ![cell_is is_inverter $inst]} continue
-                set drives_register 0
-                foreach load [net_loads [output_of $inst]] {
-                    if {[cell_is is_sequential [$load getInst]]} {
-                        set drives_register 1
-                    }
-                }
-                if {$drives_register || [cell_is is_inverter $inst]} {
-                    lappend leaves $iterm
-                } else {
-                    lappend levels $inst
-                    lappend next [output_of $inst]
-                }
+        foreach entry $combinations {
+            lassign $entry picked data clock changes
+            foreach option $options {
+                lassign [shifts $side $kind $option] data_shift clock_shift
+                set changed [expr {$changes + ($option ne "current")}]
+                lappend next [list [concat $picked [list $option]] [lmap value $data shift $data_shift {expr {$value + $shift}}] \
+                    [lmap value $clock shift $clock_shift {expr {$value + $shift}}] $changed]
             }
         }
-        set nets $next
+        set combinations $next
     }
-    foreach iterm $leaves {
-        if {[cell_is is_buffer [$iterm getInst]]} {
-            [$iterm getInst] swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    set scored [lmap entry $combinations {
+        lassign $entry picked data clock changes
+        list [tcl::mathfunc::min {*}[tx_checks $data $clock]] $changes $picked
+    }]
+    dict set candidates $side [lrange [lsort -real -decreasing -index 0 $scored] 0 [expr {$tx_window_candidates - 1}]]
+}
+set best {}
+for {set index 0} {$index < $tx_window_candidates} {incr index} {
+    foreach side {a b} {
+        apply_combination $side [lindex [dict get $candidates $side] $index 2]
+    }
+    estimate_parasitics -placement
+    foreach side {a b} {
+        lassign [lindex [dict get $candidates $side] $index] sum changes picked
+        lassign [dict get $eco_window $side] base_data base_clock
+        lassign [dict get $estimates $side none] plain_data plain_clock
+        lassign [tx_window $side ss] data clock
+        set data [lmap value $base_data new $data old $plain_data {expr {$value + $new - $old}}]
+        set clock [lmap value $base_clock new $clock old $plain_clock {expr {$value + $new - $old}}]
+        set checks [tx_checks $data $clock]
+        set worst [tcl::mathfunc::min {*}$checks]
+        if {![dict exists $best $side] || $worst > [lindex [dict get $best $side] 0] + 0.001
+                || (abs($worst - [lindex [dict get $best $side] 0]) <= 0.001 && $changes < [lindex [dict get $best $side] 1])} {
+            dict set best $side [list $worst $changes $picked $checks $sum]
         }
-        lassign [iterm_center $iterm] x y
-        connect $iterm [expr {abs($x - $trunk_x) + abs($y - $trunk_y) > $eco_register_far ? $first : $trunk}]
     }
-    foreach inst $levels {
-        set net [output_of $inst]
-        odb::dbInst_destroy $inst
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
+}
+foreach side {a b} {
+    lassign [dict get $best $side] worst changes picked checks sum
+    apply_combination $side $picked
+    foreach kind [dict keys $kinds] {
+        puts $summary [format "side %s: %s %s" $side $kind [tx_trim_name [cell_state $kind $side]]]
     }
-    puts $summary "tx_clk side $side: [llength $leaves] leaves on the trunk, [llength $levels] buffers between removed"
+    puts $summary [format "side %s: expected checks %s (worst of the added shifts %.3f)" $side \
+        [lmap value $checks {format %.3f $value}] $sum]
 }
-lassign [register_insertion ss] early late
-puts $summary [format "tx_clk registers after, ss %.3f to %.3f ns, ff %.3f to %.3f ns" \
-    $early $late {*}[lrange [register_insertion ff] 0 1]]
 
-# test clock into the tx_clk mux
-# The shorter branch brings the tx_clk registers ahead of the core's in shift mode, so the delay chain on
-# the mux's test input is grown again until their mean arrival is back within the tolerance.
-proc test_clock_mean {clock count} {
-    set pins [all_registers -clock $clock -rise_clock $clock -clock_pins]
-    set step [expr {max(1, [llength $pins] / $count)}]
-    set total 0.0
-    set used 0
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-        set total [expr {$total + [lindex [clock_latency [lindex $pins $index] test_clk rise ss] 1]}]
-        incr used
-    }
-    expr {$total / $used}
-}
-set stages [llength [lsearch -all [lmap inst [[block] getInsts] {$inst getName}] test_clk_tx_clk_delay*_buffer]]
-set test_input [lindex [net_loads [output_of [[block] findInst test_clk_tx_clk_delay[expr {$stages - 1}]_buffer]]] 0]
-set core_mean [test_clock_mean core_clk 200]
-set mean [test_clock_mean tx_clk 100]
-set added 0
-while {$mean < $core_mean - $test_clock_tolerance && $added < $test_clock_stages} {
-    set inst [new_inst $test_clock_delay test_clk_tx_clk_delay${stages}_buffer]
-    set output [new_net test_clk_tx_clk_delay${stages}_net]
-    connect [master_pin $inst A] [$test_input getNet]
-    connect [master_pin $inst X] $output
-    connect $test_input $output
-    lassign [iterm_center $test_input] x y
-    place_near $inst [expr {$x + 2.0 + 3.0 * $stages}] [expr {$y + 3.0}]
-    incr stages
-    incr added
-    set mean [test_clock_mean tx_clk 100]
-}
-puts $summary [format "test clock to the tx_clk registers: %d stages added, mean %.3f against the core's %.3f" \
-    $added $mean $core_mean]
-puts $summary [slack_line "branch"]
-
-# repair
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# Cells that the repair left alone are locked while the new and resized ones find legal places.
-set locked {}
+# A cell that the timing of the options took out and put back with its master returns to its place.
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location nets orient status
+    if {$master ne [[$inst getMaster] getName] || $location eq [$inst getLocation]} continue
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+}
+
+# Cells that stand as before are locked while the new and resized ones find legal places, except those
+# within eco_reach of a changed cell, which may make room.
+set changed {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+            && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+        $inst setPlacementStatus PLACED
+    }
+    lappend changed [inst_center $inst]
+}
+set locked {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [inst_center $inst] x y
+    set near 0
+    foreach place $changed {
+        if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) < $eco_reach} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -169,7 +215,7 @@ foreach inst [[block] getInsts] {
     set name [$inst getName]
     set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
     set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} continue
     if {[dict exists $before $name]} {
         foreach net [lindex [dict get $before $name] 2] {
             dict set touched $net 1
@@ -219,8 +265,10 @@ if {$violations != 0 || $antenna_count != 0} {
     error "eco: $violations router and $antenna_count antenna violations left"
 }
 
-write_stage 13_eco
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final.pg.v
+write_stage $::env(ECO_TO)
+if {[info exists ::env(ECO_FINAL)]} {
+    write_db $build_dir/final.odb
+    write_def $build_dir/final.def
+    write_verilog $build_dir/final.v
+    write_verilog -include_pwr_gnd $build_dir/final.pg.v
+}

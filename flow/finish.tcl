@@ -60,9 +60,4 @@ if {[llength $failures] > 0} {
     error "finish: [join $failures {, }]"
 }
 
-# final views of the layout
 write_stage 12_finish
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final.pg.v
