@@ -163,6 +163,46 @@ The plan was reviewed again after the transmit output cell, the receive lane bou
      - tx_link drops the forwarded stream up to the last dword of the packet that was in progress at the link down, also when the link is up again.
      - link tests with resets in mid-packet
 
+Review of the transmit branches
+-------------------------------
+
+The transmit branches were changed after the final sign-off of the frozen RTL (Design review, D1): the output cells' select inverters are taken out in the layout in favour of a complement chain at each side's corner, the forwarded clock cell has its own tie cell, and the forwarded clock's delay is set after routing by an ECO stage. The changed sections of the plan were reviewed by working the window, the register checks, the glitches and the test modes through the Liberty data at the three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A complement chain of a clock inverter lead and a clkinv_16 against a select chain of a clock buffer lead and a clkinv_16 meets it on one tx_clk edge only. With clkbuf_8 and clkinv_2 the spread is -1 ps after the rising edge and +100 ps after the falling one, and the worst of the four checks at ss is -0.011 ns before lane mismatch, whatever the forwarded clock's delay.
+     - serious
+     - The leads are chosen from clock and plain buffers and inverters for the smaller spread after the worse edge, and the ECO stage has inverter pairs at both clock pins, which shift one edge against the other.
+     - sign-off output checks at ss, tt and ff, per-lane report
+   * - W2
+     - The targets table still gave the transmit branches as at most 1.0 ns with TXCLK 0.12 ns later, which at L of 1.5 ns leaves hold at -0.026 ns.
+     - minor
+     - The row gives about 1.5 ns and a delay set after routing.
+     - plan
+   * - W3
+     - Another size of a root inverter moves the window by 0.22 ns at ss and slows the edge at the corner, which is no fine step.
+     - minor
+     - The ECO stage sizes only the forwarded clock's lead, output gate and output buffer.
+     - ECO stage summary
+   * - W4
+     - The ECO stage needs sign-off's extracted parasitics, which a clean build does not hold, and its changes are routed again after the measurement.
+     - minor
+     - Each ECO round runs sign-off's slack check on its input layout for the parasitics, and a second round measures the first round's result and corrects it. make signoff builds both from a clean checkout.
+     - make signoff from a fresh clone
+   * - W5
+     - The plan named no exception for the paths from the rise and fall registers through the gates to the pins, which static timing would time against TXCLK.
+     - minor
+     - The constraints hold them false with a written reason, and the plan states it.
+     - sign-off exceptions check
+
 Findings of the testbench
 -------------------------
 

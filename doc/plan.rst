@@ -76,7 +76,7 @@ The clock trees and branches have these targets at ss. The first three rows are 
      - at most 1.0 ns
      - Receive timing
    * - tx_clk and tx_clk90 branches, port to TX pin
-     - at most 1.0 ns, TXCLK 0.12 ns later than the data
+     - about 1.5 ns, TXCLK delay set after routing to balance the window's four checks
      - Transmit timing
    * - tx_clk branch to the ``tx_phy`` registers
      - 1.2 to 1.9 ns
@@ -136,7 +136,7 @@ The core hands each 36-bit word (txX_word) and the phase bit tx_phase to ``tx_ph
 
 With the core tree at its 3.5 ns limit and the tx_clk branch at 1.3 ns, setup keeps 2.63 - 2.2 - 0.24 = 0.19 ns. At ff the two insertions shrink to about 0.46 of their ss values (the ratio of a clkbuf_16 stage). D is then 0.7 to 1.0 ns, and hold keeps about 1.0 ns. The allowed difference of the two insertions is therefore from -0.2 ns (hold at ff) to +2.4 ns (setup at ss). Because the core tree lies between 2.9 and 3.5 ns, the tx_clk branch to the ``tx_phy`` registers must be at least 1.1 ns at ss.
 
-That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the output branch at 1.0 ns (see Transmit timing) and a clock to Q of 0.9 ns at ss, this holds for a register branch of up to 1.9 ns once 5% OCV and the 0.15 ns uncertainty are counted (2.5 + 1.05 x (R + 0.9) + 0.15 must stay below 5 + 0.95 x 0.63). The branch is therefore built for 1.2 to 1.9 ns, and about 1.6 ns is aimed for.
+That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects about 1.1 ns from the port (see Transmit timing) and a clock to Q of 0.9 ns at ss, this holds for a register branch of up to 2.3 ns once 5% OCV and the 0.15 ns uncertainty are counted (2.5 + 1.05 x (R + 0.9) + 0.15 must stay below 5 + 0.95 x 1.1). The branch is built for 1.2 to 1.9 ns, and about 1.6 ns is aimed for.
 
 Resets
 ~~~~~~
@@ -383,14 +383,18 @@ For one select edge, whether the lane's output rises or falls depends on the dat
      - +0.03
      - 0.00
 
-All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector. The rise register and tx_clk meet in one nand2_2, the fall register and the inverted select (a clkinv_1 beside the gate) in another, and a nand2_4 combines them and drives the pin. Both output directions then pass one rising and one falling nand2 transition, and only the local inverter separates them (0.10 to 0.13 ns at ss). When both registers hold 1 across a falling select, the output can dip for up to 80 ps at ss. The dip falls at the lane's transition time, 0.9 ns or more from the TXCLK edges at which the partner samples.
+All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector. The rise register and tx_clk meet in one nand2_2, the fall register and the inverted select in another, and a nand2_4 combines them and drives the pin. Both output directions then pass one rising and one falling nand2 transition. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold the same value across a select edge, the output can dip for up to about 100 ps at ss, as one gate opens a little after the other shuts. The dip falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
 
-With this cell, d is set to 0.12 ns at ss, and L must stay at or below 1.0 ns at ss. The checks then keep at least 25 ps each at ss for lane mismatch, and about 0.10 ns at ff, where L and d shrink to about 0.46 of their ss values. This is the tightest budget of the block.
+With this cell, setup and hold at one TXCLK edge share 0.4 - 0.2 L ns at ss, less the spread of the lanes' transitions. The layout reaches L of about 1.5 ns, which leaves about 0.1 ns to share, and the checks keep a few tens of picoseconds each. At ff, where L shrinks to about 0.46 of its ss value, they keep about 0.08 ns. This is the tightest budget of the block.
 
 Structure
 ~~~~~~~~~
 
-Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.6 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell. Each branch is a strong clock buffer stage (clkbuf_16) driving a wide met3 run (met4 is vertical in this kit and carries the straps), ending in the same local buffer beside the lanes, built stage for stage like the other branch of the side, and none contains a mux. The TXCLK side carries dummy selector loads so that both local buffers see the same load and give the selects the same sharp edges. A single stage driving 1.6 mm and nine lanes would have a 0.59 ns transition, which slows the selector by output direction and closes the window by -0.14 ns (Design review, D1). A clkbuf_16 stage driving 1 mm of wire takes about 0.55 ns at ss, so 1.6 mm and the output cell come close to the 1.0 ns target. The deliberate delay d is a cell of the same family in the tx_clk90 branch, so that it scales with the branch over corners. The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
+Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux. A branch is the clock's port buffer (clkbuf_16), a clkinv_16 that drives a met3 run to the side's corner (met4 is vertical in this kit and carries the straps), and two local chains there. The select chain, a clock buffer lead and a clkinv_16, drives the nine high gates. The complement chain, a clock inverter lead and a clkinv_16, drives the nine low gates. Both output directions of a lane therefore follow the same run, and the leads are sized at the clock tree so that the transitions through the two chains lie together at ss. The TXCLK branch is built stage for stage like the lanes' branch, with dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis.
+
+The leads are chosen from clock and plain buffers and inverters, whose rise and fall delays differ in different ways, so that the two chains meet after both edges of tx_clk and not on one alone. What spread remains between them counts against the window.
+
+The deliberate delay d then depends on the difference between a side's two runs as they are routed, which placement estimates miss by up to 0.12 ns. It is therefore set after routing. The ECO stage runs sign-off's extraction on the finished layout, measures each side's window at ss from it, and moves the window with a trim at either clock pin (a clock buffer, or a pair of clock inverters that shifts one edge against the other) and with other sizes of the TXCLK lead, output gate and output buffer, which give steps of 10 to 100 ps. It routes the changed nets again, and sign-off checks the result once. The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
 
 SRAM read
 ---------
