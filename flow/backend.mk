@@ -5,7 +5,7 @@ CORNERS := ss ff
 MODES := func shift
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds eco views handoff reports reports-fault signoff
+.PHONY: cts route finish gds eco views lanes handoff reports reports-fault signoff
 
 cts: place
 	@$(STAGE) 9_cts --out $(B)/9_cts.odb \
@@ -65,9 +65,8 @@ views: finish
 # Every measurement runs, and the target fails afterwards if any of them failed.
 reports: views
 	@status=0; \
+	$(MAKE) --no-print-directory lanes || status=1; \
 	for corner in $(CORNERS); do \
-		env MEASURE_CORNER=$$corner $(layout_run) flow/measure_lanes.tcl > $(B)/reports/measure_lanes_$$corner.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL)' $(B)/reports/measure_lanes_$$corner.log | tail -1; \
 		env MEASURE_CORNER=$$corner $(layout_run) flow/measure_clocks.tcl > $(B)/reports/measure_clocks_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)' $(B)/reports/measure_clocks_$$corner.log; \
 		for mode in $(MODES); do \
@@ -78,7 +77,16 @@ reports: views
 	done; \
 	$(layout_run) flow/measure_utilization.tcl > $(B)/reports/measure_utilization.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(B)/reports/measure_utilization.log | tail -1; \
-	cat $(B)/reports/lanes_ss.txt $(B)/reports/lanes_ff.txt > $(B)/handoff/frombork_htt_lanes.txt || status=1; \
+	exit $$status
+
+# per-lane skew at both corners, each report written whole also where a lane misses its budget
+lanes: views
+	@status=0; \
+	for corner in $(CORNERS); do \
+		env MEASURE_CORNER=$$corner $(layout_run) flow/measure_lanes.tcl > $(B)/reports/measure_lanes_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(B)/reports/measure_lanes_$$corner.log | tail -1; \
+		test -f $(B)/reports/lanes_$$corner.txt || { echo "lanes: no report at $$corner"; tail -5 $(B)/reports/measure_lanes_$$corner.log; }; \
+	done; \
 	exit $$status
 
 # Each measurement must fail on a damaged layout or a tighter constraint.
@@ -92,9 +100,20 @@ reports-fault: views
 	! env MEASURE_CORNER=ss MEASURE_MODE=func MEASURE_SDC=tests/cases/clock_slew_limit.sdc \
 		$(layout_run) flow/measure_clock_slew.tcl
 
-handoff: gds views reports
-	cp $(B)/final.gds $(B)/final.v $(B)/handoff/
-	@ls -l $(B)/handoff
+# The set is collected in build/handoff whatever the lanes' results, and the target then fails if a lane
+# misses its budget.
+HANDOFF_SET = $(patsubst %/,%,$(dir $(B)))/handoff
+handoff: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory lanes || status=1; \
+	rm -rf $(HANDOFF_SET); mkdir -p $(HANDOFF_SET); \
+	cp $(B)/final.gds $(HANDOFF_SET)/frombork_htt.gds; \
+	cp $(B)/final.v $(HANDOFF_SET)/frombork_htt.v; \
+	cp $(B)/final.pg.v $(HANDOFF_SET)/frombork_htt.pg.v; \
+	cp $(HANDOFF).lef $(HANDOFF)_*.lib $(HANDOFF)_*.spef $(HANDOFF)_*.sdc $(HANDOFF_SET)/; \
+	cat $(foreach corner,$(CORNERS),$(B)/reports/lanes_$(corner).txt) > $(HANDOFF_SET)/frombork_htt_lanes.txt || status=1; \
+	python3 flow/handoff_manifest.py --dir $(HANDOFF_SET) --database $(B)/final.odb || status=1; \
+	exit $$status
 
 signoff: gds views
 	@status=0; \

@@ -1,20 +1,44 @@
 source flow/backend_load.tcl
 set corner $::env(MEASURE_CORNER)
+set corner_name [dict get $corner_names $corner]
 read_measure_session $corner func
 
-# The offsets are taken without the constraints' derates, as the lanes' own skew. Sign-off timing of the link
-# ports adds the derates.
+# The offsets are taken without the constraints' derates and without clock uncertainty, as the lanes' own
+# skew. Sign-off timing of the link ports adds both.
 unset_timing_derate
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set out [open $report_dir/lanes_$corner.txt w]
+# A run on another database, such as a damaged copy, keeps its report apart from the final layout's.
+set database [expr {[info exists ::env(MEASURE_DB)] ? $::env(MEASURE_DB) : "$build_dir/final.odb"}]
+set report $report_dir/lanes_$corner.txt
+if {[info exists ::env(MEASURE_DB)]} {
+    set report $report_dir/lanes_${corner}_[file rootname [file tail $database]].txt
+}
+file delete $report
+set out [open $report.tmp w]
 proc say {line} {
     puts $line
     puts $::out $line
 }
+proc row {result name low high budget} {
+    say [format "%-12s %+8.3f %+8.3f   %-7s  %s" $name $low $high $budget $result]
+}
 set failures 0
-say "lanes at [dict get $corner_names $corner], extracted parasitics, no derates (ns)"
+set checked 0
+
+# source of the figures
+set commit [exec git rev-parse --short HEAD]
+if {[exec git status --porcelain -- rtl constraints flow tools design.json Makefile] ne ""} {
+    append commit " with uncommitted changes to the flow's inputs"
+}
+say "Per-lane skew of $design_top at $corner_name"
+say ""
+say "database      $database, built from commit $commit"
+say "parasitics    $handoff_dir/${design_top}_$corner_name.spef, extracted from $build_dir/final.odb"
+say "constraints   [dict get $mode_sdc func], clocks propagated"
+say "delays        the corner's early and late delays, without derates, clock uncertainty or port delays"
+say "unit          ns"
 
 # receive lanes
 # Offset: clock arrival at a capture flop minus the data delay from the pin to its D input, for each flop of
@@ -22,7 +46,11 @@ say "lanes at [dict get $corner_names $corner], extracted parasitics, no derates
 foreach side {a b} {
     set clock rx${side}_clk
     set latencies {}
-    say "\nreceive side $side: offset within +-[format %.2f $lane_budget]"
+    say ""
+    say "Receive side [string toupper $side]: clock arrival at the lane's two capture flops minus the data delay"
+    say "from the pin to their D inputs, both data directions, early and late delays"
+    say ""
+    say [format "%-12s %8s %8s   %-7s  %s" lane lowest highest budget result]
     foreach port [concat [lsort -dictionary [lmap p [get_ports rx${side}_cad*] {get_full_name $p}]] rx${side}_ctl] {
         set offsets {}
         foreach kind {min max} {
@@ -32,17 +60,28 @@ foreach side {a b} {
                 lappend latencies [lindex $pair 1]
             }
         }
+        if {[llength $offsets] != 8} {
+            error "$port has [llength $offsets] offsets, not two flops by two directions by two delays"
+        }
         set low [tcl::mathfunc::min {*}$offsets]
         set high [tcl::mathfunc::max {*}$offsets]
         set ok [expr {$low >= -$lane_budget && $high <= $lane_budget}]
         incr failures [expr {!$ok}]
-        say [format "%s %-11s offset %+.3f to %+.3f" [expr {$ok ? "PASS" : "FAIL"}] $port $low $high]
+        incr checked
+        row [expr {$ok ? "PASS" : "FAIL"}] $port $low $high [format "+-%.3f" $lane_budget]
     }
-    set spread [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]
+    if {[llength $latencies] != 36} {
+        error "side $side has [llength $latencies] capture clock arrivals, not 18 flops at two delays"
+    }
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set spread [expr {$latest - $earliest}]
     set ok [expr {$spread <= $lane_spread_budget}]
     incr failures [expr {!$ok}]
-    say [format "%s %-11s capture clock %.3f to %.3f, spread %.3f within %.2f" [expr {$ok ? "PASS" : "FAIL"}] \
-        "side $side" [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $spread $lane_spread_budget]
+    incr checked
+    say ""
+    say [format "capture clock of the 18 flops: earliest %.3f, latest %.3f, spread %.3f within %.3f %s" \
+        $earliest $latest $spread $lane_spread_budget [expr {$ok ? "PASS" : "FAIL"}]]
 }
 
 # transmit lanes
@@ -50,14 +89,19 @@ foreach side {a b} {
 # between the forwarded clock's edges at its pin.
 foreach side {a b} {
     set forwarded tx${side}_clk
-    say "\ntransmit side $side: offset within +-[format %.2f $transmit_budget]"
+    say ""
+    say "Transmit side [string toupper $side]: each transition at the pin, after either tx_clk edge and in either"
+    say "direction, minus the middle between $forwarded edges at its pin, early and late delays"
+    say ""
     set middles {}
     foreach kind {min max} {
         lassign [forwarded_clock $forwarded $corner $kind] rise fall
         dict set middles $kind [expr {($rise + $fall) / 2.0}]
-        say [format "     %-11s %s branch, rising edge %.3f, falling edge %.3f" $forwarded \
-            [expr {$kind eq "max" ? "late" : "early"}] $rise $fall]
+        say [format "%s latency at the pin, %s delays: rising edge %.3f, falling edge %.3f, middle %.3f" \
+            $forwarded [expr {$kind eq "max" ? "late" : "early"}] $rise $fall [dict get $middles $kind]]
     }
+    say ""
+    say [format "%-12s %8s %8s   %-7s  %s" lane lowest highest budget result]
     set branch {}
     foreach port [concat [lsort -dictionary [lmap p [get_ports tx${side}_cad*] {get_full_name $p}]] tx${side}_ctl] {
         set offsets {}
@@ -69,14 +113,25 @@ foreach side {a b} {
                 }
             }
         }
+        if {[llength $offsets] != 8} {
+            error "$port has [llength $offsets] offsets, not two edges by two directions by two delays"
+        }
         set low [tcl::mathfunc::min {*}$offsets]
         set high [tcl::mathfunc::max {*}$offsets]
         set ok [expr {$low >= -$transmit_budget && $high <= $transmit_budget}]
         incr failures [expr {!$ok}]
-        say [format "%s %-11s offset %+.3f to %+.3f" [expr {$ok ? "PASS" : "FAIL"}] $port $low $high]
+        incr checked
+        row [expr {$ok ? "PASS" : "FAIL"}] $port $low $high [format "+-%.3f" $transmit_budget]
     }
-    say [format "     %-11s tx_clk to the pins %.3f to %.3f" "side $side" \
-        [tcl::mathfunc::min {*}$branch] [tcl::mathfunc::max {*}$branch]]
+    say ""
+    say [format "tx_clk to the pins: %.3f to %.3f" [tcl::mathfunc::min {*}$branch] [tcl::mathfunc::max {*}$branch]]
 }
+
+if {$checked != 38} {
+    error "$checked items checked, not 36 lanes and 2 capture clock spreads"
+}
+say ""
+say "$corner_name: $checked items (18 receive lanes, 2 capture clock spreads, 18 transmit lanes), $failures over budget"
 close $out
-verdict "lanes at [dict get $corner_names $corner]" $failures
+file rename -force $report.tmp $report
+verdict "lanes at $corner_name" $failures
