@@ -5,7 +5,7 @@ CORNERS := ss ff
 MODES := func shift
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds eco views lanes handoff reports reports-fault signoff
+.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff
 
 cts: place
 	@$(STAGE) 9_cts --out $(B)/9_cts.odb \
@@ -110,10 +110,55 @@ handoff: gds views
 	cp $(B)/final.gds $(HANDOFF_SET)/frombork_htt.gds; \
 	cp $(B)/final.v $(HANDOFF_SET)/frombork_htt.v; \
 	cp $(B)/final.pg.v $(HANDOFF_SET)/frombork_htt.pg.v; \
+	cp $(B)/scan_chains.txt $(HANDOFF_SET)/frombork_htt_scan_chains.txt; \
 	cp $(HANDOFF).lef $(HANDOFF)_*.lib $(HANDOFF)_*.spef $(HANDOFF)_*.sdc $(HANDOFF_SET)/; \
 	cat $(foreach corner,$(CORNERS),$(B)/reports/lanes_$(corner).txt) > $(HANDOFF_SET)/frombork_htt_lanes.txt || status=1; \
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_SET) --database $(B)/final.odb || status=1; \
 	exit $$status
+
+# Each view of the set is read back once by the kind of tool that takes it in: the abstract's pins against the
+# layout, the GDS against the abstract, the abstract and ss timing view in the router around a wrapper, each
+# corner's timing view in the timer, and each mode's constraints with the netlist and ss parasitics in the
+# timer, beside sign-off's timing where a run of it is at hand.
+STA_RUN := sta -no_init -exit
+SIGNOFF_TIMING ?= build/signoff/frombork_htt/timing
+READBACK = $(HANDOFF_SET)/readback
+handoff-readback: handoff
+	@mkdir -p $(READBACK); status=0; \
+	python3 flow/readback_pins.py --lef $(HANDOFF_SET)/frombork_htt.lef --def $(B)/final.def \
+		--out $(READBACK)/pins.txt > $(READBACK)/pins.log 2>&1 || status=1; \
+	tail -1 $(READBACK)/pins.log; \
+	$(PYTHON_EXE) flow/readback_gds.py --gds $(HANDOFF_SET)/frombork_htt.gds --lef $(HANDOFF_SET)/frombork_htt.lef \
+		--top frombork_htt --macro sky130_sram_1kbyte_1rw1r_32x256_8 --macros 8 --out $(READBACK)/gds.txt \
+		> $(READBACK)/gds.log 2>&1 || status=1; \
+	tail -1 $(READBACK)/gds.log; \
+	for mode in $(MODES); do \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_MODE=$$mode READBACK_CORNER=ss SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+			$(STA_RUN) flow/readback_timing.tcl > $(READBACK)/timing_$$mode.log 2>&1 || status=1; \
+		tail -1 $(READBACK)/timing_$$mode.log; \
+	done; \
+	env HANDOFF_SET=$(HANDOFF_SET) $(layout_run) flow/readback_abstract.tcl > $(READBACK)/abstract.log 2>&1 || status=1; \
+	tail -1 $(READBACK)/abstract.log; \
+	for corner in ss tt ff; do \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=$$corner $(STA_RUN) flow/readback_liberty.tcl \
+			> $(READBACK)/liberty_$$corner.log 2>&1 || status=1; \
+		tail -1 $(READBACK)/liberty_$$corner.log; \
+	done; \
+	python3 flow/integration_tables.py --set $(HANDOFF_SET) --doc doc/integration.rst || status=1; \
+	exit $$status
+
+# The read-backs must fail on an abstract with one pin on another layer and on one with a pin moved inside
+# the block.
+handoff-readback-fault: handoff-readback
+	sed '0,/^      LAYER met2 ;/s//      LAYER met3 ;/' $(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_layer.lef
+	awk '/^  PIN core_clk$$/ {pin = 1} pin && /RECT/ {$$3 += 50; $$5 += 50; pin = 0} {print}' \
+		$(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_buried.lef
+	! python3 flow/readback_pins.py --lef $(READBACK)/fault_layer.lef --def $(B)/final.def --out $(READBACK)/fault_pins.txt
+	! $(PYTHON_EXE) flow/readback_gds.py --gds $(HANDOFF_SET)/frombork_htt.gds --lef $(READBACK)/fault_layer.lef \
+		--top frombork_htt --macro sky130_sram_1kbyte_1rw1r_32x256_8 --macros 8 --out $(READBACK)/fault_gds.txt
+	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_LEF=$(READBACK)/fault_buried.lef $(layout_run) flow/readback_abstract.tcl \
+		> $(READBACK)/fault_abstract.log 2>&1
+	grep -E 'GRT-0116|did not reach' $(READBACK)/fault_abstract.log
 
 signoff: gds views
 	@status=0; \

@@ -19,6 +19,7 @@ CONTENTS = [
     ("frombork_htt_func.sdc", "constraints of the functional mode, as timed on the final layout"),
     ("frombork_htt_shift.sdc", "constraints of the shift mode, as timed on the final layout"),
     ("frombork_htt_lanes.txt", "per-lane skew report at ss and ff"),
+    ("frombork_htt_scan_chains.txt", "scan chains: ports, domain, length and the flops in shift order"),
 ]
 
 parser = argparse.ArgumentParser()
