@@ -32,8 +32,10 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-commit = git("rev-parse", "--short", "HEAD")
-changed = git("status", "--porcelain", "--", "rtl", "constraints", "flow", "tools", "design.json", "Makefile")
+# The set depends on these paths alone, so it is named after the last commit that changed one of them.
+inputs = ["rtl", "constraints", "flow", "tools", "design.json", "Makefile"]
+commit = git("log", "-1", "--format=%h", "--", *inputs)
+changed = git("status", "--porcelain", "--", *inputs)
 lines = [
     "Hand-off set of frombork_htt",
     "",

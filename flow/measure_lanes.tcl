@@ -28,7 +28,7 @@ set failures 0
 set checked 0
 
 # source of the figures
-set commit [exec git rev-parse --short HEAD]
+set commit [exec git log -1 --format=%h -- rtl constraints flow tools design.json Makefile]
 if {[exec git status --porcelain -- rtl constraints flow tools design.json Makefile] ne ""} {
     append commit " with uncommitted changes to the flow's inputs"
 }
