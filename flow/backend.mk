@@ -151,7 +151,7 @@ handoff-readback: handoff
 # the block.
 handoff-readback-fault: handoff-readback
 	sed '0,/^      LAYER met2 ;/s//      LAYER met3 ;/' $(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_layer.lef
-	awk '/^  PIN core_clk$$/ {pin = 1} pin && /RECT/ {$$3 += 50; $$5 += 50; pin = 0} {print}' \
+	awk '/^  PIN core_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 50; $$5 += 50; pin = 0} {print}' \
 		$(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_buried.lef
 	! python3 flow/readback_pins.py --lef $(READBACK)/fault_layer.lef --def $(B)/final.def --out $(READBACK)/fault_pins.txt
 	! $(PYTHON_EXE) flow/readback_gds.py --gds $(HANDOFF_SET)/frombork_htt.gds --lef $(READBACK)/fault_layer.lef \
