@@ -404,7 +404,7 @@ The transmitter sends a NOP when any field that it has to release has reached 3,
 Routing and claiming
 --------------------
 
-The upstream side is A after reset and B when the UpstreamB bit is set (see Configuration registers). Each packet is decoded once, when its command is complete, to a set of destinations, using the configuration registers as they stand at that moment. A write to a configuration register therefore applies to packets decoded after the write is performed.
+The upstream side is A after reset and B when the UpstreamB bit is set (see Configuration registers). Each packet is decoded once, when its command is complete, to a set of destinations, using the configuration registers as they stood two core cycles earlier, because each side's buffers keep a registered copy of them. A write to BaseUnitID, UpstreamB, a window or an EndOfChain bit therefore applies to packets decoded from the second core cycle after the write is performed. At the pins, a packet whose command completes at the receive pins after the first bit of the write's TDONE has left the transmit pins is decoded with the new value. For a packet that arrives earlier, and for any packet after a WRP, either value may apply.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +433,10 @@ End of chain
 ~~~~~~~~~~~~
 
 When a packet's destination includes the far side and, at its decode, the far side's link is not up or its EndOfChain bit is set, the packet is not forwarded. A non-posted request is then passed to config_regs, which answers it on the side it arrived on with an error response with error and nxa set: TDONE for WRN, and RDR with count + 1 dwords of 32'hFFFFFFFF for RD. A posted request or response loses the far side from its destinations, and is freed at once if it has no other destination. Software brings both links up before it scans the chain, as for any HyperTransport chain. Packets already buffered for the far side are kept while its link is down, until the link is up again or its EndOfChain bit is set. Once the bit is set, the far stream's packets are taken in their stream order without far credits and are not sent, so that a posted request or response loses the far side from its destinations and a non-posted request joins the stream to the local port and config_regs behind the packets already in it, waits for every posted packet there, and is answered as above.
+
+The bit takes effect for the choice of the next packet from the second core cycle after the write is performed. A packet whose first dword was chosen for the far side before that is sent whole while the far link stays up. When the bit is cleared again, packets decoded from then on are forwarded and the packets still buffered for the far side are sent with far credits. A packet that lost the far side from its destinations while the bit was set does not regain it.
+
+The EndOfChain bit does not apply to the hub's packets or to the tunnel's own responses. A hub packet for a side whose EndOfChain bit is set is sent while that side's link is up, with far credits, and waits in its local pool while the link is down, holding the hub's ingress credit.
 
 Ordering
 --------
@@ -496,7 +500,7 @@ loc_out_cred_init is 1 while core_rst_n is asserted and for 16 core_clk cycles a
 Configuration registers
 -----------------------
 
-The tunnel's own function (device BaseUnitID, function 0) answers type-0 configuration requests. A read (RD with count 0) returns RDR with one dword. A non-posted write (WRN with count 0) writes the dword and returns TDONE after the write. A posted write (WRP with count 0) writes the dword with no response. A request with a count other than 0 changes nothing and is answered with error set and nxa clear (RDR with count + 1 dwords of 32'hFFFFFFFF, or TDONE), and a posted one is dropped. A configuration request whose packet was aborted is dropped with no response. The response copies unitid and srctag of the request, with passpw 0, and is sent on the side on which the request arrived. Undefined offsets read as 0 and ignore writes. Requests are performed one at a time in the order in which the egress stream delivers them.
+The tunnel's own function (device BaseUnitID, function 0) answers type-0 configuration requests. A read (RD with count 0) returns RDR with one dword. A non-posted write (WRN with count 0) writes the dword and returns TDONE after the write. A posted write (WRP with count 0) writes the dword with no response. A request with a count other than 0 changes nothing and is answered with error set and nxa clear (RDR with count + 1 dwords of 32'hFFFFFFFF, or TDONE), and a posted one is dropped. A configuration request whose packet was aborted is dropped with no response. The response copies unitid and srctag of the request, with passpw 0, and is sent on the side on which the request arrived. Undefined offsets read as 0 and ignore writes. Requests are performed one at a time in the order in which the local port's egress turn delivers them from the two sides (see Shared resources), so a write and a read of the same register never meet in one cycle, and a read that follows a write in that order returns the written value. A read returns each field as it stands before the events of the cycle in which it is performed, except InitComplete, which shows the link state of that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -605,10 +609,62 @@ The tunnel's own function (device BaseUnitID, function 0) answers type-0 configu
 
 Unlisted bits of a listed register read as 0. A write of 1 to a RW1C bit in the same cycle as the event that sets it leaves the bit set. InitComplete follows the link state, and the CRC error counters are cleared only by core_rst_n.
 
+Shared resources
+----------------
+
+Where requests meet on one resource, the block resolves them as below. Where the table says the order is free, a testbench must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - side Y's transmit pins, one dword per core cycle
+     - the CRC dword, a NOP that releases side Y's receive credits, and the next dword of the packet in progress from the direction X to Y
+     - The CRC dword takes its fixed slot. A NOP is sent when a release field has reached 3, except between the two dwords of a request, and whenever no packet dword is ready. Otherwise the packet's dword is sent.
+   * - the next packet to start on side Y
+     - side X's link-pool packets (P, NP, R), the hub's packets for side Y, and the tunnel's configuration and end-of-chain responses to side Y's requests
+     - A replayed packet goes first (see Aborted packets). A local-pool packet (hub packet or tunnel response) starts while ins < max, and otherwise only when no link-pool packet can start. Within the link pool and within the local pool the channels that may start are served round robin. The order between the link pool and the local pool is otherwise free.
+   * - side Y's far credits, one command and one data counter per channel
+     - packets of the link pool and of the local pool of that channel, NOPs received on side Y, side Y's link going down
+     - Both pools draw on the same counter. A release and a start in the same cycle both count, and no credit is used twice. A link down clears the counters, also of a release in the same cycle, and the partner releases its buffers again at the next link up.
+   * - side X's receive credits released in NOPs
+     - link-pool entries and data slots freed, a NOP sent on side X
+     - An entry or slot freed in the cycle in which a NOP is sent is released in a later NOP. Each is released exactly once, at most three per field and NOP.
+   * - side X's SRAM read port
+     - the next packet to the far side (link pool or local pool) and the next packet to the local port or config_regs
+     - One packet is read at a time. A waiting packet of the stream to the local port starts at the first packet boundary after each packet to the far side, once the local port's turn is with that side, so the two alternate while both wait.
+   * - a memory's write port
+     - a received dword and a dword of a hub packet or tunnel response
+     - The local pool's write takes the port, and received dwords for that memory wait in the staging buffer in arrival order. A dword counts as stored, for cut-through and for the local port, only once written.
+   * - local port egress
+     - the streams to the local port of side A and side B, including requests for config_regs
+     - The turn alternates between the sides and passes at once to the other side when the side holding it cannot start a packet. A packet keeps the turn until its last dword has reached the local port, so packets are never interleaved. The order between the sides is free.
+   * - egress credits of one channel
+     - a packet of either side starting on loc_out, a credit returned on loc_in_cred_valid
+     - Neither is lost when they meet in one cycle. Requests for config_regs use no egress credit. A credit returned while loc_out_cred_init is 1 is ignored.
+   * - config_regs
+     - requests from both sides, link and error events
+     - One request at a time, in egress order. A request waits at the head of its side's stream to the local port, and the hub's packets behind it wait too, while config_regs holds an earlier request or response, or while the reserved response entry of the direction that will answer it still holds an earlier response. Events and writes in the same cycle are given in Configuration registers.
+   * - a packet's decode
+     - a write to BaseUnitID, UpstreamB, a window or EndOfChain
+     - As stated in Routing and claiming: the new value applies from the second core cycle after the write.
+   * - local-pool write path of one side's buffers
+     - a hub packet in its assembly buffer and a tunnel response for the same direction
+     - The response moves first. The hub packet waits in its assembly buffer.
+   * - local port ingress pin register
+     - beats of packets for side A and side B
+     - Beats are taken in the order in which they arrive. The first beat of a packet waits in the pin register, with loc_in_ready at 0, until the assembly buffer for its side is empty, and packets behind it for either side wait too.
+   * - ingress credit return
+     - entries freed in the six pools
+     - One credit per cycle, round robin over the pools, starting after the pool served last. The order between pools is free.
+
 Resets
 ------
 
-Each reset port asserts its domain asynchronously and is released by a synchronizer in that domain. In shift mode (test_mode 1) the synchronizers are bypassed and each register sees its reset port directly. Every reset must be held for at least 16 core_clk cycles with core_clk running. That covers the two-stage synchronizers of every domain (three cycles of the slowest clock, test_clk aside), the 16 cycles of credit initialization do not need it. Resets may be asserted and released in any order and at any time.
+Each reset port asserts its domain asynchronously and is released by a synchronizer in that domain. In shift mode (test_mode 1) the synchronizers are bypassed and each register sees its reset port directly. Every reset must be held for at least 16 core_clk cycles with core_clk running. That covers three cycles of every functional clock for the two-stage synchronizers and keeps rxX_down and tx_down high for at least 14 core cycles. The credit initialization of the local port follows the release of core_rst_n and needs no longer reset. Resets may be asserted and released in any order and at any time.
 
 .. list-table::
    :header-rows: 1
