@@ -147,8 +147,9 @@ handoff-readback: handoff
 	python3 flow/integration_tables.py --set $(HANDOFF_SET) --doc doc/integration.rst || status=1; \
 	exit $$status
 
-# The read-backs must fail on an abstract with one pin on another layer and on one with a pin moved inside
-# the block.
+# The read-backs must fail on an abstract with one pin on another layer, on one with a pin moved inside the
+# block, on parasitics without one loaded net, and on timing views whose clock to output does not fall
+# from ss to ff.
 handoff-readback-fault: handoff-readback
 	sed '0,/^      LAYER met2 ;/s//      LAYER met3 ;/' $(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_layer.lef
 	awk '/^  PIN core_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 50; $$5 += 50; pin = 0} {print}' \
@@ -159,6 +160,20 @@ handoff-readback-fault: handoff-readback
 	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_LEF=$(READBACK)/fault_buried.lef $(layout_run) flow/readback_abstract.tcl \
 		> $(READBACK)/fault_abstract.log 2>&1
 	grep -E 'GRT-0116|did not reach' $(READBACK)/fault_abstract.log
+	rm -rf $(READBACK)/fault_set; mkdir -p $(READBACK)/fault_set/readback
+	for file in $(HANDOFF_SET)/frombork_htt*; do ln -s $$(realpath $$file) $(READBACK)/fault_set/; done
+	cp $(READBACK)/*.tsv $(READBACK)/*.txt $(READBACK)/fault_set/readback/
+	cp $(READBACK)/liberty_ss.tsv $(READBACK)/fault_set/readback/liberty_ff.tsv
+	cp doc/integration.rst $(READBACK)/fault_set/integration.rst
+	! python3 flow/integration_tables.py --set $(READBACK)/fault_set --doc $(READBACK)/fault_set/integration.rst \
+		> $(READBACK)/fault_tables.log 2>&1
+	grep 'does not fall' $(READBACK)/fault_tables.log
+	rm $(READBACK)/fault_set/frombork_htt_ss_100C_1v60.spef
+	awk '/^\*D_NET/ {count++; if (count == 1) skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+		$(HANDOFF_SET)/frombork_htt_ss_100C_1v60.spef > $(READBACK)/fault_set/frombork_htt_ss_100C_1v60.spef
+	! env HANDOFF_SET=$(READBACK)/fault_set READBACK_MODE=func READBACK_CORNER=ss $(STA_RUN) flow/readback_timing.tcl \
+		> $(READBACK)/fault_timing.log 2>&1
+	grep -E 'of which [1-9][0-9]* drive a load' $(READBACK)/fault_set/readback/timing_func_ss.txt
 
 signoff: gds views
 	@status=0; \

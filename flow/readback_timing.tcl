@@ -59,6 +59,7 @@ incr failures $errors
 # Drivers that the parasitics leave out must drive nothing, such as open memory outputs and tie cells.
 set unannotated 0
 set loaded 0
+set unresolved 0
 set listing 0
 foreach line $read_lines {
     if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
@@ -70,24 +71,27 @@ foreach line $read_lines {
         continue
     }
     incr unannotated
-    set pattern [string map {[ \\[ ] \\]} $name]
-    set pin [get_pins -quiet $pattern]
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-        set pin [get_ports -quiet $pattern]
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        incr unresolved
+        continue
     }
     set nets [get_nets -quiet -of_objects $pin]
     if {$nets ne "" && [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]] > 0} {
         incr loaded
     }
 }
-if {$loaded > 0} {
+if {$loaded > 0 || $unresolved > 0} {
     incr failures
 }
 
 say "Hand-off views read back in the timer: $mode mode at $corner_name"
 say ""
 say "netlist       $set_dir/$design_top.v, [llength [get_cells *]] instances, [tcl::mathop::+ 0 {*}[dict values $untimed]] fill and tap cells without timing"
-say "parasitics    $set_dir/${design_top}_$corner_name.spef, $unannotated drivers without parasitics, of which $loaded drive a load"
+say "parasitics    $set_dir/${design_top}_$corner_name.spef, $unannotated drivers without parasitics, of which $loaded drive a load and $unresolved are not found in the netlist"
 say "constraints   $set_dir/${design_top}_$mode.sdc, $warnings warnings and $errors errors while reading (log timing_${mode}_${corner}_read.log)"
 say "exceptions    $exception_warnings warnings of exceptions that end on no endpoint"
 say "check_setup   [expr {[llength $setup_checks] ? [join $setup_checks {, }] : {nothing reported}}]"
