@@ -623,10 +623,10 @@ Where requests meet on one resource, the block resolves them as below. Where the
      - outcome
    * - side Y's transmit pins, one dword per core cycle
      - the CRC dword, a NOP that releases side Y's receive credits, and the next dword of the packet in progress from the direction X to Y
-     - The CRC dword takes its fixed slot. A NOP is sent when a release field has reached 3, except between the two dwords of a request, and whenever no packet dword is ready. Otherwise the packet's dword is sent.
+     - The CRC dword takes its fixed slot. In the other cycles a NOP is sent as given in Credits, but never between the two dwords of a request, and otherwise the packet's next dword.
    * - the next packet to start on side Y
      - side X's link-pool packets (P, NP, R), the hub's packets for side Y, and the tunnel's configuration and end-of-chain responses to side Y's requests
-     - A replayed packet goes first (see Aborted packets). A local-pool packet (hub packet or tunnel response) starts while ins < max, and otherwise only when no link-pool packet can start. Within the link pool and within the local pool the channels that may start are served round robin. The order between the link pool and the local pool is otherwise free.
+     - A replayed packet goes first (see Aborted packets). Otherwise the insertion rule of Forwarding and insertion chooses between the link pool and the local pool, where the tunnel's responses count as the hub's packets. Within each pool the channels that may start are served round robin.
    * - side Y's far credits, one command and one data counter per channel
      - packets of the link pool and of the local pool of that channel, NOPs received on side Y, side Y's link going down
      - Both pools draw on the same counter. A release and a start in the same cycle both count, and no credit is used twice. A link down clears the counters, also of a release in the same cycle, and the partner releases its buffers again at the next link up.
