@@ -5,7 +5,7 @@ CORNERS := ss ff
 MODES := func shift
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds eco views handoff reports reports-fault signoff
+.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff
 
 cts: place
 	@$(STAGE) 9_cts --out $(B)/9_cts.odb \
@@ -81,9 +81,8 @@ views: eco
 # Every measurement runs, and the target fails afterwards if any of them failed.
 reports: views
 	@status=0; \
+	$(MAKE) --no-print-directory lanes || status=1; \
 	for corner in $(CORNERS); do \
-		env MEASURE_CORNER=$$corner $(layout_run) flow/measure_lanes.tcl > $(B)/reports/measure_lanes_$$corner.log 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL)' $(B)/reports/measure_lanes_$$corner.log | tail -1; \
 		env MEASURE_CORNER=$$corner $(layout_run) flow/measure_clocks.tcl > $(B)/reports/measure_clocks_$$corner.log 2>&1 || status=1; \
 		grep -E '^(PASS|FAIL)' $(B)/reports/measure_clocks_$$corner.log; \
 		for mode in $(MODES); do \
@@ -94,7 +93,16 @@ reports: views
 	done; \
 	$(layout_run) flow/measure_utilization.tcl > $(B)/reports/measure_utilization.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(B)/reports/measure_utilization.log | tail -1; \
-	cat $(B)/reports/lanes_ss.txt $(B)/reports/lanes_ff.txt > $(B)/handoff/frombork_htt_lanes.txt || status=1; \
+	exit $$status
+
+# per-lane skew at both corners, each report written whole also where a lane misses its budget
+lanes: views
+	@status=0; \
+	for corner in $(CORNERS); do \
+		env MEASURE_CORNER=$$corner $(layout_run) flow/measure_lanes.tcl > $(B)/reports/measure_lanes_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(B)/reports/measure_lanes_$$corner.log | tail -1; \
+		test -f $(B)/reports/lanes_$$corner.txt || { echo "lanes: no report at $$corner"; tail -5 $(B)/reports/measure_lanes_$$corner.log; }; \
+	done; \
 	exit $$status
 
 # Each measurement must fail on a damaged layout or a tighter constraint.
@@ -108,9 +116,80 @@ reports-fault: views
 	! env MEASURE_CORNER=ss MEASURE_MODE=func MEASURE_SDC=tests/cases/clock_slew_limit.sdc \
 		$(layout_run) flow/measure_clock_slew.tcl
 
-handoff: gds views reports
-	cp $(B)/final.gds $(B)/final.v $(B)/handoff/
-	@ls -l $(B)/handoff
+# The set is collected in build/handoff whatever the lanes' results, and the target then fails if a lane
+# misses its budget.
+HANDOFF_SET = $(patsubst %/,%,$(dir $(B)))/handoff
+handoff: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory lanes || status=1; \
+	rm -rf $(HANDOFF_SET); mkdir -p $(HANDOFF_SET); \
+	cp $(B)/final.gds $(HANDOFF_SET)/frombork_htt.gds; \
+	cp $(B)/final.v $(HANDOFF_SET)/frombork_htt.v; \
+	cp $(B)/final.pg.v $(HANDOFF_SET)/frombork_htt.pg.v; \
+	cp $(B)/scan_chains.txt $(HANDOFF_SET)/frombork_htt_scan_chains.txt; \
+	cp $(HANDOFF).lef $(HANDOFF)_*.lib $(HANDOFF)_*.spef $(HANDOFF)_*.sdc $(HANDOFF_SET)/; \
+	cat $(foreach corner,$(CORNERS),$(B)/reports/lanes_$(corner).txt) > $(HANDOFF_SET)/frombork_htt_lanes.txt || status=1; \
+	python3 flow/handoff_manifest.py --dir $(HANDOFF_SET) --database $(B)/final.odb || status=1; \
+	exit $$status
+
+# Each view of the set is read back once by the kind of tool that takes it in: the abstract's pins against the
+# layout, the GDS against the abstract, the abstract and ss timing view in the router around a wrapper, each
+# corner's timing view in the timer, and each mode's constraints with the netlist and ss parasitics in the
+# timer, beside sign-off's timing where a run of it is at hand.
+STA_RUN := sta -no_init -exit
+SIGNOFF_TIMING ?= build/signoff/frombork_htt/timing
+READBACK = $(HANDOFF_SET)/readback
+handoff-readback: handoff
+	@mkdir -p $(READBACK); status=0; \
+	python3 flow/readback_pins.py --lef $(HANDOFF_SET)/frombork_htt.lef --def $(B)/final.def \
+		--out $(READBACK)/pins.txt > $(READBACK)/pins.log 2>&1 || status=1; \
+	tail -1 $(READBACK)/pins.log; \
+	$(PYTHON_EXE) flow/readback_gds.py --gds $(HANDOFF_SET)/frombork_htt.gds --lef $(HANDOFF_SET)/frombork_htt.lef \
+		--top frombork_htt --macro sky130_sram_1kbyte_1rw1r_32x256_8 --macros 8 --out $(READBACK)/gds.txt \
+		> $(READBACK)/gds.log 2>&1 || status=1; \
+	tail -1 $(READBACK)/gds.log; \
+	for mode in $(MODES); do \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_MODE=$$mode READBACK_CORNER=ss SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+			$(STA_RUN) flow/readback_timing.tcl > $(READBACK)/timing_$$mode.log 2>&1 || status=1; \
+		tail -1 $(READBACK)/timing_$$mode.log; \
+	done; \
+	env HANDOFF_SET=$(HANDOFF_SET) $(layout_run) flow/readback_abstract.tcl > $(READBACK)/abstract.log 2>&1 || status=1; \
+	tail -1 $(READBACK)/abstract.log; \
+	for corner in ss tt ff; do \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=$$corner $(STA_RUN) flow/readback_liberty.tcl \
+			> $(READBACK)/liberty_$$corner.log 2>&1 || status=1; \
+		tail -1 $(READBACK)/liberty_$$corner.log; \
+	done; \
+	python3 flow/integration_tables.py --set $(HANDOFF_SET) --doc doc/integration.rst || status=1; \
+	exit $$status
+
+# The read-backs must fail on an abstract with one pin on another layer, on one with a pin moved inside the
+# block, on parasitics without one loaded net, and on timing views whose clock to output does not fall
+# from ss to ff.
+handoff-readback-fault: handoff-readback
+	sed '0,/^      LAYER met2 ;/s//      LAYER met3 ;/' $(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_layer.lef
+	awk '/^  PIN core_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 50; $$5 += 50; pin = 0} {print}' \
+		$(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_buried.lef
+	! python3 flow/readback_pins.py --lef $(READBACK)/fault_layer.lef --def $(B)/final.def --out $(READBACK)/fault_pins.txt
+	! $(PYTHON_EXE) flow/readback_gds.py --gds $(HANDOFF_SET)/frombork_htt.gds --lef $(READBACK)/fault_layer.lef \
+		--top frombork_htt --macro sky130_sram_1kbyte_1rw1r_32x256_8 --macros 8 --out $(READBACK)/fault_gds.txt
+	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_LEF=$(READBACK)/fault_buried.lef $(layout_run) flow/readback_abstract.tcl \
+		> $(READBACK)/fault_abstract.log 2>&1
+	grep -E 'GRT-0116|did not reach' $(READBACK)/fault_abstract.log
+	rm -rf $(READBACK)/fault_set; mkdir -p $(READBACK)/fault_set/readback
+	for file in $(HANDOFF_SET)/frombork_htt*; do ln -s $$(realpath $$file) $(READBACK)/fault_set/; done
+	cp $(READBACK)/*.tsv $(READBACK)/*.txt $(READBACK)/fault_set/readback/
+	cp $(READBACK)/liberty_ss.tsv $(READBACK)/fault_set/readback/liberty_ff.tsv
+	cp doc/integration.rst $(READBACK)/fault_set/integration.rst
+	! python3 flow/integration_tables.py --set $(READBACK)/fault_set --doc $(READBACK)/fault_set/integration.rst \
+		> $(READBACK)/fault_tables.log 2>&1
+	grep 'does not fall' $(READBACK)/fault_tables.log
+	rm $(READBACK)/fault_set/frombork_htt_ss_100C_1v60.spef
+	awk '/^\*D_NET/ {count++; if (count == 1) skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+		$(HANDOFF_SET)/frombork_htt_ss_100C_1v60.spef > $(READBACK)/fault_set/frombork_htt_ss_100C_1v60.spef
+	! env HANDOFF_SET=$(READBACK)/fault_set READBACK_MODE=func READBACK_CORNER=ss $(STA_RUN) flow/readback_timing.tcl \
+		> $(READBACK)/fault_timing.log 2>&1
+	grep -E 'of which [1-9][0-9]* drive a load' $(READBACK)/fault_set/readback/timing_func_ss.txt
 
 signoff: gds views
 	@status=0; \
