@@ -59,7 +59,8 @@ place: floorplan
 		--in flow/place_global.tcl $(LOAD) $(SETTINGS):placement $(CONSTRAINTS) $(B)/5_scan_stitch.odb \
 		-- $(layout_run) flow/place_global.tcl
 	@$(STAGE) 7_resize --out $(B)/7_resize.odb \
-		--in flow/resize.tcl $(LOAD) $(SETTINGS):placement $(CONSTRAINTS) $(B)/6_place_global.odb \
+		--in flow/resize.tcl flow/reset_tree.tcl flow/backend_load.tcl flow/backend_settings.tcl $(LOAD) \
+		$(SETTINGS):placement,reset $(CONSTRAINTS) $(B)/6_place_global.odb \
 		-- $(layout_run) flow/resize.tcl
 	@$(STAGE) 8_place_detail --out $(B)/8_place_detail.odb $(B)/8_place_detail.def \
 		--in flow/place_detail.tcl $(LOAD) $(CONSTRAINTS) $(B)/7_resize.odb \

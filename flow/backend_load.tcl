@@ -260,6 +260,33 @@ proc place_near {inst x y} {
     $inst setLocation [dbu $x] [$box yMin]
 }
 
+# nearest site of a row that reaches a place
+# The rows are split by the memories, so the nearest row by height alone may end far from the place.
+proc place_on_row {inst x y} {
+    set width [um [[$inst getMaster] getWidth]]
+    set best ""
+    set best_distance 1e30
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        set left [um [$box xMin]]
+        set right [expr {[um [$box xMax]] - $width}]
+        set distance [expr {abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)
+            + max(0.0, $left - $x, $x - $right)}]
+        if {$distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    set box [$best getBBox]
+    set left [um [$box xMin]]
+    set site [um [[$best getSite] getWidth]]
+    set x [expr {min(max($x, $left), [um [$box xMax]] - $width)}]
+    set x [expr {$left + floor(($x - $left) / $site) * $site}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$best getOrient]
+    $inst setLocation [dbu $x] [$box yMin]
+}
+
 proc inst_center {inst} {
     set box [$inst getBBox]
     list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]

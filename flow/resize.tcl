@@ -1,4 +1,4 @@
-source flow/load.tcl
+source flow/backend_load.tcl
 read_stage 6_place_global
 
 # port buffers
@@ -29,6 +29,9 @@ foreach pattern $buffered_ports {
 }
 set_dont_touch [get_cells $port_buffers]
 puts "port buffers: [llength $port_buffers]"
+
+source flow/reset_tree.tcl
+
 estimate_parasitics -placement
 
 # slew, capacitance and fan-out, which also builds the scan_en tree

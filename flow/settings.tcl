@@ -145,6 +145,12 @@ set link_region_inset 60.0
 set buffered_ports {loc_* *_rst_n test_mode scan_en scan_in* scan_out*}
 set port_buffer sky130_fd_sc_hd__buf_4
 
+# reset tree
+set reset_ports {core_rst_n tx_rst_n rxa_rst_n rxb_rst_n}
+set reset_buffer sky130_fd_sc_hd__buf_8
+set reset_buffer_distance 450.0
+set reset_group_reach 400.0
+
 # reports
 set report_path_count 10
 set congestion_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
