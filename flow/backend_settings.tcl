@@ -30,10 +30,11 @@ set clock_buffer_distance 400.0
 set core_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set core_tap_buffer sky130_fd_sc_hd__clkbuf_16
 # A core tap's tree over about 550 sinks took three levels at ss, and one over 2,200 sinks took eight.
-set core_tap_sinks 700
+set core_tap_sinks 500
 set core_tap_delay sky130_fd_sc_hd__clkbuf_2
 set core_tap_tolerance 0.1
 set core_tap_stages 8
+set core_gate_reach 150.0
 
 set test_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16

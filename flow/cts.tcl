@@ -814,30 +814,67 @@ foreach inst [[block] getInsts] {
 set west_edge [tcl::mathfunc::max {*}$west_edge]
 set east_edge [tcl::mathfunc::min {*}$east_edge]
 set columns {}
+set gates {}
 foreach iterm $core_sinks {
     lassign [iterm_center $iterm] x y
+    if {[cell_is is_clock_gate [$iterm getInst]]} {
+        lappend gates [list $iterm $x $y]
+        continue
+    }
     set column [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "middle")}]
     dict lappend columns $column [list $iterm $x $y]
 }
-set core_box [[block] getCoreArea]
-set middle_x $die_middle
-set middle_y [um [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
 set trunk [new_inst $core_trunk_inverter core_clk_trunk_root_inverter]
 set trunk_net [new_net core_clk_trunk_root_net]
 connect [master_pin $trunk A] $core_root
 connect [master_pin $trunk Y] $trunk_net
+set core_box [[block] getCoreArea]
+set middle_x $die_middle
+set middle_y [um [expr {([$core_box yMin] + [$core_box yMax]) / 2}]]
 lassign [inst_center [[net_driver $core_root] getInst]] mux_x mux_y
 place_near $trunk $mux_x [expr {$mux_y + 5.0}]
 lappend built_insts $trunk
 lappend built_nets $core_root $trunk_net
+
+# a tap at the sink nearest the middle of its sinks, which lies in a row and not on a memory
+proc core_tap {name hub_net members} {
+    global core_tap_buffer built_insts
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 1]}]
+        set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set center_x [expr {$sum_x / [llength $members]}]
+    set center_y [expr {$sum_y / [llength $members]}]
+    set nearest [lindex [lsort -real -index 0 [lmap member $members {
+        list [expr {abs([lindex $member 1] - $center_x) + abs([lindex $member 2] - $center_y)}] {*}[lrange $member 1 2]
+    }]] 0]
+    set tap [new_inst $core_tap_buffer ${name}_buffer]
+    set tap_net [new_net ${name}_net]
+    connect [master_pin $tap A] $hub_net
+    connect [master_pin $tap X] $tap_net
+    foreach member $members {
+        connect [lindex $member 0] $tap_net
+    }
+    $tap setPlacementStatus PLACED
+    $tap setLocation [dbu [lindex $nearest 1]] [dbu [lindex $nearest 2]]
+    lappend built_insts $tap
+    return $tap_net
+}
+
+# Patches are cut in halves across their longer side until each holds at most core_tap_sinks sinks. Bands
+# across a whole memory column gave the builder runs of a millimetre under one tap, and six levels.
 set core_taps {}
+set patch_taps {}
+set hubs {}
 dict for {column members} $columns {
     set tap_count [expr {int(ceil([llength $members] / double($core_tap_sinks)))}]
     set strip_count [expr {max(1, int(round(sqrt($tap_count / 2.0))))}]
     set strip_size [expr {int(ceil([llength $members] / double($strip_count)))}]
     set by_x [lsort -real -index 1 $members]
     for {set strip 0} {$strip < $strip_count} {incr strip} {
-        set by_y [lsort -real -index 2 [lrange $by_x [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]]
+        set strip_members [lrange $by_x [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
         set hub [new_inst $core_trunk_inverter core_clk_trunk_${column}${strip}_inverter]
         set hub_net [new_net core_clk_trunk_${column}${strip}_net]
         connect [master_pin $hub A] $trunk_net
@@ -846,38 +883,65 @@ dict for {column members} $columns {
         $hub setLocation [dbu $middle_x] [dbu $middle_y]
         lappend built_insts $hub
         lappend built_nets $hub_net
-        set patch_count [expr {int(ceil([llength $by_y] / double($core_tap_sinks)))}]
-        set patch_size [expr {int(ceil([llength $by_y] / double($patch_count)))}]
-        for {set patch 0} {$patch < $patch_count} {incr patch} {
-            set part [lrange $by_y [expr {$patch * $patch_size}] [expr {($patch + 1) * $patch_size - 1}]]
-            if {[llength $part] == 0} continue
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach member $part {
-                set sum_x [expr {$sum_x + [lindex $member 1]}]
-                set sum_y [expr {$sum_y + [lindex $member 2]}]
+        lappend hubs [list $hub_net [lindex $strip_members 0 1] [lindex $strip_members end 1]]
+        set open [list $strip_members]
+        set patches {}
+        while {[llength $open] > 0} {
+            set part [lindex $open 0]
+            set open [lrange $open 1 end]
+            if {[llength $part] <= $core_tap_sinks} {
+                lappend patches $part
+                continue
             }
-            set center_x [expr {$sum_x / [llength $part]}]
-            set center_y [expr {$sum_y / [llength $part]}]
-            # The tap stands at the sink nearest the middle, which lies in a row and not on a memory. Rows are
-            # split by the memories, so the nearest row by height alone may lie across one.
-            set nearest [lindex [lsort -real -index 0 [lmap member $part {
-                list [expr {abs([lindex $member 1] - $center_x) + abs([lindex $member 2] - $center_y)}] {*}[lrange $member 1 2]
-            }]] 0]
-            set name core_clk_tap_${column}${strip}_$patch
-            set tap [new_inst $core_tap_buffer ${name}_buffer]
-            set tap_net [new_net ${name}_net]
-            connect [master_pin $tap A] $hub_net
-            connect [master_pin $tap X] $tap_net
-            foreach member $part {
-                connect [lindex $member 0] $tap_net
-            }
-            $tap setPlacementStatus PLACED
-            $tap setLocation [dbu [lindex $nearest 1]] [dbu [lindex $nearest 2]]
-            lappend built_insts $tap
+            set xs [lmap member $part {lindex $member 1}]
+            set ys [lmap member $part {lindex $member 2}]
+            set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $part]
+            set half [expr {[llength $sorted] / 2}]
+            lappend open [lrange $sorted 0 $half-1] [lrange $sorted $half end]
+        }
+        set patch 0
+        foreach part $patches {
+            set tap_net [core_tap core_clk_tap_${column}${strip}_$patch $hub_net $part]
             lappend core_taps $tap_net
+            lappend patch_taps $tap_net
+            incr patch
         }
     }
+}
+
+# gate taps
+# Each group of clock gates gets a tap of its own beside it, which drives the gates directly, so that a gated
+# register lies no deeper than the tree behind its gate. Under a patch tap a gate stood behind two levels of
+# the patch's tree, and its registers were the latest of the core.
+set gate_groups {}
+foreach gate [lsort -real -index 1 $gates] {
+    lassign $gate iterm x y
+    set joined 0
+    for {set index 0} {$index < [llength $gate_groups]} {incr index} {
+        set first [lindex $gate_groups $index 0]
+        if {abs($x - [lindex $first 1]) + abs($y - [lindex $first 2]) <= $core_gate_reach} {
+            lset gate_groups $index [concat [lindex $gate_groups $index] [list $gate]]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend gate_groups [list $gate]
+    }
+}
+set group 0
+foreach members $gate_groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set hub [lindex [lsort -real -index 0 [lmap entry $hubs {
+        lassign $entry net left right
+        list [expr {max(0.0, $left - $x, $x - $right)}] $net
+    }]] 0 1]
+    set tap_net [core_tap core_clk_gate_tap_$group $hub $members]
+    lappend built_nets $tap_net
+    lappend core_taps $tap_net
+    incr group
 }
 detailed_placement
 foreach inst $built_insts {
@@ -930,21 +994,28 @@ clock_tree_synthesis -clk_nets $gated -root_buf $clock_root_buffer \
 clock_tree_synthesis -clk_nets [lrange $roots [llength $core_taps] end] -root_buf $clock_root_buffer \
     -buf_list $clock_buffers -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
-clock_tree_synthesis -clk_nets [lrange $roots 0 [llength $core_taps]-1] -root_buf $clock_root_buffer \
+clock_tree_synthesis -clk_nets [lmap net $patch_taps {$net getName}] -root_buf $clock_root_buffer \
     -buf_list $clock_buffers -max_skew $clock_max_skew \
     -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
 
 # memory clock pins on the register tree
-# Each pin joins the leaf net of the core tree whose driver stands nearest to it.
+# Each pin joins the leaf net of the core tree whose driver stands nearest to it. Nets behind clock gates and
+# those that drive the gates are left out.
+set behind_gates {}
+foreach inst [[block] getInsts] {
+    if {![cell_is is_clock_gate $inst]} continue
+    lassign [loads_through_buffers [output_of $inst]] loads buffers
+    lappend behind_gates [output_of $inst] {*}[lmap buffer $buffers {output_of $buffer}]
+}
 set leaves {}
 set memory_report {}
 set memory_leaves {}
 foreach net [[block] getNets] {
     set driver [net_driver $net]
-    if {$driver eq "" || ![cell_is is_buffer [$driver getInst]]} continue
+    if {$driver eq "" || ![cell_is is_buffer [$driver getInst]] || $net in $behind_gates} continue
     set sinks 0
     foreach iterm [net_loads $net] {
-        if {[cell_is is_sequential [$iterm getInst]]} {
+        if {[cell_is is_sequential [$iterm getInst]] && ![cell_is is_clock_gate [$iterm getInst]]} {
             incr sinks
         }
     }
