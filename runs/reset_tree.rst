@@ -81,4 +81,12 @@ The layout before is that of the final sign-off, read from its DEF and sign-off 
 
 On the new layout the only hold fix on a reset branch is a clkdlybuf4s50_1 (hold8290, 0.89 ns at ss) on the last net of the core synchronizer's branch, in front of its two flops. The assertion path to those flops is 1.94 ns at ss against the 5 ns bound. No path to a receive or transmit corner carries a delay cell.
 
-What was not run: the full sign-off, the bench and the scan shift simulation on the new layout. ``signoff run --only slack,electrical`` was started on it and is reported separately. The worst func-mode setup at ss is now the transmit window (-0.120 ns at txb_cad[0]), which this change does not touch. The shift-mode margins at ff are smaller than before on the status synchronizers' first stages (+0.173 ns), since these loads now sit on short branches of their own.
+What was not run: the full sign-off, the bench and the scan shift simulation on the new layout. ``signoff run --only slack,electrical`` on it passed electrical and failed slack on the transmit pins alone:
+
+::
+
+    fail output_hold/func/ss_100C_1v60: -0.075048 ns (at least 0), tx_clk to txa_ctl; 18 of 94 endpoints miss
+    fail output_setup/func/ss_100C_1v60: -0.094531 ns (at least 0), tx_clk to txb_cad[0]; 18 of 94 endpoints miss
+    fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row (the reset path)
+
+The transmit hold at ss passed at +0.001 ns in the final sign-off. Its trims are chosen at the clock tree stage on placement parasitics, and the changed placement moved them, so this miss is new and open. The worst func-mode setup at ss is now the transmit window (-0.120 ns at txb_cad[0]), which this change does not touch. The shift-mode margins at ff are smaller than before on the status synchronizers' first stages (+0.173 ns), since these loads now sit on short branches of their own.
