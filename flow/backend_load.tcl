@@ -489,7 +489,13 @@ proc tx_set_trim {clock side masters} {
     set root [[block] findInst ${clock}_${side}_root_buffer]
     set port [output_of [[block] findInst ${clock}_port_buffer]]
     set old [tx_trim_cells $clock $side]
-    if {[lmap inst $old {[$inst getMaster] getName}] eq $masters} {
+    if {[llength $old] == [llength $masters]} {
+        foreach inst $old master $masters {
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst setDoNotTouch 0
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        }
         return $old
     }
     connect [master_pin $root A] $port

@@ -66,12 +66,13 @@ set rx_column_inset 1.5
 # transmit branches
 # Each branch is a strong inverter at the clock pins driving the run to the side's corner, where a select
 # chain and a complement chain of a lead and an inverter drive the nine lanes' gates. The leads are
-# chosen from these lists at the tree, the trims at the clock pins by the ECO stage from the second list.
-# A trim is a pair of clock inverters, whose sizes shift one edge against the other, or a clock buffer
-# for delay alone. The register trunks keep two strong buffer stages.
+# chosen from these lists at the tree. Each branch starts with a pair of clock inverters at the clock pins,
+# whose sizes the ECO stage chooses, since they set the delay and shift one edge against the other. The
+# register trunks keep two strong buffer stages.
 set tx_branch_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
 set tx_run_buffer sky130_fd_sc_hd__clkinv_16
 set tx_local_buffer sky130_fd_sc_hd__clkinv_16
+set tx_local_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_12}
 set tx_lanes_per_buffer 9
 # Plain buffers and inverters are among the leads, since their rise and fall differ otherwise than the clock
 # cells', which lets the two chains meet on both edges.
@@ -113,39 +114,24 @@ set layer_map $platform_dir/sky130hd.lyt
 set handoff_dir $build_dir/handoff
 
 # eco
-# The ECO stage reads sign-off's parasitics of the finished layout, which a run of the slack check leaves here.
-# It moves each side's transmit window with the trims below and with these sizes of the forwarded clock's
-# cells, which give steps of 10 to 100 ps.
-set eco_parasitics $build_dir/eco_signoff/parasitics
+# Each ECO round moves each side's transmit window with the trims below and with these sizes of the forwarded
+# clock's cells, which give steps of 10 to 100 ps.
 set tx_window_candidates 40
 set eco_reach 30.0
 set tx_window_sizes {
     tx_clk90 out_gate {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8}
-    tx_clk90 select_lead {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    tx_clk90 select_lead {
+        sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+        sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+    }
     tx_clk90 output {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
 }
-set tx_trims {
-    {}
-    sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_8}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_1}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_2}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
+set tx_trim_slot {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
+set tx_trims {}
+foreach first {1 2 4 8 16} {
+    foreach second {1 2 4 8 16} {
+        lappend tx_trims [list sky130_fd_sc_hd__clkinv_$first sky130_fd_sc_hd__clkinv_$second]
+    }
 }
 
 # measurements

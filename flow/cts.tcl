@@ -687,15 +687,24 @@ foreach side {a b} {
 # chains being copies of the lanes'. The branches take no trim here: the forwarded clock's delay against the
 # lanes depends on the two long runs as routed, so the trims are chosen by the ECO stage from sign-off's
 # parasitics.
-proc set_lead {clock side kind master} {
+proc set_lead {clock side kind masters} {
     global tx_structures db
     set index [expr {$kind eq "select" ? 0 : 1}]
-    [lindex [dict get $tx_structures $side $clock leads] $index] swapMaster [$db findMaster $master]
+    set lead [lindex [dict get $tx_structures $side $clock leads] $index]
+    set last [[lindex [net_loads [output_of $lead]] 0] getInst]
+    $lead swapMaster [$db findMaster [lindex $masters 0]]
+    $last swapMaster [$db findMaster [lindex $masters 1]]
 }
 set lead_options {}
-foreach kind {select complement} masters [list $tx_select_leads $tx_complement_leads] \
+foreach kind {select complement} leads [list $tx_select_leads $tx_complement_leads] \
     paths {{rise rise fall fall} {rise fall fall rise}} {
-    foreach master $masters {
+    set chains {}
+    foreach lead $leads {
+        foreach local $tx_local_buffers {
+            lappend chains [list $lead $local]
+        }
+    }
+    foreach master $chains {
         foreach side {a b} {
             set_lead tx_clk $side $kind $master
         }
@@ -725,13 +734,19 @@ foreach side {a b} {
         set_lead $clock $side complement $complement_master
     }
 }
+# Each branch starts with a pair of clock inverters at the clock pins, which the ECO stage sizes.
+foreach clock {tx_clk tx_clk90} {
+    foreach side {a b} {
+        lappend built_insts {*}[tx_set_trim $clock $side $tx_trim_slot]
+    }
+}
 estimate_parasitics -placement
-puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each lead, the earliest and latest delay"
+puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each lead and local inverter, the earliest and latest delay"
 puts $summary "of the transitions that pass it, after the rising and the falling edge of tx_clk"
 foreach side {a b} {
     foreach kind {select complement} {
         dict for {master data} [dict get $lead_options $side $kind] {
-            puts $summary [format "side %s, %s lead %-10s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
+            puts $summary [format "side %s, %s chain %-20s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
                 [lmap value $data {format %.3f $value}]]
         }
     }
@@ -740,7 +755,7 @@ puts $summary "chosen, with the output checks at these estimates (setup and hold
 foreach side {a b} {
     lassign [dict get $lead_choice $side] spread select_master complement_master
     lassign [tx_window $side ss] data clock
-    puts $summary [format "side %s, leads %s and %s: checks %s" $side [string map {sky130_fd_sc_hd__ ""} $select_master] \
+    puts $summary [format "side %s, chains %s and %s: checks %s" $side [string map {sky130_fd_sc_hd__ ""} $select_master] \
         [string map {sky130_fd_sc_hd__ ""} $complement_master] [lmap value [tx_checks $data $clock] {format %.3f $value}]]
 }
 close $summary
