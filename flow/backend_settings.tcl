@@ -31,9 +31,17 @@ set core_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set core_tap_buffer sky130_fd_sc_hd__clkbuf_16
 # A core tap's tree over about 550 sinks took three levels at ss, and one over 2,200 sinks took eight.
 set core_tap_sinks 500
+# A patch of 117 sinks along 900 um of the south edge took four levels.
+set core_tap_span 400.0
+set core_patch_least 16
+set core_cut_gap 100.0
+set core_hub_buffer sky130_fd_sc_hd__clkbuf_16
+set core_hub_taps 4
+set core_hub_span 400.0
 set core_tap_delay sky130_fd_sc_hd__clkbuf_2
 set core_tap_tolerance 0.1
-set core_tap_stages 8
+# The tap of a memory clock pin takes up to nine stages.
+set core_tap_stages 10
 set core_gate_reach 150.0
 
 set test_branch_buffer sky130_fd_sc_hd__clkbuf_8

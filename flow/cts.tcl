@@ -794,10 +794,10 @@ foreach inst [[block] getInsts] {
 
 # core clock trunk
 # The core registers spread over the die from a root at the middle of its south edge, and a tree built from
-# there spent levels and long runs on the distance alone. Clock inverters carry the clock from the test mux
-# to the middle of the die and on to three columns, the two memory groups and the logic between them. Each
-# column is cut into strips, each driven by an inverter of its own, and each strip into patches, where a
-# buffer amid the patch's sinks starts a tree of its own.
+# there spent levels and long runs on the distance alone. The sinks of each of three columns (the two memory
+# groups and the logic between them) are cut into compact patches, each with a buffer (tap) amid it where the
+# tree builder starts. The taps are gathered in groups of a few under a hub buffer amid them, and every hub
+# gets a run of its own from a buffer beside the root or at the middle of the die, whichever is nearer.
 lassign [loads_through_buffers $core_root] core_sinks buffers
 remove_buffer_chain $core_root $buffers
 set west_edge {}
@@ -815,10 +815,15 @@ set west_edge [tcl::mathfunc::max {*}$west_edge]
 set east_edge [tcl::mathfunc::min {*}$east_edge]
 set columns {}
 set gates {}
+set memories {}
 foreach iterm $core_sinks {
     lassign [iterm_center $iterm] x y
     if {[cell_is is_clock_gate [$iterm getInst]]} {
         lappend gates [list $iterm $x $y]
+        continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend memories [list $iterm $x $y]
         continue
     }
     set column [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "middle")}]
@@ -836,17 +841,20 @@ place_near $trunk $mux_x [expr {$mux_y + 5.0}]
 lappend built_insts $trunk
 lappend built_nets $core_root $trunk_net
 
-# a tap at the sink nearest the middle of its sinks, which lies in a row and not on a memory
-proc core_tap {name hub_net members} {
-    global core_tap_buffer built_insts
+proc center_of {members} {
     set sum_x 0.0
     set sum_y 0.0
     foreach member $members {
         set sum_x [expr {$sum_x + [lindex $member 1]}]
         set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
-    set center_x [expr {$sum_x / [llength $members]}]
-    set center_y [expr {$sum_y / [llength $members]}]
+    list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+}
+
+# a tap at the sink nearest the middle of its sinks, which lies in a row and not on a memory
+proc core_tap {name hub_net members} {
+    global core_tap_buffer built_insts
+    lassign [center_of $members] center_x center_y
     set nearest [lindex [lsort -real -index 0 [lmap member $members {
         list [expr {abs([lindex $member 1] - $center_x) + abs([lindex $member 2] - $center_y)}] {*}[lrange $member 1 2]
     }]] 0]
@@ -863,58 +871,109 @@ proc core_tap {name hub_net members} {
     return $tap_net
 }
 
-# Patches are cut in halves across their longer side until each holds at most core_tap_sinks sinks. Bands
-# across a whole memory column gave the builder runs of a millimetre under one tap, and six levels.
+# Parts are cut in two until each holds at most the limit of members and spans at most the limit of length.
+# The cut goes through the widest gap between neighbouring members on either axis that leaves at least the
+# given count on each side, or across the middle of the longer side where no gap is wider than core_cut_gap.
+# Cut at the middle alone, a memory column put the registers below a memory and those above it under one
+# tap, whose tree took five levels.
+proc cut_parts {members limit least span} {
+    global core_cut_gap
+    set open [list $members]
+    set parts {}
+    while {[llength $open] > 0} {
+        set part [lindex $open 0]
+        set open [lrange $open 1 end]
+        set sorted_x [lsort -real -index 1 $part]
+        set sorted_y [lsort -real -index 2 $part]
+        set span_x [expr {[lindex $sorted_x end 1] - [lindex $sorted_x 0 1]}]
+        set span_y [expr {[lindex $sorted_y end 2] - [lindex $sorted_y 0 2]}]
+        if {[llength $part] <= $limit && ([llength $part] < 2 * $least || max($span_x, $span_y) <= $span)} {
+            lappend parts $part
+            continue
+        }
+        set best_gap 0.0
+        set best {}
+        foreach axis {1 2} sorted [list $sorted_x $sorted_y] {
+            for {set index $least} {$index <= [llength $sorted] - $least} {incr index} {
+                set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+                if {$gap > $best_gap} {
+                    set best_gap $gap
+                    set best [list $sorted $index]
+                }
+            }
+        }
+        if {$best_gap < $core_cut_gap} {
+            set best [list [expr {$span_x > $span_y ? $sorted_x : $sorted_y}] [expr {[llength $part] / 2}]]
+        }
+        lassign $best sorted index
+        lappend open [lrange $sorted 0 $index-1] [lrange $sorted $index end]
+    }
+    return $parts
+}
+
+# run sources
+# One inverter for each column, driving the runs to all its hubs, gave the far hubs edges of 0.68 ns at ss,
+# and the hubs of the south band lie up to 1,750 um from the middle of the die.
+set sources {}
+foreach {name x y} [list center $middle_x $middle_y south $mux_x [expr {$mux_y + 10.0}]] {
+    set inst [new_inst $core_trunk_inverter core_clk_trunk_${name}_inverter]
+    set net [new_net core_clk_trunk_${name}_net]
+    connect [master_pin $inst A] $trunk_net
+    connect [master_pin $inst Y] $net
+    place_on_row $inst $x $y
+    lappend built_insts $inst
+    lappend built_nets $net
+    lappend sources [list $net $x $y]
+}
+proc core_run {name x y} {
+    global core_hub_buffer sources built_insts built_nets
+    lassign [lindex [lsort -real -index 0 [lmap source $sources {
+        lassign $source net source_x source_y
+        list [expr {abs($source_x - $x) + abs($source_y - $y)}] $net $source_x $source_y
+    }]] 0] distance source_net source_x source_y
+    set run [new_inst $core_hub_buffer ${name}_buffer]
+    set run_net [new_net ${name}_net]
+    connect [master_pin $run A] $source_net
+    connect [master_pin $run X] $run_net
+    place_on_row $run $source_x $source_y
+    lappend built_insts $run
+    lappend built_nets $run_net
+    return $run_net
+}
+
+# patches, hubs and taps
 set core_taps {}
 set patch_taps {}
-set hubs {}
 dict for {column members} $columns {
-    set tap_count [expr {int(ceil([llength $members] / double($core_tap_sinks)))}]
-    set strip_count [expr {max(1, int(round(sqrt($tap_count / 2.0))))}]
-    set strip_size [expr {int(ceil([llength $members] / double($strip_count)))}]
-    set by_x [lsort -real -index 1 $members]
-    for {set strip 0} {$strip < $strip_count} {incr strip} {
-        set strip_members [lrange $by_x [expr {$strip * $strip_size}] [expr {($strip + 1) * $strip_size - 1}]]
-        set hub [new_inst $core_trunk_inverter core_clk_trunk_${column}${strip}_inverter]
-        set hub_net [new_net core_clk_trunk_${column}${strip}_net]
-        connect [master_pin $hub A] $trunk_net
-        connect [master_pin $hub Y] $hub_net
-        $hub setPlacementStatus PLACED
-        $hub setLocation [dbu $middle_x] [dbu $middle_y]
+    set patches [lmap part [cut_parts $members $core_tap_sinks $core_patch_least $core_tap_span] {
+        list $part {*}[center_of $part]
+    }]
+    set group 0
+    foreach taps [cut_parts $patches $core_hub_taps 1 $core_hub_span] {
+        lassign [center_of $taps] x y
+        set hub [new_inst $core_hub_buffer core_clk_hub_${column}${group}_buffer]
+        set hub_net [new_net core_clk_hub_${column}${group}_net]
+        connect [master_pin $hub A] [core_run core_clk_run_${column}${group} $x $y]
+        connect [master_pin $hub X] $hub_net
+        place_on_row $hub $x $y
         lappend built_insts $hub
         lappend built_nets $hub_net
-        lappend hubs [list $hub_net [lindex $strip_members 0 1] [lindex $strip_members end 1]]
-        set open [list $strip_members]
-        set patches {}
-        while {[llength $open] > 0} {
-            set part [lindex $open 0]
-            set open [lrange $open 1 end]
-            if {[llength $part] <= $core_tap_sinks} {
-                lappend patches $part
-                continue
-            }
-            set xs [lmap member $part {lindex $member 1}]
-            set ys [lmap member $part {lindex $member 2}]
-            set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-            set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $part]
-            set half [expr {[llength $sorted] / 2}]
-            lappend open [lrange $sorted 0 $half-1] [lrange $sorted $half end]
-        }
         set patch 0
-        foreach part $patches {
-            set tap_net [core_tap core_clk_tap_${column}${strip}_$patch $hub_net $part]
+        foreach entry $taps {
+            set tap_net [core_tap core_clk_tap_${column}${group}_$patch $hub_net [lindex $entry 0]]
             lappend core_taps $tap_net
             lappend patch_taps $tap_net
             incr patch
         }
+        incr group
     }
 }
 
 # gate taps
 # Each group of clock gates gets a tap of its own beside it, which drives the gates directly, so that a gated
 # register lies no deeper than the tree behind its gate. Under a patch tap a gate stood behind two levels of
-# the patch's tree, and its registers were the latest of the core.
+# the patch's tree, and its registers were the latest of the core. The gate taps take runs of their own
+# like the hubs, since a tap below a hub left the gated registers a stage later than the patches.
 set gate_groups {}
 foreach gate [lsort -real -index 1 $gates] {
     lassign $gate iterm x y
@@ -933,15 +992,24 @@ foreach gate [lsort -real -index 1 $gates] {
 }
 set group 0
 foreach members $gate_groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-    set hub [lindex [lsort -real -index 0 [lmap entry $hubs {
-        lassign $entry net left right
-        list [expr {max(0.0, $left - $x, $x - $right)}] $net
-    }]] 0 1]
-    set tap_net [core_tap core_clk_gate_tap_$group $hub $members]
+    set tap_net [core_tap core_clk_gate_tap_$group [core_run core_clk_gate_run_$group {*}[center_of $members]] $members]
     lappend built_nets $tap_net
     lappend core_taps $tap_net
     incr group
+}
+
+# memory taps
+# A memory clock pin that keeps no register leaf near it gets a tap and a run of its own. Inside a patch it
+# stood at the end of a long branch of the patch's tree and was its latest sink, and a tap on the nearest hub
+# gave that hub runs of up to 900 um more to drive.
+set index 0
+foreach member $memories {
+    lassign $member iterm x y
+    set tap_net [core_tap core_clk_memory_tap_$index [core_run core_clk_memory_run_$index $x $y] [list $member]]
+    place_on_row [[net_driver $tap_net] getInst] $x $y
+    lappend built_nets $tap_net
+    lappend core_taps $tap_net
+    incr index
 }
 detailed_placement
 foreach inst $built_insts {
@@ -997,6 +1065,20 @@ clock_tree_synthesis -clk_nets [lrange $roots [llength $core_taps] end] -root_bu
 clock_tree_synthesis -clk_nets [lmap net $patch_taps {$net getName}] -root_buf $clock_root_buffer \
     -buf_list $clock_buffers -max_skew $clock_max_skew \
     -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
+
+# The builder starts each patch's tree with a root buffer of its own beside the tap, which drives nothing
+# else. It is taken out and the tap drives the tree's first level, a stage less.
+foreach net $patch_taps {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || ![cell_is is_buffer [[lindex $loads 0] getInst]]} continue
+    set root [[lindex $loads 0] getInst]
+    set output [output_of $root]
+    foreach iterm [net_loads $output] {
+        connect $iterm $net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $output
+}
 
 # memory clock pins on the register tree
 # Each pin joins the leaf net of the core tree whose driver stands nearest to it. Nets behind clock gates and
@@ -1068,7 +1150,7 @@ proc tap_sample {net} {
                 set inst [$iterm getInst]
                 if {[cell_is is_clock_gate $inst]} {
                     lappend next [output_of $inst]
-                } elseif {[cell_is is_sequential $inst] || [cell_is is_macro $inst]} {
+                } elseif {[cell_is is_sequential $inst] || [[$inst getMaster] isBlock]} {
                     if {!$taken} {
                         lappend pins [sta_pin $iterm]
                         set taken 1
