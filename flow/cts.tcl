@@ -1001,7 +1001,7 @@ foreach members $gate_groups {
 # memory taps
 # A memory clock pin that keeps no register leaf near it gets a tap and a run of its own. Inside a patch it
 # stood at the end of a long branch of the patch's tree and was its latest sink, and a tap on the nearest hub
-# gave that hub runs of up to 900 um more to drive.
+# gave that hub runs of up to 1,100 um more to drive.
 set index 0
 foreach member $memories {
     lassign $member iterm x y
