@@ -30,6 +30,14 @@ sources.VSS = [
     ["met5", 1.0, 1260.88], ["met5", 3169.32, 1260.88], ["met5", 1.0, 1360.88], ["met5", 3169.32, 1360.88],
 ]
 
+# The bench's own list is full at twelve runs, so the protocol models' counterexamples run as a second list of the
+# same bench.
+[[extra_bench]]
+top = "frombork_htt_tb"
+files = ["model/htt_model.sv", "tb/htt_bench.sv", "tb/htt_link_partner.sv", "tb/htt_hub.sv", "tb/frombork_htt_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=model_m1", "+test=model_m2", "+test=model_m3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
