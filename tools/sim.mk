@@ -9,11 +9,12 @@ SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 	|| { ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg.sv$$'; })
 SIM_BENCH := model/htt_model.sv tb/htt_bench.sv tb/htt_link_partner.sv tb/htt_hub.sv tb/frombork_htt_tb.sv
 
-# the runs of the sign-off bench, as NAME:PLUSARGS
+# the runs of the sign-off bench and its second list, as NAME:PLUSARGS
 SIM_RUNS := workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix:+test=ordering,+seed=5 \
 	config:+test=config local:+test=local insertion:+test=insertion errors:+test=errors \
 	end_of_chain:+test=end_of_chain resets:+test=resets,+seed=3 reset_forward:+test=reset_forward \
-	reset_claim:+test=reset_claim reset_fifo:+test=reset_fifo
+	reset_claim:+test=reset_claim reset_fifo:+test=reset_fifo \
+	model_m1:+test=model_m1 model_m2:+test=model_m2 model_m3:+test=model_m3
 SIM_NAMES := $(foreach run,$(SIM_RUNS),$(firstword $(subst :, ,$(run))))
 
 # four-state run from X, and a run from a random two-state start of the design
