@@ -56,12 +56,12 @@ The plan was reviewed before design work by working concrete cases through it. T
      - tx_clk and tx_clk90 share no path, so 5% derate applies to both in full. Branches to mid-height of the west edge through two muxes fail setup by 0.36 ns and hold by 0.55 ns at ss.
      - serious
      - Link pins and tx_phy at the southern end of each edge, both clock pins at the south middle, no mux on the output select or TXCLK path, matched strong-buffer chains, a deliberate TXCLK delay of about 50 ps, branch delay under 1.3 ns.
-     - per-lane skew report at ss and ff, sign-off timing of the TX ports (not yet run)
+     - In the run of the final sign-off and RTL freeze, the per-lane skew report puts all 18 transmit lanes within -0.126 to +0.072 ns at ss and -0.047 to +0.026 ns at ff without derates. Sign-off's transmit window fails setup at ss (-0.131 ns, 18 of 94 endpoints) and tt (-0.018 ns), open under D1.
    * - R10
      - Mux-D scan flops and a mux2 test mux leave each receive lane a 110 ps window for its clock minus data offset.
      - serious
      - Capture flops without a scan mux, receive test muxes with equal rise and fall delays, data delays built from the clock branch's cell types.
-     - per-lane skew report, sign-off timing of the RX ports (not yet run)
+     - In the run of the final sign-off and RTL freeze, the per-lane skew report puts all 18 receive lanes within +0.027 to +0.064 ns at ss and +0.009 to +0.038 ns at ff. Sign-off's slack check has no receive port endpoint that misses setup or hold at ss, tt or ff.
    * - R11
      - The read port's address pins lie on three edges of the macro, which adds about 0.35 ns to the arbiter's cycle if the address logic sits on one side.
      - minor
@@ -189,7 +189,7 @@ Findings of the testbench
 Findings of the protocol models
 -------------------------------
 
-The protocol models' counterexamples are described with their scenarios in Protocol models. The fix column gives the rule that the models check. The three scenarios are not yet testbench runs of their own, so that the RTL is held to M2 and M3 only by the bench's existing reset and end-of-chain runs.
+The protocol models' counterexamples are described with their scenarios in Protocol models. The fix column gives the rule that the models check. Each scenario is a testbench run of its own, which passes on the design and failed on a copy of the RTL without the fix.
 
 .. list-table::
    :header-rows: 1
@@ -204,14 +204,14 @@ The protocol models' counterexamples are described with their scenarios in Proto
      - The rest of a packet cut off by a far link down arrives after the link is up again and lands where a control dword is due.
      - serious
      - The rest is dropped up to the packet's last dword (as D8).
-     - message model; scenario not yet a bench run
+     - message model, ``model_m1``
    * - M2
      - A receiver abort that looks only at the registered started bit frees an entry that the arbiter picks in the same cycle.
      - serious
      - An entry picked in the abort's cycle counts as started and is filled.
-     - arbiter model; scenario not yet a bench run
+     - arbiter model, ``model_m2``
    * - M3
      - The end-of-chain drain frees a posted packet's entry while its data is still arriving.
      - serious
      - The drain takes a far head only once its last dword is stored.
-     - message model; scenario not yet a bench run
+     - message model, ``model_m3``

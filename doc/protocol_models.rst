@@ -182,24 +182,24 @@ One question is left open in the specification. The Interface specification, sec
 Testbench cases
 ---------------
 
-Each counterexample becomes a testbench case.
+Each counterexample is a testbench run of its own, named in the first column.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 54 40
+   :widths: 12 50 38
 
-   * - rule
+   * - rule, run
      - scenario
      - expected
-   * - M1
+   * - M1, ``model_m1``
      - Partner A sends a 64-byte WRP for the far side and holds its data back with NOPs after the command. Once the command has left on txb, rxb_rst_n is asserted for its minimum length and released. Link B trains again before partner A sends the data.
      - txb carries no data dword before the next command after training, the write is not delivered on B, partner A gets its credits back, and later packets are forwarded.
-   * - M2
-     - With link B up and credits held, partner A sends a WRP with data for the far side. rxa_rst_n is asserted so that the core sees side A go down in each cycle from the write's command to its first dword on txb, one run per cycle.
-     - In every run the write is ended on B with zero filler and a stomped CRC, or not sent at all. No dword of a later packet appears inside it, and every entry and credit is released.
-   * - M3
-     - Partner A sends a WRN type-0 write that sets EndOfChain B, followed at once by a 64-byte WRP for the far side whose data it holds back with NOPs until config_regs has performed the write.
-     - The WRP is not sent on B, its data is stored and dropped, its credits are released once, and the next packets on A and their credits are correct.
+   * - M2, ``model_m2``
+     - With link B up and credits held, partner A sends a WRP with data for the far side. rxa_rst_n is asserted once per core cycle from the write's first bit on A to its first bit on B, as measured on a first write, one write per cycle.
+     - Each write is ended on B with zero filler and a stomped CRC, or not sent at all. No dword of a later packet appears inside it, and every entry and credit is released.
+   * - M3, ``model_m3``
+     - Partner B holds its posted buffers, so that posted writes for B wait in the far stream. Partner A sends a WRN type-0 write that sets EndOfChain B, followed at once by a 64-byte WRP for the far side whose data it holds back with NOPs until config_regs has performed the write.
+     - The WRP is not sent on B, and its credits do not return while its data is held back. Its data is stored and dropped, its credits are released once, and the next packets on A and their credits are correct.
 
 Checks seen to fail
 -------------------
