@@ -1,7 +1,7 @@
 Bench closure after RTL freeze
 ==============================
 
-The final sign-off left two simulator runs failing outside the sign-off bench, the protocol models' three counterexamples without bench runs of their own, and mutant 10 of the sign-off draw surviving. This record covers the bench and assertion work on the frozen RTL of commit a365657 that closed them, up to commit 9b8de09 for the bench and the run record's own commit. The only RTL change is in assertion code (commit 84f03fc), and synthesis gives a byte-identical netlist for it, so the final sign-off's layout is not affected.
+The final sign-off left two simulator runs failing outside the sign-off bench, the protocol models' three counterexamples without bench runs of their own, and mutant 10 of the sign-off draw surviving. This record covers the bench and assertion work on the frozen RTL of commit a365657 that closed them, up to commit fc9545e for the bench and the run record's own commit. The only RTL change is in assertion code (commit 84f03fc), and synthesis gives a byte-identical netlist for it, so the final sign-off's layout is not affected.
 
 The runs were made with ``make bench-sim`` (the simulator, four-state, plus the run from X and the run from a random two-state start), with Verilator builds of the bench as the sign-off command makes them, and with ``signoff run signoff/frombork_htt.toml --only bench,coverage`` and ``--only mutants``, each on 3 cores.
 
@@ -27,7 +27,7 @@ Assertions from a random start
 
 From a random two-state start, the simulator reported five failed immediate assertions at 2.5 ns, the first core_clk edge, in both buffer managers and in two order queues. The assertions were qualified by the synchronized core reset alone. Its synchronizer starts at a random value, and core_rst_n, low from time 0, gives no falling edge, so the synchronizer is cleared only at the first clock edge and the assertions sampled random state there. From start seed 11, tx_link's property on the second command dword, which had no qualifier, failed the same way.
 
-Each module with such checks (buffer_manager, order_queue, fwd_arbiter, tx_link) now keeps a flag that the first low level of its reset sets, and its checks need both the flag and the reset released (commit 84f03fc). The flag is read only by assertions. Synthesis of the changed RTL gives a netlist equal byte for byte to that of the frozen RTL, and Yosys, with the read options of the sign-off command's mutant run, keeps no latch for it. A scratch copy with an assertion that fails on every queue push still failed in the random-start run from 1442.5 ns on, so the checks act after reset.
+Each module with such checks (buffer_manager, order_queue, fwd_arbiter, tx_link) now keeps a flag that the first low level of its reset sets, and its checks need both the flag and the reset released (commit 84f03fc). The flag is read only by assertions. Synthesis of the changed RTL gives a netlist equal byte for byte to that of the frozen RTL and to the final sign-off's, and Yosys, with the read options of the sign-off command's mutant run, keeps no latch for it. A scratch copy with an assertion that fails on every queue push still failed in the random-start run from 1442.5 ns on, so the checks act after reset.
 
 With the assertions quiet, start seeds 4 and 10 showed the hub model counting a credit returned for channel 3 at 2.5 ns, sampled before the reset had acted. The hub model now judges the local port from the edge after the first one that finds core_rst_n asserted (commit b433755). The random-start run passes for start seeds 1 to 12, and test=reset_forward, reset_claim, reset_fifo, workload and config pass from start seed 7.
 
@@ -109,10 +109,10 @@ Results
      - all pass
    * - ``--only bench,coverage``
      - PASS in 94 s, 12 runs, lines 99.2%, branches 98.9%
-     - PASS in 203 s (Verilator's build on a loaded machine), the 12 runs take 4.7 s, plus 3 in the second list, lines 99.2%, branches 98.9%
+     - PASS in 159 s (mostly Verilator's build, on a machine shared with other jobs), the 12 runs take 4.2 s, plus 3 in the second list, lines 99.2%, branches 98.9%
    * - ``--only mutants``
      - PASS, 90% and 80% in control logic at the final sign-off, before the bench cases of commit a5581bd
-     - PASS in 287 s, 29 of 30 (96.7%) and 20 of 20 in control logic, survivor 10
+     - PASS in 256 s, 29 of 30 (96.7%) and 20 of 20 in control logic, survivor 10
 
 Open and unchecked
 ------------------
@@ -121,4 +121,4 @@ Open and unchecked
 - ``make bench`` runs the simulator's list, as ``make bench-sim`` does. The Verilator bench is run only by the sign-off command.
 - The duplicate that test=resets seed 1 showed is what the Interface specification asks for: a packet that reached the partner whole within the last core cycles before tx_rst_n is sent again. Whether a link partner may receive a response or a write twice is not decided by this record.
 - sram_256x32's assertion that a word is never read and written in one cycle has no reset to qualify it, so it can still fire at the first edge of a random start when both enables and both addresses start equal. It did not in start seeds 1 to 12.
-- The gate-level runs (gatesim) were not repeated, since the netlist did not change.
+- The gate-level check ran once, on the final sign-off's synthesized and routed netlists with the bench of commit 9b8de09, and passed (``PASS  gatesim      24 of 24 items passed, 583 s``). It does not run the second list, and it was not repeated after the last bench commit, which changed only comments and line lengths.
