@@ -190,12 +190,12 @@ The transmit branches were changed after the final sign-off of the frozen RTL (D
    * - W3
      - Another size of a root inverter moves the window by 0.22 ns at ss and slows the edge at the corner, which is no fine step.
      - minor
-     - The ECO stage sizes only the forwarded clock's lead, output gate and output buffer.
+     - The ECO stage sizes no root inverter. It sizes the inverter pairs at the clock pins, the lanes' chains at the corner and the forwarded clock's lead, output gate and output buffer.
      - ECO stage summary
    * - W4
      - The ECO stage needs sign-off's extracted parasitics, which a clean build does not hold, and its changes are routed again after the measurement.
      - minor
-     - Each ECO round runs sign-off's slack check on its input layout for the parasitics, and a second round measures the first round's result and corrects it. make signoff builds both from a clean checkout.
+     - Each ECO round runs sign-off's slack check on its input layout for the parasitics and makes its changes in place. Two more rounds correct what the routing of the one before moved, every result is measured from its own parasitics, and the best is the final layout. make signoff builds all of it from a clean checkout.
      - make signoff from a fresh clone
    * - W5
      - The plan named no exception for the paths from the rise and fall registers through the gates to the pins, which static timing would time against TXCLK.

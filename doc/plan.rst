@@ -394,7 +394,11 @@ Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, an
 
 The leads are chosen from clock and plain buffers and inverters, whose rise and fall delays differ in different ways, so that the two chains meet after both edges of tx_clk and not on one alone. What spread remains between them counts against the window.
 
-The deliberate delay d then depends on the difference between a side's two runs as they are routed, which placement estimates miss by up to 0.12 ns. It is therefore set after routing. The ECO stage runs sign-off's extraction on the finished layout, measures each side's window at ss from it, and moves the window with a trim at either clock pin (a clock buffer, or a pair of clock inverters that shifts one edge against the other) and with other sizes of the TXCLK lead, output gate and output buffer, which give steps of 10 to 100 ps. It routes the changed nets again, and sign-off checks the result once. The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
+Each branch starts with a pair of clock inverters at the clock pins, whose first inverter is small, since the clock's port buffer drives both sides' pairs.
+
+The deliberate delay d still depends on the difference between a side's two runs as they are routed, which placement estimates miss by up to 0.12 ns. It is therefore set after routing, by an ECO stage of three rounds. A round runs sign-off's extraction on its input layout and times each side's window at ss with those parasitics. It first resizes the lanes' select and complement chains, one cell at a time, for the widest window once d is set. It then sets d with the sizes of the two inverter pairs at the clock pins, which also shift one edge against the other, and of the TXCLK lead, output gate and output buffer, which give steps of 10 to 100 ps. Every change is made in place, so that the routed nets and their parasitics stand while the choices are timed. Each later round corrects what legalization and routing of the one before moved, every result is measured the same way, and the best is the final layout. Sign-off checks it once.
+
+The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
 
 SRAM read
 ---------

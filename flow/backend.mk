@@ -28,9 +28,10 @@ finish: route
 		-- $(layout_run) flow/finish.tcl
 
 # Each ECO round takes sign-off's parasitics of its input layout from a run of the slack check, which fails
-# while the window is still to be set, and moves the transmit window. The second round corrects what the
-# first one's estimates missed, and writes the final layout.
-define eco_round
+# while the window is still to be set, and moves the transmit window. Each later round corrects what the
+# legalization and routing of the one before moved. Every result is measured the same way, and the best
+# becomes the final layout.
+define eco_window
 	@$(STAGE) $(1)_parasitics --out $(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
 		--in $(B)/$(1).def $(SIGNOFF_CONFIG) signoff/frombork_htt.limits.toml $(CONSTRAINTS) \
 		-- sh -c 'signoff run $(SIGNOFF_CONFIG) -D layout=$(1) --only slack -j 8 --out $(B)/$(1)_signoff \
@@ -41,15 +42,26 @@ define eco_round
 		$(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
 		-- env ECO_FROM=$(1) ECO_PARASITICS=$(B)/$(1)_signoff/parasitics $(layout_run) flow/eco_window.tcl
 	@cat $(B)/reports/$(1)_window.txt
-	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def $(3) \
+endef
+define eco_round
+	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def \
 		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_window.tcl \
-		-- env ECO_FROM=$(1) ECO_TO=$(2) $(4) $(layout_run) flow/eco.tcl
+		$(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
+		-- env ECO_FROM=$(1) ECO_TO=$(2) $(layout_run) flow/eco.tcl
 	@cat $(B)/reports/$(2)_summary.txt
 endef
 
 eco: finish
-	$(call eco_round,12_finish,13_eco,,)
-	$(call eco_round,13_eco,14_eco,$(B)/final.odb $(B)/final.def $(B)/final.v,ECO_FINAL=1)
+	$(call eco_window,12_finish)
+	$(call eco_round,12_finish,13_eco)
+	$(call eco_window,13_eco)
+	$(call eco_round,13_eco,14_eco)
+	$(call eco_window,14_eco)
+	$(call eco_round,14_eco,15_eco)
+	$(call eco_window,15_eco)
+	@$(STAGE) eco_final --out $(B)/final.odb $(B)/final.def $(B)/final.v \
+		--in flow/eco_pick.tcl $(BACKEND_SETTINGS) $(foreach layout,13_eco 14_eco 15_eco,$(B)/$(layout).odb \
+		$(B)/$(layout)_window.tcl) -- env ECO_LAYOUTS="13_eco 14_eco 15_eco" $(layout_run) flow/eco_pick.tcl
 
 gds: eco
 	@$(STAGE) gds --out $(B)/final.gds \

@@ -80,17 +80,18 @@ set rx_column_inset 1.5
 set tx_branch_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
 set tx_run_buffer sky130_fd_sc_hd__clkinv_16
 set tx_local_buffer sky130_fd_sc_hd__clkinv_16
-set tx_local_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_12}
+set tx_local_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
 set tx_lanes_per_buffer 9
 # Plain buffers and inverters are among the leads, since their rise and fall differ otherwise than the clock
-# cells', which lets the two chains meet on both edges.
+# cells', which lets the two chains meet on both edges. Weak leads are left out: every 0.1 ns of branch
+# takes 0.01 ns from both checks of the window.
 set tx_select_leads {
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-    sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_12
 }
 set tx_complement_leads {
-    sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
-    sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6
+    sky130_fd_sc_hd__inv_8
 }
 set tx_local_inset 45.0
 set tx_output_buffer sky130_fd_sc_hd__buf_8
@@ -125,6 +126,7 @@ set handoff_dir $build_dir/handoff
 # Each ECO round moves each side's transmit window with the trims below and with these sizes of the forwarded
 # clock's cells, which give steps of 10 to 100 ps.
 set tx_window_candidates 40
+set tx_change_penalty 0.004
 set eco_reach 30.0
 set tx_window_sizes {
     tx_clk90 out_gate {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8}
@@ -134,10 +136,11 @@ set tx_window_sizes {
     }
     tx_clk90 output {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
 }
-set tx_trim_slot {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8}
+# The first inverter of a pair stays small, since the clock's port buffer drives both sides' pairs.
+set tx_trim_slot {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
 set tx_trims {}
-foreach first {1 2 4 8 16} {
-    foreach second {1 2 4 8 16} {
+foreach first {2 4 8} {
+    foreach second {4 8 16} {
         lappend tx_trims [list sky130_fd_sc_hd__clkinv_$first sky130_fd_sc_hd__clkinv_$second]
     }
 }

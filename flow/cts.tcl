@@ -682,11 +682,10 @@ foreach side {a b} {
 
 # transmit local leads
 # A transition that follows its select edge directly passes the select chain, one that follows the edge of
-# the other gate the complement chain, so each lead is timed alone. Each side keeps the pair whose two kinds
-# of transition lie closest after the worse of the two edges, on both of its branches, the forwarded clock's
-# chains being copies of the lanes'. The branches take no trim here: the forwarded clock's delay against the
-# lanes depends on the two long runs as routed, so the trims are chosen by the ECO stage from sign-off's
-# parasitics.
+# the other gate the complement chain, so each chain is timed alone, the forwarded clock's with the lanes'
+# select chain, of which it is a copy. Each side keeps the pair whose window is widest once the forwarded
+# clock's delay is set for it. That delay depends on the two long runs as routed, so the trims at the pins
+# are sized by the ECO stage from sign-off's parasitics.
 proc set_lead {clock side kind masters} {
     global tx_structures db
     set index [expr {$kind eq "select" ? 0 : 1}]
@@ -706,34 +705,45 @@ foreach kind {select complement} leads [list $tx_select_leads $tx_complement_lea
     }
     foreach master $chains {
         foreach side {a b} {
-            set_lead tx_clk $side $kind $master
+            foreach clock {tx_clk tx_clk90} {
+                set_lead $clock $side $kind $master
+            }
         }
         estimate_parasitics -placement
         foreach side {a b} {
-            dict set lead_options $side $kind $master [tx_lane_delays $side ss $paths]
+            set data [tx_lane_delays $side ss $paths]
+            lassign [forwarded_clock tx${side}_clk ss min] early_rise early_fall
+            lassign [forwarded_clock tx${side}_clk ss max] late_rise late_fall
+            dict set lead_options $side $kind $master [list $data [list $early_rise $late_rise $early_fall $late_fall]]
         }
     }
 }
+
+# A pair is judged by its window once the forwarded clock's delay is set for it, which is the mean of its
+# worst setup and its worst hold.
 set lead_choice {}
 foreach side {a b} {
     dict for {select_master select} [dict get $lead_options $side select] {
+        lassign $select select_data clock
         dict for {complement_master complement} [dict get $lead_options $side complement] {
-            set spread 0.0
-            foreach early {0 2} late {1 3} {
-                set spread [expr {max($spread, max([lindex $select $late], [lindex $complement $late])
-                    - min([lindex $select $early], [lindex $complement $early]))}]
-            }
-            if {![dict exists $lead_choice $side] || $spread < [lindex [dict get $lead_choice $side] 0]} {
-                dict set lead_choice $side [list $spread $select_master $complement_master]
+            set complement_data [lindex $complement 0]
+            set data [lmap index {0 1 2 3} pick {min max min max} {
+                tcl::mathfunc::$pick [lindex $select_data $index] [lindex $complement_data $index]
+            }]
+            lassign [tx_checks $data $clock] setup_rise hold_rise setup_fall hold_fall
+            set window [expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0}]
+            if {![dict exists $lead_choice $side] || $window > [lindex [dict get $lead_choice $side] 0]} {
+                dict set lead_choice $side [list $window $select_master $complement_master]
             }
         }
     }
-    lassign [dict get $lead_choice $side] spread select_master complement_master
+    lassign [dict get $lead_choice $side] window select_master complement_master
     foreach clock {tx_clk tx_clk90} {
         set_lead $clock $side select $select_master
         set_lead $clock $side complement $complement_master
     }
 }
+
 # Each branch starts with a pair of clock inverters at the clock pins, which the ECO stage sizes.
 foreach clock {tx_clk tx_clk90} {
     foreach side {a b} {
@@ -747,13 +757,13 @@ foreach side {a b} {
     foreach kind {select complement} {
         dict for {master data} [dict get $lead_options $side $kind] {
             puts $summary [format "side %s, %s chain %-20s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
-                [lmap value $data {format %.3f $value}]]
+                [lmap value [lindex $data 0] {format %.3f $value}]]
         }
     }
 }
 puts $summary "chosen, with the output checks at these estimates (setup and hold after the rising edge, then after the falling edge):"
 foreach side {a b} {
-    lassign [dict get $lead_choice $side] spread select_master complement_master
+    lassign [dict get $lead_choice $side] window select_master complement_master
     lassign [tx_window $side ss] data clock
     puts $summary [format "side %s, chains %s and %s: checks %s" $side [string map {sky130_fd_sc_hd__ ""} $select_master] \
         [string map {sky130_fd_sc_hd__ ""} $complement_master] [lmap value [tx_checks $data $clock] {format %.3f $value}]]

@@ -1,6 +1,7 @@
 source flow/backend_load.tcl
 set layout $::env(ECO_FROM)
-read_corner_stage $layout 1 "" ss
+read_corner_stage $layout 1 [dict get $mode_sdc func] ss
+read_spef $build_dir/${layout}_signoff/parasitics/[dict get $corner_names ss].spef
 set_thread_count $thread_count
 
 set report_dir $build_dir/reports
@@ -18,14 +19,11 @@ foreach inst [[block] getInsts] {
 }
 
 # transmit window
-# Sign-off's window of each side is the base. Each change moves it by its own delay, timed at placement
-# estimates against the branches as they stand, which serve for cells at either end of the long runs. The
-# runs themselves are taken as routed, which no estimate matches closely enough for the window. A change is
-# a trim at the clock pins, which adds 0.15 ns or more, or another size of a cell already in a branch, which
-# moves it by 10 to 100 ps. Each kind is timed alone and their effects are added.
-set eco_window {}
-source $build_dir/${layout}_window.tcl
-
+# The session holds sign-off's parasitics of the input layout at ss, one corner alone, since with several
+# the forwarded clocks' latencies mix them. Every change is a trim at the clock pins or another size of a
+# cell of the forwarded clock's branch, made in place, so that the routed nets and their parasitics stand.
+# Each kind is timed alone, their shifts are added over every combination, and the best sums are timed
+# again with all their changes together.
 # the cell of a side that a sized kind changes
 proc window_cell {kind side} {
     lassign $kind clock role
@@ -57,6 +55,51 @@ proc apply_option {kind side option} {
     }
 }
 
+# lanes' chains
+# First the lanes' select and complement chains are sized, one cell at a time and each side for itself,
+# for the widest window once the forwarded clock's delay is set, which is the mean of the worst setup and
+# the worst hold. Two passes over the four cells let each see the others' choice.
+proc balanced_window {side} {
+    lassign [tx_checks {*}[tx_window $side ss]] setup_rise hold_rise setup_fall hold_fall
+    expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0}
+}
+foreach side {a b} {
+    puts $summary [format "side %s before: window %.3f" $side [balanced_window $side]]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach {role masters} [list select_lead $tx_select_leads select_buffer $tx_local_buffers \
+        complement_lead $tx_complement_leads complement_buffer $tx_local_buffers] {
+        set kind [list tx_clk $role]
+        set keep {}
+        foreach side {a b} {
+            set inst [window_cell $kind $side]
+            $inst setDoNotTouch 0
+            dict set keep $side [list [balanced_window $side] [[$inst getMaster] getName]]
+        }
+        foreach master $masters {
+            foreach side {a b} {
+                [window_cell $kind $side] swapMaster [[ord::get_db] findMaster $master]
+            }
+            foreach side {a b} {
+                set window [balanced_window $side]
+                if {$window > [lindex [dict get $keep $side] 0] + 0.001} {
+                    dict set keep $side [list $window $master]
+                }
+            }
+        }
+        foreach side {a b} {
+            [window_cell $kind $side] swapMaster [[ord::get_db] findMaster [lindex [dict get $keep $side] 1]]
+        }
+    }
+}
+foreach side {a b} {
+    puts $summary [format "side %s: chains %s %s and %s %s, window %.3f" $side \
+        {*}[lmap role {select_lead select_buffer complement_lead complement_buffer} {
+            string map {sky130_fd_sc_hd__ ""} [[[window_cell [list tx_clk $role] $side] getMaster] getName]
+        }] [balanced_window $side]]
+}
+
+# forwarded clock's delay
 # Each kind's options begin with the branch as it stands, so that a second round may keep, change or drop
 # the first round's changes.
 set kinds {}
@@ -72,7 +115,6 @@ foreach side {a b} {
         dict set original $side $kind [cell_state $kind $side]
     }
 }
-estimate_parasitics -placement
 set estimates {}
 foreach side {a b} {
     dict set estimates $side none [tx_window $side ss]
@@ -82,7 +124,6 @@ dict for {kind options} $kinds {
         foreach side {a b} {
             apply_option $kind $side $option
         }
-        estimate_parasitics -placement
         foreach side {a b} {
             dict set estimates $side [list $kind $option] [tx_window $side ss]
         }
@@ -93,8 +134,9 @@ dict for {kind options} $kinds {
 }
 
 # The kinds' shifts are added over every combination, and the best of these sums are then timed with all
-# their changes together, since a size and a trim on one branch do not add exactly. On a tie the fewer
-# changes win.
+# their changes together, since a size and a trim on one branch do not add exactly. Each change is charged
+# tx_change_penalty, about what its legalization and routing move the window by, so that a small gain is
+# not bought with many changes. On a tie the fewer changes win.
 proc shifts {side kind option} {
     global estimates
     lassign [dict get $estimates $side none] plain_data plain_clock
@@ -111,7 +153,7 @@ proc apply_combination {side picked} {
 }
 set candidates {}
 foreach side {a b} {
-    lassign [dict get $eco_window $side] base_data base_clock
+    lassign [dict get $estimates $side none] base_data base_clock
     puts $summary [format "side %s before: checks %s" $side [lmap value [tx_checks $base_data $base_clock] {format %.3f $value}]]
     set combinations [list [list {} $base_data $base_clock 0]]
     dict for {kind options} $kinds {
@@ -129,7 +171,7 @@ foreach side {a b} {
     }
     set scored [lmap entry $combinations {
         lassign $entry picked data clock changes
-        list [tcl::mathfunc::min {*}[tx_checks $data $clock]] $changes $picked
+        list [expr {[tcl::mathfunc::min {*}[tx_checks $data $clock]] - $tx_change_penalty * $changes}] $changes $picked
     }]
     dict set candidates $side [lrange [lsort -real -decreasing -index 0 $scored] 0 [expr {$tx_window_candidates - 1}]]
 }
@@ -138,16 +180,10 @@ for {set index 0} {$index < $tx_window_candidates} {incr index} {
     foreach side {a b} {
         apply_combination $side [lindex [dict get $candidates $side] $index 2]
     }
-    estimate_parasitics -placement
     foreach side {a b} {
         lassign [lindex [dict get $candidates $side] $index] sum changes picked
-        lassign [dict get $eco_window $side] base_data base_clock
-        lassign [dict get $estimates $side none] plain_data plain_clock
-        lassign [tx_window $side ss] data clock
-        set data [lmap value $base_data new $data old $plain_data {expr {$value + $new - $old}}]
-        set clock [lmap value $base_clock new $clock old $plain_clock {expr {$value + $new - $old}}]
-        set checks [tx_checks $data $clock]
-        set worst [tcl::mathfunc::min {*}$checks]
+        set checks [tx_checks {*}[tx_window $side ss]]
+        set worst [expr {[tcl::mathfunc::min {*}$checks] - $tx_change_penalty * $changes}]
         if {![dict exists $best $side] || $worst > [lindex [dict get $best $side] 0] + 0.001
                 || (abs($worst - [lindex [dict get $best $side] 0]) <= 0.001 && $changes < [lindex [dict get $best $side] 1])} {
             dict set best $side [list $worst $changes $picked $checks $sum]
@@ -270,9 +306,3 @@ if {$violations != 0 || $antenna_count != 0} {
 }
 
 write_stage $::env(ECO_TO)
-if {[info exists ::env(ECO_FINAL)]} {
-    write_db $build_dir/final.odb
-    write_def $build_dir/final.def
-    write_verilog $build_dir/final.v
-    write_verilog -include_pwr_gnd $build_dir/final.pg.v
-}

@@ -60,3 +60,39 @@ Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% der
      - 0
      - 0
      - 0.521
+   * - Reset distribution tree
+     - b7602bd
+     - GDS, sign-off slack and electrical
+     - -0.095 (transmit pins)
+     - -1.7
+     - -0.075 (transmit pins)
+     - 95 edges, all with free tracks
+     - 0 router violations, deck not run
+     - 0.519
+   * - Core clock trunk
+     - 94f859f
+     - GDS, sign-off slack and electrical, make reports
+     - -0.101 (transmit pins)
+     - 
+     - -0.064 (transmit pins)
+     - 
+     - 0 router violations, deck not run
+     - 
+   * - Bench closure after RTL freeze
+     - c95c84e
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - Transmit window with complement chains and two ECO rounds
+     - d2175c7
+     - GDS, sign-off slack and electrical
+     - +0.003
+     - 0
+     - +0.003
+     - 
+     - 0 router violations, deck not run
+     - 

@@ -1,0 +1,22 @@
+source flow/backend_load.tcl
+
+# The ECO rounds' layouts were each measured by sign-off's parasitics, and the one whose worst transmit
+# check is best becomes the final layout.
+set best {}
+foreach layout $::env(ECO_LAYOUTS) {
+    set eco_window {}
+    source $build_dir/${layout}_window.tcl
+    set worst [tcl::mathfunc::min {*}[concat {*}[lmap side {a b} {tx_checks {*}[dict get $eco_window $side]}]]]
+    puts [format "%s: worst transmit check %.3f" $layout $worst]
+    if {$best eq "" || $worst > [lindex $best 1]} {
+        set best [list $layout $worst]
+    }
+}
+lassign $best layout worst
+puts [format "final layout %s, worst transmit check %.3f" $layout $worst]
+read_corners
+read_db $build_dir/$layout.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final.pg.v
