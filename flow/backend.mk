@@ -29,8 +29,8 @@ finish: route
 
 # Each ECO round takes sign-off's parasitics of its input layout from a run of the slack check, which fails
 # while the window is still to be set, and moves the transmit window. Each later round corrects what the
-# legalization and routing of the one before moved. Every result is measured the same way, and the best
-# becomes the final layout.
+# legalization and routing of the one before moved; the last one charges less for each change, since a
+# worse result is not kept. Every result is measured the same way, and the best becomes the final layout.
 define eco_window
 	@$(STAGE) $(1)_parasitics --out $(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
 		--in $(B)/$(1).def $(SIGNOFF_CONFIG) signoff/frombork_htt.limits.toml $(CONSTRAINTS) \
@@ -47,7 +47,7 @@ define eco_round
 	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def \
 		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_window.tcl \
 		$(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
-		-- env ECO_FROM=$(1) ECO_TO=$(2) $(layout_run) flow/eco.tcl
+		-- env ECO_FROM=$(1) ECO_TO=$(2) $(3) $(layout_run) flow/eco.tcl
 	@cat $(B)/reports/$(2)_summary.txt
 endef
 
@@ -57,7 +57,7 @@ eco: finish
 	$(call eco_window,13_eco)
 	$(call eco_round,13_eco,14_eco)
 	$(call eco_window,14_eco)
-	$(call eco_round,14_eco,15_eco)
+	$(call eco_round,14_eco,15_eco,ECO_PENALTY=0.001)
 	$(call eco_window,15_eco)
 	@$(STAGE) eco_final --out $(B)/final.odb $(B)/final.def $(B)/final.v \
 		--in flow/eco_pick.tcl $(BACKEND_SETTINGS) $(foreach layout,13_eco 14_eco 15_eco,$(B)/$(layout).odb \

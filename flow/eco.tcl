@@ -7,6 +7,9 @@ set_thread_count $thread_count
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set summary [open $report_dir/$::env(ECO_TO)_summary.txt w]
+if {[info exists ::env(ECO_PENALTY)]} {
+    set tx_change_penalty $::env(ECO_PENALTY)
+}
 
 # cells as they stand
 remove_fillers
@@ -173,7 +176,10 @@ foreach side {a b} {
         lassign $entry picked data clock changes
         list [expr {[tcl::mathfunc::min {*}[tx_checks $data $clock]] - $tx_change_penalty * $changes}] $changes $picked
     }]
-    dict set candidates $side [lrange [lsort -real -decreasing -index 0 $scored] 0 [expr {$tx_window_candidates - 1}]]
+    # The branches as they stand are always among the candidates, so that a round never chooses worse.
+    set unchanged [list 0.0 0 [lrepeat [dict size $kinds] current]]
+    dict set candidates $side [concat [list $unchanged] \
+        [lrange [lsort -real -decreasing -index 0 $scored] 0 [expr {$tx_window_candidates - 2}]]]
 }
 set best {}
 for {set index 0} {$index < $tx_window_candidates} {incr index} {
@@ -190,14 +196,36 @@ for {set index 0} {$index < $tx_window_candidates} {incr index} {
         }
     }
 }
-foreach side {a b} {
-    lassign [dict get $best $side] worst changes picked checks sum
+# The two sides share the clocks' port buffers, so each side's choice is timed again beside the other's, and
+# a side keeps its branches as they stand where that is better for the pair.
+set unchanged [lrepeat [dict size $kinds] current]
+set pairs {}
+foreach pair [list [list [lindex [dict get $best a] 2] [lindex [dict get $best b] 2]] \
+    [list [lindex [dict get $best a] 2] $unchanged] [list $unchanged [lindex [dict get $best b] 2]] \
+    [list $unchanged $unchanged]] {
+    set total 0.0
+    set worst 1e9
+    set results {}
+    foreach side {a b} picked $pair {
+        apply_combination $side $picked
+    }
+    foreach side {a b} picked $pair {
+        set checks [tx_checks {*}[tx_window $side ss]]
+        set changes [llength [lsearch -all -not -exact $picked current]]
+        set worst [expr {min($worst, [tcl::mathfunc::min {*}$checks] - $tx_change_penalty * $changes)}]
+        lappend results $checks
+    }
+    if {$pairs eq "" || $worst > [lindex $pairs 0] + 0.001} {
+        set pairs [list $worst $pair $results]
+    }
+}
+lassign $pairs worst pair results
+foreach side {a b} picked $pair checks $results {
     apply_combination $side $picked
     foreach kind [dict keys $kinds] {
         puts $summary [format "side %s: %s %s" $side $kind [tx_trim_name [cell_state $kind $side]]]
     }
-    puts $summary [format "side %s: expected checks %s (worst of the added shifts %.3f)" $side \
-        [lmap value $checks {format %.3f $value}] $sum]
+    puts $summary [format "side %s: expected checks %s" $side [lmap value $checks {format %.3f $value}]]
 }
 
 # A cell that the timing of the options took out and put back with its master returns to its place.

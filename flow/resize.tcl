@@ -43,4 +43,7 @@ repair_tie_fanout -separation 5 $tie_master/HI
 # Hold waits for the clock tree, which sets the skew that it depends on.
 repair_timing -setup -setup_margin $setup_margin
 
+# supplies of the cells added here
+global_connect
+
 write_stage 7_resize
