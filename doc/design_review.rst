@@ -125,7 +125,7 @@ The plan was reviewed again after the transmit output cell, the receive lane bou
    * - D1
      - The transmit branch of one clkbuf_16 driving 1.6 mm and nine lanes has a 0.59 ns transition, which slows the nand2 selector to 0.37 or 0.54 ns by output direction. Setup plus hold at a TXCLK edge is then -0.14 ns, whatever the TXCLK delay.
      - serious
-     - Both branches are inverter chains on met3 ending in one local clkinv_16 for the nine lanes, the TXCLK side with dummy selector loads, with trims chosen per side. Every lane meets ±300 ps at ss and ff without derates, but sign-off's window with 5% derate on both branches still misses setup by 0.131 ns at ss. Open, listed.
+     - Each branch's run splits at the side's corner into a select and a complement chain, which replace the output cells' select inverters, the TXCLK cell has its own tie, and an ECO stage sets the TXCLK delay from sign-off's parasitics (W1 to W5). Sign-off's window with 5% derate on both branches went from -0.131 ns to +0.003 ns at ss on the layout without the reset tree, and ends 0.002 ns short in setup and hold at ss on the released layout. Open, listed.
      - per-lane skew report at ss and ff, final sign-off
    * - D2
      - met4 runs vertically in this kit and carries the vertical straps, so a horizontal transmit clock run on met4 crosses about 29 straps.
