@@ -96,3 +96,12 @@ Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% der
      - 
      - 0 router violations, deck not run
      - 
+   * - Release 1.0
+     - 167f6a5
+     - GDS, full sign-off with --record and --release
+     - -0.002 (transmit pins)
+     - -0.008
+     - -0.002 (transmit pins)
+     - 
+     - 0
+     - 0.519
