@@ -5,7 +5,8 @@ EQUIVALENCE := eqcheck
 OPENROAD := openroad
 
 synth_run = $(SYNTH) tools/synth.tcl
-layout_run = $(LAYOUT) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout_run = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -exit
 openroad_run = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash
 
 # the design tools and the sign-off command come with the machine; a missing one fails the run
