@@ -1,4 +1,4 @@
-BACKEND_SETTINGS = flow/backend_load.tcl flow/backend_settings.tcl $(LOAD) $(SETTINGS):routing
+BACKEND_SETTINGS = flow/backend_load.tcl flow/backend_settings.tcl $(LAYOUT_HOOKS) $(LOAD) $(SETTINGS):routing
 SRAM_LEF = $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss ff
@@ -27,41 +27,31 @@ finish: route
 		--in flow/finish.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/11_route.odb \
 		-- $(layout_run) flow/finish.tcl
 
-# Each ECO round takes sign-off's parasitics of its input layout from a run of the slack check, which fails
-# while the window is still to be set, and moves the transmit window. Each later round corrects what the
-# legalization and routing of the one before moved; the last one charges less for each change, since a
-# worse result is not kept. Every result is measured the same way, and the best becomes the final layout.
-define eco_window
-	@$(STAGE) $(1)_parasitics --out $(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
-		--in $(B)/$(1).def $(SIGNOFF_CONFIG) signoff/frombork_htt.limits.toml $(CONSTRAINTS) \
-		-- sh -c 'signoff run $(SIGNOFF_CONFIG) -D layout=$(1) --only slack -j 8 --out $(B)/$(1)_signoff \
-		> $(B)/logs/$(1)_signoff.txt 2>&1; tail -n 1 $(B)/logs/$(1)_signoff.txt; \
-		test -s $(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef'
-	@$(STAGE) $(1)_window --out $(B)/$(1)_window.tcl \
-		--in flow/eco_window.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb \
-		$(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
-		-- env ECO_FROM=$(1) ECO_PARASITICS=$(B)/$(1)_signoff/parasitics $(layout_run) flow/eco_window.tcl
+# The routed layout's transmit window is timed on the router's extraction at ss. Each ECO round resizes
+# transmit cells in place from that extraction, and is timed the same way. Every result is measured alike,
+# and the best becomes the final layout.
+define tx_window
+	@$(STAGE) $(1)_window --out $(B)/$(1)_window.tcl $(B)/$(1)_ss.spef \
+		--in flow/tx_window.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb \
+		-- env WINDOW_LAYOUT=$(1) $(layout_run) flow/tx_window.tcl
 	@cat $(B)/reports/$(1)_window.txt
 endef
 define eco_round
 	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def \
-		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_window.tcl \
-		$(B)/$(1)_signoff/parasitics/ss_100C_1v60.spef \
+		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_ss.spef \
 		-- env ECO_FROM=$(1) ECO_TO=$(2) $(3) $(layout_run) flow/eco.tcl
 	@cat $(B)/reports/$(2)_summary.txt
 endef
 
 eco: finish
-	$(call eco_window,12_finish)
+	$(call tx_window,12_finish)
 	$(call eco_round,12_finish,13_eco)
-	$(call eco_window,13_eco)
+	$(call tx_window,13_eco)
 	$(call eco_round,13_eco,14_eco)
-	$(call eco_window,14_eco)
-	$(call eco_round,14_eco,15_eco,ECO_PENALTY=0.001)
-	$(call eco_window,15_eco)
+	$(call tx_window,14_eco)
 	@$(STAGE) eco_final --out $(B)/final.odb $(B)/final.def $(B)/final.v \
-		--in flow/eco_pick.tcl $(BACKEND_SETTINGS) $(foreach layout,13_eco 14_eco 15_eco,$(B)/$(layout).odb \
-		$(B)/$(layout)_window.tcl) -- env ECO_LAYOUTS="13_eco 14_eco 15_eco" $(layout_run) flow/eco_pick.tcl
+		--in flow/eco_pick.tcl $(BACKEND_SETTINGS) $(foreach layout,12_finish 13_eco 14_eco,$(B)/$(layout).odb \
+		$(B)/$(layout)_window.tcl) -- env ECO_LAYOUTS="12_finish 13_eco 14_eco" $(layout_run) flow/eco_pick.tcl
 
 gds: eco
 	@$(STAGE) gds --out $(B)/final.gds \

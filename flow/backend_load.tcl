@@ -3,6 +3,9 @@ source flow/backend_settings.tcl
 if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
     source $::env(FLOW_SETTINGS_EXTRA)
 }
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 proc read_corners {{names {}}} {
     global tech_lef cell_lef sram_lef sram_lib corners corner_libs
@@ -472,66 +475,56 @@ proc verdict {name failures} {
 }
 
 # transmit window
-# The trim of a branch is the chain of cells between its clock's port buffer and a side's root inverter.
-proc tx_trim_cells {clock side} {
-    set root [[block] findInst ${clock}_${side}_root_buffer]
-    set port [[block] findInst ${clock}_port_buffer]
-    set cells {}
-    set driver [[net_driver [[master_pin $root A] getNet]] getInst]
-    while {$driver ne $port} {
-        set cells [linsert $cells 0 $driver]
-        set driver [[net_driver [[master_pin $driver A] getNet]] getInst]
+# a cell of a side's forwarded clock: its select chain's lead and inverter, or a gate of its output cell
+proc tx_clock_cell {side role} {
+    set name [expr {$role in {high_gate low_gate out_gate} ? "u_tx_phy_${side}.u_clk_out.$role" : "tx_clk90_${side}_$role"}]
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no cell $name"
     }
-    return $cells
+    return $inst
 }
 
-proc tx_set_trim {clock side masters} {
-    set root [[block] findInst ${clock}_${side}_root_buffer]
-    set port [output_of [[block] findInst ${clock}_port_buffer]]
-    set old [tx_trim_cells $clock $side]
-    if {[llength $old] == [llength $masters]} {
-        foreach inst $old master $masters {
+# Every combination of sizes of a side's forwarded clock cells, each role from its list, is timed against the
+# given lane delays. The combination with the best worst check is applied and returned with that check. A
+# change from the sizes as they stand costs the penalty, and on a tie the fewer changes win.
+proc tx_clock_search {side data {penalty 0.0}} {
+    global tx_clock_roles
+    set db [ord::get_db]
+    set cells {}
+    set lists {}
+    foreach {role masters} $tx_clock_roles {
+        set inst [tx_clock_cell $side $role]
+        $inst setDoNotTouch 0
+        lappend cells $inst
+        lappend lists [lsort -unique [concat [list [[$inst getMaster] getName]] $masters]]
+    }
+    set current [lmap inst $cells {[$inst getMaster] getName}]
+    set combinations {{}}
+    foreach masters $lists {
+        set combinations [concat {*}[lmap combination $combinations {
+            lmap master $masters {concat $combination [list $master]}
+        }]]
+    }
+    set best {}
+    foreach combination $combinations {
+        foreach inst $cells master $combination {
             if {[[$inst getMaster] getName] ne $master} {
-                $inst setDoNotTouch 0
-                $inst swapMaster [[ord::get_db] findMaster $master]
+                $inst swapMaster [$db findMaster $master]
             }
         }
-        return $old
-    }
-    connect [master_pin $root A] $port
-    foreach inst $old {
-        set output [output_of $inst]
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set held [$net isDoNotTouch]
-            $net setDoNotTouch 0
-            $iterm disconnect
-            $net setDoNotTouch $held
+        set changes [llength [lmap old $current new $combination {expr {$old eq $new ? [continue] : 1}}]]
+        set checks [tx_checks $data [tx_window_clock $side ss]]
+        set score [expr {[tcl::mathfunc::min {*}$checks] - $penalty * $changes}]
+        if {$best eq "" || $score > [lindex $best 0] + 1e-6
+                || (abs($score - [lindex $best 0]) <= 1e-6 && $changes < [lindex $best 2])} {
+            set best [list $score $combination $changes]
         }
-        $output setDoNotTouch 0
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
     }
-    set net $port
-    set chain {}
-    lassign [inst_center $root] x y
-    foreach master $masters {
-        set inst [new_inst $master ${clock}_${side}_trim[llength $chain]_cell]
-        set output [new_net ${clock}_${side}_trim[llength $chain]_net]
-        connect [master_pin $inst A] $net
-        connect [master_pin $inst {X Y}] $output
-        place_near $inst [expr {$x + 2.0 * ([llength $chain] + 1)}] [expr {$y + 2.72}]
-        lappend chain $inst
-        set net $output
+    foreach inst $cells master [lindex $best 1] {
+        $inst swapMaster [$db findMaster $master]
     }
-    connect [master_pin $root A] $net
-    return $chain
-}
-
-proc tx_trim_name {masters} {
-    format "{%s}" [lmap master $masters {string map {sky130_fd_sc_hd__ ""} $master}]
+    list [lindex $best 0] [lindex $best 1]
 }
 
 # Earliest and latest delay of a side's lanes after the rising and the falling edge of tx_clk, over the
@@ -558,10 +551,13 @@ proc tx_lane_delays {side scene paths} {
 # A side's lanes and forwarded clock: early and late data after each tx_clk edge, early and late clock
 # edges at the pin.
 proc tx_window {side scene} {
-    set data [tx_lane_delays $side $scene {rise rise rise fall fall rise fall fall}]
+    list [tx_lane_delays $side $scene {rise rise rise fall fall rise fall fall}] [tx_window_clock $side $scene]
+}
+
+proc tx_window_clock {side scene} {
     lassign [forwarded_clock tx${side}_clk $scene min] early_rise early_fall
     lassign [forwarded_clock tx${side}_clk $scene max] late_rise late_fall
-    list $data [list $early_rise $late_rise $early_fall $late_fall]
+    list $early_rise $late_rise $early_fall $late_fall
 }
 
 # The four output checks of a side as the constraints state them: a transition launched at a tx_clk edge

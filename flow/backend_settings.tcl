@@ -72,29 +72,44 @@ set rx_lane_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_
 set rx_column_inset 1.5
 
 # transmit branches
-# Each branch is a strong inverter at the clock pins driving the run to the side's corner, where a select
+# Each branch is a strong buffer at the clock pins driving the run to the side's corner, where a select
 # chain and a complement chain of a lead and an inverter drive the nine lanes' gates. The leads are
-# chosen from these lists at the tree. Each branch starts with a pair of clock inverters at the clock pins,
-# whose sizes the ECO stage chooses, since they set the delay and shift one edge against the other. The
-# register trunks keep two strong buffer stages.
+# chosen from these lists at the tree, and so are the forwarded clock's chain and gates, which set its
+# delay against the lanes'. The register trunks keep two strong buffer stages.
 set tx_branch_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
-set tx_run_buffer sky130_fd_sc_hd__clkinv_16
+set tx_run_drivers {
+    {sky130_fd_sc_hd__clkbuf_16}
+    {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+}
 set tx_local_buffer sky130_fd_sc_hd__clkinv_16
 set tx_local_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
 set tx_lanes_per_buffer 9
-# Plain buffers and inverters are among the leads, since their rise and fall differ otherwise than the clock
-# cells', which lets the two chains meet on both edges. Weak leads are left out: every 0.1 ns of branch
-# takes 0.01 ns from both checks of the window.
+# The select chain's lead is an inverter and the complement chain's a buffer. Plain cells are among them,
+# since their rise and fall differ otherwise than the clock cells', which lets the two chains meet on both
+# edges. Weak leads are left out: every 0.1 ns of branch takes 0.01 ns from both checks of the window.
 set tx_select_leads {
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
-    sky130_fd_sc_hd__buf_12
-}
-set tx_complement_leads {
     sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6
     sky130_fd_sc_hd__inv_8
 }
+set tx_complement_leads {
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+    sky130_fd_sc_hd__buf_12
+}
+# The forwarded clock's chain reaches down to weak cells, since it must come later than the lanes'.
+set tx_clock_roles {
+    select_lead {
+        sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_4
+        sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_8
+    }
+    select_buffer {
+        sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
+        sky130_fd_sc_hd__clkinv_16
+    }
+    high_gate {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4}
+    out_gate {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8}
+}
 set tx_local_inset 45.0
-set tx_output_buffer sky130_fd_sc_hd__buf_8
 set tx_column_inset 1.5
 set tx_register_near 300.0
 set tx_near_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
@@ -123,27 +138,9 @@ set layer_map $platform_dir/sky130hd.lyt
 set handoff_dir $build_dir/handoff
 
 # eco
-# Each ECO round moves each side's transmit window with the trims below and with these sizes of the forwarded
-# clock's cells, which give steps of 10 to 100 ps.
-set tx_window_candidates 40
-set tx_change_penalty 0.004
+# A change must gain more than this in the transmit window, about what legalizing and routing it moves.
+set tx_change_penalty 0.002
 set eco_reach 30.0
-set tx_window_sizes {
-    tx_clk90 out_gate {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8}
-    tx_clk90 select_lead {
-        sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-        sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
-    }
-    tx_clk90 output {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
-}
-# The first inverter of a pair stays small, since the clock's port buffer drives both sides' pairs.
-set tx_trim_slot {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
-set tx_trims {}
-foreach first {2 4 8} {
-    foreach second {4 8 16} {
-        lappend tx_trims [list sky130_fd_sc_hd__clkinv_$first sky130_fd_sc_hd__clkinv_$second]
-    }
-}
 
 # measurements
 set lane_budget 0.25

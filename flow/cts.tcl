@@ -335,16 +335,45 @@ proc local_chain {name lead run x y} {
     list $first $output
 }
 
+# the cells at the clock pin that drive a branch's run, first to last
+proc set_root {clock side masters} {
+    global tx_structures
+    lassign [dict get $tx_structures $side $clock root] source run x y
+    set name ${clock}_${side}_root
+    foreach inst [[block] getInsts] {
+        if {[string match ${name}*_buffer [$inst getName]]} {
+            set output [output_of $inst]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    disconnect $iterm
+                }
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne $run} {
+                odb::dbNet_destroy $output
+            }
+        }
+    }
+    set net $source
+    set cells {}
+    foreach master $masters {
+        set last [expr {[llength $cells] == [llength $masters] - 1}]
+        set inst [new_inst $master [expr {$last ? "${name}_buffer" : "${name}[llength $cells]_buffer"}]]
+        connect [master_pin $inst A] $net
+        set net [expr {$last ? $run : [new_net ${name}[llength $cells]_net]}]
+        connect [master_pin $inst {X Y}] $net
+        place_near $inst [expr {$x + 4.0 * [llength $cells]}] $y
+        lappend cells $inst
+    }
+    return $cells
+}
+
 set tx_structures {}
 foreach clock {tx_clk tx_clk90} {
     lassign [loads_through_buffers [port_net $clock]] loads buffers
     remove_buffer_chain [port_net $clock] $buffers
     lassign [port_location $clock] root_x root_y
-    set port_buffer [buffer_loads $clock_port_buffer ${clock}_port $loads]
-    place_near $port_buffer $root_x [expr {$root_y + 2.0}]
-    lappend built_insts $port_buffer
-    set source [output_of $port_buffer]
-    lappend built_nets $source
+    set source [port_net $clock]
     foreach side {a b} {
         # selects by output cell, in the order of their pins
         set selects {}
@@ -365,12 +394,11 @@ foreach clock {tx_clk tx_clk90} {
         }
 
         lassign [port_location tx${side}_clk] port_x port_y edge
-        set root [new_inst $tx_run_buffer ${clock}_${side}_root_buffer]
         set run [new_net ${clock}_${side}_run_net]
-        connect [master_pin $root A] $source
-        connect [master_pin $root {X Y}] $run
-        place_near $root [expr {$root_x + ($side eq "a" ? -12.0 : 6.0)}] [expr {$root_y + ($clock eq "tx_clk" ? 2.0 : 5.0)}]
-        lappend built_insts $root
+        $run setSigType CLOCK
+        dict set tx_structures $side $clock root [list $source $run \
+            [expr {$root_x + ($side eq "a" ? -12.0 : 4.0)}] [expr {$root_y + ($clock eq "tx_clk" ? 2.0 : 5.0)}]]
+        set_root $clock $side [lindex $tx_run_drivers 0]
         lappend built_nets $run
         set ys [lmap entry $cells {lindex $entry 1}]
         set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
@@ -430,20 +458,26 @@ foreach clock {tx_clk tx_clk90} {
         }
         dict set tx_structures $side $clock branch $run
     }
+    set other_loads [lmap iterm [net_loads $source] {
+        expr {[string match ${clock}_?_root*_buffer [[$iterm getInst] getName]] ? [continue] : $iterm}
+    }]
+    if {$clock eq "tx_clk90" && [llength $other_loads] != 0} {
+        error "tx_clk90 feeds [llength $other_loads] pins beside its branches"
+    }
     if {$clock eq "tx_clk"} {
-        set register_loads [lmap iterm [net_loads $source] {
-            expr {[[$iterm getInst] getName] in [list ${clock}_a_root_buffer ${clock}_b_root_buffer] ? [continue] : $iterm}
-        }]
-        if {[llength $register_loads] != 1} {
-            error "tx_clk feeds [llength $register_loads] pins beside its branches, its test mux alone"
+        if {[llength $other_loads] != 1} {
+            error "tx_clk feeds [llength $other_loads] pins beside its branches, its test mux alone"
         }
-        lassign [test_mux [lindex $register_loads 0]] mux_cells tx_register_root
+        lassign [test_mux [lindex $other_loads 0]] mux_cells tx_register_root
+        set register_buffer [buffer_loads $clock_port_buffer tx_clk_registers_port $other_loads]
+        place_near $register_buffer $root_x [expr {$root_y + 8.0}]
+        lappend built_insts $register_buffer
         place_row $mux_cells west [expr {$root_x + 8.0}] [expr {$root_y + 8.0}]
     }
 }
 
 # output cells at their pins, the registers that feed them beside
-# Each output cell drives its pin through a buffer of one type, data and forwarded clock alike.
+# Each output cell's last gate drives its pin.
 foreach side {a b} {
     set lane_ports [concat [ports_of tx${side}_cad*] tx${side}_ctl]
     set clock_port tx${side}_clk
@@ -452,15 +486,10 @@ foreach side {a b} {
     foreach port [concat $lane_ports $clock_port] {
         remove_output_buffers $port
         lassign [output_cone $port $built_insts] cells registers
-        set output_buffer [new_inst $tx_output_buffer [clean_name $port]_output_buffer]
-        set inner [new_net [clean_name $port]_output_net]
-        connect [net_driver [port_net $port]] $inner
-        connect [master_pin $output_buffer A] $inner
-        connect [master_pin $output_buffer X] [port_net $port]
         lassign [port_location $port] port_x port_y
-        place_row [concat $output_buffer [lreverse $cells] $registers] $edge $x $port_y
-        lappend built_insts $output_buffer {*}$cells
-        lappend built_nets [port_net $port] $inner
+        place_row [concat [lreverse $cells] $registers] $edge $x $port_y
+        lappend built_insts {*}$cells
+        lappend built_nets [port_net $port]
     }
 }
 
@@ -680,12 +709,16 @@ foreach side {a b} {
     }
 }
 
-# transmit local leads
+# transmit drivers and leads
 # A transition that follows its select edge directly passes the select chain, one that follows the edge of
 # the other gate the complement chain, so each chain is timed alone, the forwarded clock's with the lanes'
-# select chain, of which it is a copy. Each side keeps the pair whose window is widest once the forwarded
-# clock's delay is set for it. That delay depends on the two long runs as routed, so the trims at the pins
-# are sized by the ECO stage from sign-off's parasitics.
+# select chain, of which it is a copy. Each side keeps the drivers and pair whose window is widest once the
+# forwarded clock's delay is set for it, and then the forwarded clock's sizes that set that delay.
+# The choices are judged on estimates from the extraction rules at ss where the layout tool offers them.
+# The plain estimates put these branches 0.15 ns later than the routed layout's extraction.
+if {[info procs estimate_from_rules] ne ""} {
+    estimate_from_rules [dict get $corner_rules ss]
+}
 proc set_lead {clock side kind masters} {
     global tx_structures db
     set index [expr {$kind eq "select" ? 0 : 1}]
@@ -694,61 +727,79 @@ proc set_lead {clock side kind masters} {
     $lead swapMaster [$db findMaster [lindex $masters 0]]
     $last swapMaster [$db findMaster [lindex $masters 1]]
 }
-set lead_options {}
-foreach kind {select complement} leads [list $tx_select_leads $tx_complement_leads] \
-    paths {{rise rise fall fall} {rise fall fall rise}} {
-    set chains {}
-    foreach lead $leads {
-        foreach local $tx_local_buffers {
-            lappend chains [list $lead $local]
+# Each side's drivers at the clock pins are chosen with its chains, by the same window.
+set root_choice {}
+foreach root $tx_run_drivers {
+    foreach side {a b} {
+        foreach clock {tx_clk tx_clk90} {
+            set_root $clock $side $root
         }
     }
-    foreach master $chains {
-        foreach side {a b} {
-            foreach clock {tx_clk tx_clk90} {
-                set_lead $clock $side $kind $master
+    set lead_options {}
+    foreach kind {select complement} leads [list $tx_select_leads $tx_complement_leads] \
+        paths {{rise rise fall fall} {rise fall fall rise}} {
+        set chains {}
+        foreach lead $leads {
+            foreach local $tx_local_buffers {
+                lappend chains [list $lead $local]
             }
         }
-        estimate_parasitics -placement
-        foreach side {a b} {
-            set data [tx_lane_delays $side ss $paths]
-            lassign [forwarded_clock tx${side}_clk ss min] early_rise early_fall
-            lassign [forwarded_clock tx${side}_clk ss max] late_rise late_fall
-            dict set lead_options $side $kind $master [list $data [list $early_rise $late_rise $early_fall $late_fall]]
+        foreach master $chains {
+            foreach side {a b} {
+                foreach clock {tx_clk tx_clk90} {
+                    set_lead $clock $side $kind $master
+                }
+            }
+            estimate_parasitics -placement
+            foreach side {a b} {
+                set data [tx_lane_delays $side ss $paths]
+                dict set lead_options $side $kind $master [list $data [tx_window_clock $side ss]]
+            }
         }
+    }
+
+    # A pair is judged by its window once the forwarded clock's delay is set for it, which is the mean of
+    # its worst setup and its worst hold.
+    foreach side {a b} {
+        dict for {select_master select} [dict get $lead_options $side select] {
+            lassign $select select_data clock
+            dict for {complement_master complement} [dict get $lead_options $side complement] {
+                set complement_data [lindex $complement 0]
+                set data [lmap index {0 1 2 3} pick {min max min max} {
+                    tcl::mathfunc::$pick [lindex $select_data $index] [lindex $complement_data $index]
+                }]
+                lassign [tx_checks $data $clock] setup_rise hold_rise setup_fall hold_fall
+                set window [expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0}]
+                if {![dict exists $root_choice $side] || $window > [lindex [dict get $root_choice $side] 0]} {
+                    dict set root_choice $side [list $window $select_master $complement_master $root]
+                }
+            }
+        }
+        dict set root_options $side $root [dict get $lead_options $side]
     }
 }
-
-# A pair is judged by its window once the forwarded clock's delay is set for it, which is the mean of its
-# worst setup and its worst hold.
 set lead_choice {}
 foreach side {a b} {
-    dict for {select_master select} [dict get $lead_options $side select] {
-        lassign $select select_data clock
-        dict for {complement_master complement} [dict get $lead_options $side complement] {
-            set complement_data [lindex $complement 0]
-            set data [lmap index {0 1 2 3} pick {min max min max} {
-                tcl::mathfunc::$pick [lindex $select_data $index] [lindex $complement_data $index]
-            }]
-            lassign [tx_checks $data $clock] setup_rise hold_rise setup_fall hold_fall
-            set window [expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0}]
-            if {![dict exists $lead_choice $side] || $window > [lindex [dict get $lead_choice $side] 0]} {
-                dict set lead_choice $side [list $window $select_master $complement_master]
-            }
-        }
-    }
-    lassign [dict get $lead_choice $side] window select_master complement_master
+    lassign [dict get $root_choice $side] window select_master complement_master root
+    dict set lead_choice $side [list $window $select_master $complement_master]
     foreach clock {tx_clk tx_clk90} {
+        lappend built_insts {*}[set_root $clock $side $root]
         set_lead $clock $side select $select_master
         set_lead $clock $side complement $complement_master
     }
 }
+set lead_options [dict create a [dict get $root_options a [lindex [dict get $root_choice a] 3]] \
+    b [dict get $root_options b [lindex [dict get $root_choice b] 3]]]
 
-# Each branch starts with a pair of clock inverters at the clock pins, which the ECO stage sizes.
-foreach clock {tx_clk tx_clk90} {
-    foreach side {a b} {
-        lappend built_insts {*}[tx_set_trim $clock $side $tx_trim_slot]
-    }
+# forwarded clock's delay
+# The lanes' chains fixed, each side's forwarded clock takes the sizes of its select chain and output gates
+# whose worst check of the four is best. Every combination is timed, since the sizes move its two edges
+# unequally. Its complement chain only loads the gates.
+set clock_choice {}
+foreach side {a b} {
+    set data [lindex [tx_window $side ss] 0]
+    lassign [tx_clock_search $side $data] worst masters
+    dict set clock_choice $side [concat $worst $masters]
 }
 estimate_parasitics -placement
 puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each lead and local inverter, the earliest and latest delay"
@@ -765,10 +816,16 @@ puts $summary "chosen, with the output checks at these estimates (setup and hold
 foreach side {a b} {
     lassign [dict get $lead_choice $side] window select_master complement_master
     lassign [tx_window $side ss] data clock
-    puts $summary [format "side %s, chains %s and %s: checks %s" $side [string map {sky130_fd_sc_hd__ ""} $select_master] \
-        [string map {sky130_fd_sc_hd__ ""} $complement_master] [lmap value [tx_checks $data $clock] {format %.3f $value}]]
+    puts $summary [format "side %s, drivers %s, chains %s and %s, forwarded clock %s: lanes %s, clock %s, checks %s" $side \
+        [string map {sky130_fd_sc_hd__ ""} [lindex [dict get $root_choice $side] 3]] \
+        [string map {sky130_fd_sc_hd__ ""} $select_master] [string map {sky130_fd_sc_hd__ ""} $complement_master] \
+        [string map {sky130_fd_sc_hd__ ""} [lrange [dict get $clock_choice $side] 1 end]] \
+        [lmap value $data {format %.3f $value}] [lmap value $clock {format %.3f $value}] \
+        [lmap value [tx_checks $data $clock] {format %.3f $value}]]
 }
 close $summary
+
+source $layer_rc_file
 
 # legal places for the structures, which stay put from here on
 set rows $placed_rows

@@ -1,12 +1,12 @@
 source flow/backend_load.tcl
 
-# The ECO rounds' layouts were each measured by sign-off's parasitics, and the one whose worst transmit
-# check is best becomes the final layout.
+# The routed layout and the ECO rounds' layouts were each measured on the router's extraction, and the one
+# whose worst transmit check is best becomes the final layout.
 set best {}
 foreach layout $::env(ECO_LAYOUTS) {
-    set eco_window {}
+    set tx_windows {}
     source $build_dir/${layout}_window.tcl
-    set worst [tcl::mathfunc::min {*}[concat {*}[lmap side {a b} {tx_checks {*}[dict get $eco_window $side]}]]]
+    set worst [tcl::mathfunc::min {*}[concat {*}[lmap side {a b} {tx_checks {*}[dict get $tx_windows $side]}]]]
     puts [format "%s: worst transmit check %.3f" $layout $worst]
     if {$best eq "" || $worst > [lindex $best 1]} {
         set best [list $layout $worst]
