@@ -485,6 +485,45 @@ proc tx_clock_cell {side role} {
     return $inst
 }
 
+# A side's window once the forwarded clock's delay is set for it, the mean of its worst setup and its worst
+# hold, less a heavy charge where the spread of its lanes' transitions without derates exceeds the budget.
+proc tx_lane_score {side} {
+    global transmit_derates transmit_spread_budget
+    lassign [tx_window $side ss] data clock
+    lassign [tx_checks $data $clock] setup_rise hold_rise setup_fall hold_fall
+    lassign $data early_rise late_rise early_fall late_fall
+    lassign $transmit_derates early late
+    set spread [expr {max($late_rise, $late_fall) / $late - min($early_rise, $early_fall) / $early}]
+    expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0
+        - 10.0 * max(0.0, $spread - $transmit_spread_budget)}
+}
+
+# The lanes' select and complement chains of a side are sized one cell at a time, over two passes, for the
+# best score. A change must gain more than the penalty.
+proc tx_lane_search {side {penalty 0.0}} {
+    global tx_select_leads tx_local_buffers tx_complement_leads
+    set db [ord::get_db]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        foreach {role masters} [list select_lead $tx_select_leads select_buffer $tx_local_buffers \
+            complement_lead $tx_complement_leads complement_buffer $tx_local_buffers] {
+            set inst [[block] findInst tx_clk_${side}_$role]
+            $inst setDoNotTouch 0
+            set keep [list [tx_lane_score $side] [[$inst getMaster] getName]]
+            foreach master $masters {
+                $inst swapMaster [$db findMaster $master]
+                set score [tx_lane_score $side]
+                if {$score > [lindex $keep 0] + $penalty} {
+                    set keep [list $score $master]
+                }
+            }
+            $inst swapMaster [$db findMaster [lindex $keep 1]]
+        }
+    }
+    lmap role {select_lead select_buffer complement_lead complement_buffer} {
+        [[[block] findInst tx_clk_${side}_$role] getMaster] getName
+    }
+}
+
 # Every combination of sizes of a side's forwarded clock cells, each role from its list, is timed against the
 # given lane delays. The combination with the best worst check is applied and returned with that check. A
 # change from the sizes as they stand costs the penalty, and on a tie the fewer changes win.

@@ -83,18 +83,21 @@ set tx_run_drivers {
     {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 }
 set tx_local_buffer sky130_fd_sc_hd__clkinv_16
-set tx_local_buffers {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
+set tx_local_buffers {
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
+    sky130_fd_sc_hd__inv_16
+}
 set tx_lanes_per_buffer 9
 # The select chain's lead is an inverter and the complement chain's a buffer. Plain cells are among them,
 # since their rise and fall differ otherwise than the clock cells', which lets the two chains meet on both
 # edges. Weak leads are left out: every 0.1 ns of branch takes 0.01 ns from both checks of the window.
 set tx_select_leads {
-    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6
-    sky130_fd_sc_hd__inv_8
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_2
+    sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8
 }
 set tx_complement_leads {
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
-    sky130_fd_sc_hd__buf_12
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_4
+    sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
 # The forwarded clock's chain reaches down to weak cells, since it must come later than the lanes'.
 set tx_clock_roles {
@@ -120,6 +123,8 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_hold_margin 0.05
 set route_slew_margin 20
+# The extraction put one net 1.2% over its driver's capacitance limit that the routed estimate had met.
+set route_cap_margin 10
 
 # detailed route
 set route_bottom_layer met1
@@ -146,6 +151,13 @@ set eco_reach 30.0
 set lane_budget 0.25
 set lane_spread_budget 0.5
 set transmit_budget 0.30
+# The transmit window's budget at ss (Block plan, Transmit timing): the spread of a side's transitions and
+# the delay of each branch, without derates.
+set transmit_spread_budget 0.05
+set transmit_branch_limit 1.4
+set transmit_pin_transition 0.15
+# the constraints' derates, early and late, on every cell and net of the transmit branches
+set transmit_derates {0.95 1.05}
 set clock_insertion_limits {core_clk 3.5 rxa_clk 3.0 rxb_clk 3.0}
 set clock_skew_limits {core_clk 0.6}
 set utilization_range {40.0 52.0}

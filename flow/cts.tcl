@@ -794,38 +794,19 @@ set lead_options [dict create a [dict get $root_options a [lindex [dict get $roo
 # forwarded clock's delay
 # The lanes' chains fixed, each side's forwarded clock takes the sizes of its select chain and output gates
 # whose worst check of the four is best. Every combination is timed, since the sizes move its two edges
-# unequally. Its complement chain only loads the gates.
-set clock_choice {}
-foreach side {a b} {
-    set data [lindex [tx_window $side ss] 0]
-    lassign [tx_clock_search $side $data] worst masters
-    dict set clock_choice $side [concat $worst $masters]
-}
-estimate_parasitics -placement
-puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each lead and local inverter, the earliest and latest delay"
-puts $summary "of the transitions that pass it, after the rising and the falling edge of tx_clk"
-foreach side {a b} {
-    foreach kind {select complement} {
-        dict for {master data} [dict get $lead_options $side $kind] {
-            puts $summary [format "side %s, %s chain %-20s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
-                [lmap value [lindex $data 0] {format %.3f $value}]]
-        }
+# unequally. Its complement chain only loads the gates. The sizes are chosen again once the structures
+# stand on legal places, which moved the forwarded clock by 0.03 ns against the lanes.
+proc choose_clock_sizes {} {
+    global clock_choice
+    estimate_parasitics -placement
+    foreach side {a b} {
+        set data [lindex [tx_window $side ss] 0]
+        lassign [tx_clock_search $side $data] worst masters
+        dict set clock_choice $side [concat $worst $masters]
     }
 }
-puts $summary "chosen, with the output checks at these estimates (setup and hold after the rising edge, then after the falling edge):"
-foreach side {a b} {
-    lassign [dict get $lead_choice $side] window select_master complement_master
-    lassign [tx_window $side ss] data clock
-    puts $summary [format "side %s, drivers %s, chains %s and %s, forwarded clock %s: lanes %s, clock %s, checks %s" $side \
-        [string map {sky130_fd_sc_hd__ ""} [lindex [dict get $root_choice $side] 3]] \
-        [string map {sky130_fd_sc_hd__ ""} $select_master] [string map {sky130_fd_sc_hd__ ""} $complement_master] \
-        [string map {sky130_fd_sc_hd__ ""} [lrange [dict get $clock_choice $side] 1 end]] \
-        [lmap value $data {format %.3f $value}] [lmap value $clock {format %.3f $value}] \
-        [lmap value [tx_checks $data $clock] {format %.3f $value}]]
-}
-close $summary
-
-source $layer_rc_file
+set clock_choice {}
+choose_clock_sizes
 
 # legal places for the structures, which stay put from here on
 set rows $placed_rows
@@ -838,6 +819,47 @@ detailed_placement
 foreach inst $built_insts {
     $inst setPlacementStatus FIRM
 }
+estimate_parasitics -placement
+foreach side {a b} {
+    dict set lead_choice $side [concat [tx_lane_score $side] [tx_lane_search $side]]
+}
+choose_clock_sizes
+foreach side {a b} {
+    foreach {role masters} $tx_clock_roles {
+        [tx_clock_cell $side $role] setPlacementStatus PLACED
+    }
+    foreach role {select_lead select_buffer complement_lead complement_buffer} {
+        [[block] findInst tx_clk_${side}_$role] setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $built_insts {
+    $inst setPlacementStatus FIRM
+}
+
+estimate_parasitics -placement
+puts $summary "\ntransmit lanes at ss, placement parasitics, derated (ns): for each lead and local inverter, the earliest and latest delay"
+puts $summary "of the transitions that pass it, after the rising and the falling edge of tx_clk"
+foreach side {a b} {
+    foreach kind {select complement} {
+        dict for {master data} [dict get $lead_options $side $kind] {
+            puts $summary [format "side %s, %s chain %-20s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
+                [lmap value [lindex $data 0] {format %.3f $value}]]
+        }
+    }
+}
+puts $summary "chosen, with the output checks at these estimates on legal places (setup and hold after the rising edge, then after the falling edge):"
+foreach side {a b} {
+    lassign [tx_window $side ss] data clock
+    puts $summary [format "side %s, drivers %s, chains %s, forwarded clock %s: lanes %s, clock %s, checks %s" $side \
+        [string map {sky130_fd_sc_hd__ ""} [lindex [dict get $root_choice $side] 3]] \
+        [string map {sky130_fd_sc_hd__ ""} [lrange [dict get $lead_choice $side] 1 end]] \
+        [string map {sky130_fd_sc_hd__ ""} [lrange [dict get $clock_choice $side] 1 end]] \
+        [lmap value $data {format %.3f $value}] [lmap value $clock {format %.3f $value}] \
+        [lmap value [tx_checks $data $clock] {format %.3f $value}]]
+}
+close $summary
+source $layer_rc_file
 estimate_parasitics -placement
 set_dont_touch [lmap inst $built_insts {$inst getName}]
 set_dont_touch [lmap net [lsort -unique $built_nets] {$net getName}]

@@ -7,11 +7,14 @@ proc swap {inst master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# A layout with one fault for one measurement: a slow cell in a receive lane, a weak first buffer in the core
+# A layout with one fault for one measurement: a slow cell in a receive or a transmit lane, a weak first buffer in the core
 # clock tree, or no memories.
 switch $::env(DAMAGE) {
     lane {
         swap [[block] findInst rxa_cad_3_delay_buffer] sky130_fd_sc_hd__dlygate4sd3_1
+    }
+    transmit {
+        swap [[block] findInst {u_tx_phy_a.g_out\[3\].u_out.out_gate}] sky130_fd_sc_hd__nand2_1
     }
     clock {
         set root [lindex [net_loads [[lindex [net_loads [port_net core_clk]] 0] getNet]] 0]

@@ -25,33 +25,12 @@ foreach inst [[block] getInsts] {
 # The session holds the router's extraction of the input layout at ss, one corner alone, since with several
 # the forwarded clocks' latencies mix them. Every change is another size of a cell in place, so that the
 # routed nets and their parasitics stand while the choices are timed. The lanes' select and complement
-# chains are sized first, one cell at a time and each side for itself, for the widest window once the
-# forwarded clock's delay is set, which is the mean of the worst setup and the worst hold.
-proc balanced_window {side} {
-    lassign [tx_checks {*}[tx_window $side ss]] setup_rise hold_rise setup_fall hold_fall
-    expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0}
-}
+# chains are sized first, each side for itself, for the widest window once the forwarded clock's delay is
+# set, with the spread of the lanes' transitions held to its budget.
 foreach side {a b} {
-    puts $summary [format "side %s before: checks %s, window %.3f" $side \
-        [lmap value [tx_checks {*}[tx_window $side ss]] {format %.3f $value}] [balanced_window $side]]
-}
-for {set pass 0} {$pass < 2} {incr pass} {
-    foreach {role masters} [list select_lead $tx_select_leads select_buffer $tx_local_buffers \
-        complement_lead $tx_complement_leads complement_buffer $tx_local_buffers] {
-        foreach side {a b} {
-            set inst [[block] findInst tx_clk_${side}_$role]
-            $inst setDoNotTouch 0
-            set keep [list [balanced_window $side] [[$inst getMaster] getName]]
-            foreach master $masters {
-                $inst swapMaster [[ord::get_db] findMaster $master]
-                set window [balanced_window $side]
-                if {$window > [lindex $keep 0] + $tx_change_penalty} {
-                    set keep [list $window $master]
-                }
-            }
-            $inst swapMaster [[ord::get_db] findMaster [lindex $keep 1]]
-        }
-    }
+    puts $summary [format "side %s before: checks %s, score %.3f" $side \
+        [lmap value [tx_checks {*}[tx_window $side ss]] {format %.3f $value}] [tx_lane_score $side]]
+    tx_lane_search $side $tx_change_penalty
 }
 
 # forwarded clock's delay

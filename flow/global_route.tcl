@@ -25,7 +25,7 @@ check_placement
 # transition limit too. The margin leaves room for those that the detailed route's antenna rounds add.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

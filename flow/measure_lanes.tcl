@@ -124,14 +124,53 @@ foreach side {a b} {
         row [expr {$ok ? "PASS" : "FAIL"}] $port $low $high [format "+-%.3f" $transmit_budget]
     }
     say ""
+    set spread [expr {[tcl::mathfunc::max {*}$branch] - [tcl::mathfunc::min {*}$branch]}]
+    set latest_clock [tcl::mathfunc::max {*}[forwarded_clock $forwarded $corner max]]
+    if {$corner eq "ss"} {
+        foreach {name value limit} [list "spread of the transitions" $spread $transmit_spread_budget \
+            "tx_clk to the pins, latest" [tcl::mathfunc::max {*}$branch] $transmit_branch_limit \
+            "tx_clk90 to $forwarded, latest" $latest_clock $transmit_branch_limit] {
+            set ok [expr {$value <= $limit}]
+            incr failures [expr {!$ok}]
+            incr checked
+            say [format "%-32s %.3f within %.3f %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
+        }
+    } else {
+        say [format "%-32s %.3f" "spread of the transitions" $spread]
+        say [format "%-32s %.3f" "tx_clk to the pins, latest" [tcl::mathfunc::max {*}$branch]]
+        say [format "%-32s %.3f" "tx_clk90 to $forwarded, latest" $latest_clock]
+    }
     say [format "tx_clk to the pins: %.3f to %.3f" [tcl::mathfunc::min {*}$branch] [tcl::mathfunc::max {*}$branch]]
 }
 
-if {$checked != 38} {
-    error "$checked items checked, not 36 lanes and 2 capture clock spreads"
+# transmit pin drivers
+# Each transmit pin is driven by its output cell's last gate alone, with no buffer between, so the
+# pin's transition is held here to the plan's limit.
+say ""
+say "Transmit pins: driver, other loads on the pin's net, and the latest transition at the pin"
+say ""
+foreach side {a b} {
+    foreach port [concat [lsort -dictionary [lmap p [get_ports tx${side}_cad*] {get_full_name $p}]] tx${side}_ctl tx${side}_clk] {
+        set net [port_net $port]
+        set driver [net_driver $net]
+        set driver_name [expr {$driver eq "" ? "none" : [string map {\\ ""} [[$driver getInst] getName]]}]
+        set loads [llength [net_loads $net]]
+        set transition [get_property [get_ports $port] slew_max]
+        set ok [expr {[string match "u_tx_phy_${side}.*.out_gate" $driver_name]
+            && $loads == 0 && $transition <= $transmit_pin_transition}]
+        incr failures [expr {!$ok}]
+        incr checked
+        say [format "%-12s %-36s %d other loads, transition %.3f within %.3f %s" $port $driver_name $loads \
+            $transition $transmit_pin_transition [expr {$ok ? "PASS" : "FAIL"}]]
+    }
+}
+
+set expected [expr {$corner eq "ss" ? 64 : 58}]
+if {$checked != $expected} {
+    error "$checked items checked, not $expected"
 }
 say ""
-say "$corner_name: $checked items (18 receive lanes, 2 capture clock spreads, 18 transmit lanes), $failures over budget"
+say "$corner_name: $checked items (18 receive lanes, 2 capture clock spreads, 18 transmit lanes[expr {$corner eq "ss" ? ", each side's transmit spread and branch delays" : ""}], 20 transmit pin drivers), $failures over budget"
 close $out
 file rename -force $report.tmp $report
 verdict "lanes at $corner_name" $failures

@@ -22,3 +22,71 @@ foreach side {a b} {
 }
 close $window
 close $summary
+
+# stage budget of each branch at ss, without derates
+# For the lanes, the path to the latest pin after each tx_clk edge. For the forwarded clock, its select chain
+# and gates after each tx_clk90 edge, at each cell's output transition that the edge makes.
+unset_timing_derate
+set budget [open $report_dir/${layout}_budget.txt w]
+puts $budget "stage delays of the transmit branches at ss from the router's extraction of $layout, without derates (ns)"
+proc stage_name {pin} {
+    set name [get_full_name $pin]
+    regsub {^u_tx_phy_[ab]\.g_out\[[0-9]+\]\.u_out\.} $name {lane } name
+    regsub {^u_tx_phy_[ab]\.u_clk_out\.} $name {forwarded } name
+    return $name
+}
+foreach side {a b} {
+    set ports [lmap port [get_ports [list tx${side}_cad* tx${side}_ctl]] {get_full_name $port}]
+    foreach edge {rise fall} {
+        set latest {}
+        foreach port $ports {
+            set path [lindex [find_timing_paths -${edge}_from [get_ports tx_clk] -to [get_ports $port] -path_delay max] 0]
+            set arrival [get_property $path arrival]
+            if {$latest eq "" || $arrival > [lindex $latest 0]} {
+                set latest [list $arrival $path $port]
+            }
+        }
+        lassign $latest arrival path port
+        set start [expr {$edge eq "rise" ? 0.0 : 2.5}]
+        set previous $start
+        set stages {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set now [get_property $point arrival]
+            if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "tx_clk"} continue
+            lappend stages [format "%s %.3f" [stage_name $pin] [expr {$now - $previous}]]
+            set previous $now
+        }
+        puts $budget [format "side %s, tx_clk %s to %s, L %.3f: %s" $side $edge $port [expr {$arrival - $start}] [join $stages ", "]]
+    }
+    set cells [lsort -dictionary [lmap inst [[block] getInsts] {
+        expr {[string match tx_clk90_${side}_root*_buffer [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    set cells [concat [lrange $cells 1 end] [lindex $cells 0]]
+    lappend cells tx_clk90_${side}_select_lead tx_clk90_${side}_select_buffer u_tx_phy_${side}.u_clk_out.high_gate \
+        u_tx_phy_${side}.u_clk_out.out_gate
+    foreach edge {rise fall} start {1.25 3.75} {
+        set transition $edge
+        set previous $start
+        set stages {}
+        set port_arrival [get_property [get_ports tx_clk90] arrival_max_$transition]
+        lappend stages [format "tx_clk90 %.3f" [expr {$port_arrival - $previous}]]
+        set previous $port_arrival
+        foreach cell $cells {
+            set inst [[block] findInst $cell]
+            set output [get_pins [$inst getName]/[lindex [lmap iterm [$inst getITerms] {
+                expr {[$iterm getIoType] eq "OUTPUT" ? [[$iterm getMTerm] getName] : [continue]}
+            }] 0]]
+            if {[cell_is is_inverter $inst] || [string match *nand2* [[$inst getMaster] getName]]} {
+                set transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+            }
+            set now [get_property $output arrival_max_$transition]
+            lappend stages [format "%s %.3f" [stage_name $output] [expr {$now - $previous}]]
+            set previous $now
+        }
+        set now [get_property [get_ports tx${side}_clk] arrival_max_$transition]
+        lappend stages [format "tx%s_clk %.3f" $side [expr {$now - $previous}]]
+        puts $budget [format "side %s, tx_clk90 %s to tx%s_clk, L %.3f: %s" $side $edge $side [expr {$now - $start}] [join $stages ", "]]
+    }
+}
+close $budget
