@@ -73,9 +73,10 @@ gds: eco
 		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
 # Each view is written in a session of its own: one corner's parasitics and timing model, or one mode's
-# constraints.
+# constraints. The timing model is kept as the writer left it, before its delays were derated, in written/.
 VIEW_INPUTS = flow/handoff.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/final.odb
 HANDOFF = $(B)/handoff/frombork_htt
+WRITTEN = $(B)/handoff/written/frombork_htt
 views: eco
 	@$(STAGE) view_abstract --out $(HANDOFF).lef --in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=abstract $(layout_run) flow/handoff.tcl
@@ -83,11 +84,14 @@ views: eco
 		-- env HANDOFF_VIEW=func $(layout_run) flow/handoff.tcl
 	@$(STAGE) view_shift --out $(HANDOFF)_shift.sdc --in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=shift $(layout_run) flow/handoff.tcl
-	@$(STAGE) view_ss --out $(HANDOFF)_ss_100C_1v60.spef $(HANDOFF)_ss_100C_1v60.lib --in $(VIEW_INPUTS) \
+	@$(STAGE) view_ss --out $(HANDOFF)_ss_100C_1v60.spef $(HANDOFF)_ss_100C_1v60.lib $(WRITTEN)_ss_100C_1v60.lib \
+		--in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=ss $(layout_run) flow/handoff.tcl
-	@$(STAGE) view_tt --out $(HANDOFF)_tt_025C_1v80.spef $(HANDOFF)_tt_025C_1v80.lib --in $(VIEW_INPUTS) \
+	@$(STAGE) view_tt --out $(HANDOFF)_tt_025C_1v80.spef $(HANDOFF)_tt_025C_1v80.lib $(WRITTEN)_tt_025C_1v80.lib \
+		--in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=tt $(layout_run) flow/handoff.tcl
-	@$(STAGE) view_ff --out $(HANDOFF)_ff_n40C_1v95.spef $(HANDOFF)_ff_n40C_1v95.lib --in $(VIEW_INPUTS) \
+	@$(STAGE) view_ff --out $(HANDOFF)_ff_n40C_1v95.spef $(HANDOFF)_ff_n40C_1v95.lib $(WRITTEN)_ff_n40C_1v95.lib \
+		--in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=ff $(layout_run) flow/handoff.tcl
 
 # Every measurement runs, and the target fails afterwards if any of them failed.

@@ -201,17 +201,131 @@ read_spef $handoff_dir/${design_top}_$name.spef
 # timing view of one corner
 # The model is written from the functional constraints without their driving cells, which name cells of the
 # library loaded here and which the level above brings itself. Liberty would otherwise count the driver of
-# the clock ports into every arc. The 5% derates of the constraints stay in the model.
+# the clock ports into every arc.
 set dropped_drivers 0
 rename set_driving_cell kept_set_driving_cell
 proc set_driving_cell {args} {
     incr ::dropped_drivers
 }
+
+# The writer derates the setup, hold and pulse width checks but none of the delays. The design-wide derates of
+# the constraints are noted here and put into the delay tables after writing, so that the level above takes
+# the block's arcs as they are.
+set design_derates {}
+rename set_timing_derate kept_set_timing_derate
+proc set_timing_derate {args} {
+    kept_set_timing_derate {*}$args
+    set side ""
+    set kinds {}
+    set factor ""
+    set objects {}
+    foreach word $args {
+        switch -- $word {
+            -early - -late {set side [string range $word 1 end]}
+            -cell_delay - -net_delay {lappend kinds [string range $word 1 end]}
+            -cell_check - -rise - -fall - -clock - -data {error "timing view: set_timing_derate $word is not carried into the model"}
+            default {
+                if {$factor eq "" && [string is double -strict $word]} {
+                    set factor $word
+                } else {
+                    lappend objects $word
+                }
+            }
+        }
+    }
+    if {[llength $objects] > 0} {
+        return
+    }
+    if {[llength $kinds] == 0} {
+        set kinds {cell_delay net_delay}
+    }
+    foreach kind $kinds {
+        dict set ::design_derates $side $kind $factor
+    }
+}
+
 set ::clock_tree_built 1
 read_sdc [dict get $mode_sdc func]
 if {$dropped_drivers == 0} {
     error "timing view: no set_driving_cell line of the constraints was seen, so none was dropped"
 }
 puts "timing view: $dropped_drivers set_driving_cell lines dropped"
+foreach side {early late} {
+    foreach kind {cell_delay net_delay} {
+        if {![dict exists $design_derates $side $kind]} {
+            error "timing view: the constraints set no design-wide $side derate on $kind"
+        }
+    }
+    if {[dict get $design_derates $side cell_delay] != [dict get $design_derates $side net_delay]} {
+        error "timing view: the $side derates of cells and nets differ, and an arc holds both"
+    }
+    set $side [dict get $design_derates $side cell_delay]
+}
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design_top}_$name -cell_name $design_top $handoff_dir/${design_top}_$name.lib
+set written_dir $handoff_dir/written
+file mkdir $written_dir
+set written $written_dir/${design_top}_$name.lib
+write_timing_model -library_name ${design_top}_$name -cell_name $design_top $written
+
+# derated delays
+# Each delay arc stands twice in the model, its early times in the group with an sdf_cond and its late times
+# in the other, and a clock tree path once for each. Only the cell delay tables are scaled; transitions are not
+# derated, and the checks already are.
+set delay_types {combinational rising_edge falling_edge max_clock_tree_path min_clock_tree_path}
+proc scale_table_line {line factor} {
+    if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        error "timing view: a table line that is not understood: $line"
+    }
+    set scaled [lmap number [split $numbers ,] {format %.5f [expr {$number * $factor}]}]
+    return $head[join $scaled ,]$tail
+}
+set file [open $written]
+set lines [split [read $file] \n]
+close $file
+set derated {}
+set group {}
+set depth 0
+set scaled_groups [dict create early 0 late 0]
+foreach line $lines {
+    if {$depth == 0 && [string trim $line] ne "timing() \{"} {
+        lappend derated $line
+        if {[string match "library (*" $line]} {
+            lappend derated "  /* Delays carry the constraints' derates, $early early and $late late. */"
+        }
+        continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} continue
+    set text [join $group \n]
+    if {![regexp {timing_type : (\w+);} $text -> type]} {
+        error "timing view: a timing group without a type"
+    }
+    if {$type in $delay_types} {
+        set side [expr {[string match "*sdf_cond*" $text] || $type eq "min_clock_tree_path" ? "early" : "late"}]
+        dict incr scaled_groups $side
+        set factor [set $side]
+        set in_table 0
+        set kept {}
+        foreach item $group {
+            if {[regexp {^\s*cell_(rise|fall)\(} $item]} {
+                set in_table 1
+            } elseif {$in_table && [string trim $item] eq "\}"} {
+                set in_table 0
+            } elseif {$in_table} {
+                set item [scale_table_line $item $factor]
+            }
+            lappend kept $item
+        }
+        set group $kept
+    }
+    lappend derated {*}$group
+    set group {}
+}
+if {[dict get $scaled_groups early] == 0 || [dict get $scaled_groups early] != [dict get $scaled_groups late]} {
+    error "timing view: [dict get $scaled_groups early] early and [dict get $scaled_groups late] late delay groups, not pairs"
+}
+set file [open $handoff_dir/${design_top}_$name.lib w]
+puts -nonewline $file [join $derated \n]
+close $file
+puts "timing view: [dict get $scaled_groups early] early delay groups scaled by $early and as many late ones by $late"
