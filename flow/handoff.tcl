@@ -267,17 +267,41 @@ file mkdir $written_dir
 set written $written_dir/${design_top}_$name.lib
 write_timing_model -library_name ${design_top}_$name -cell_name $design_top $written
 
-# derated delays
+# derated delays and check margin
 # Each delay arc stands twice in the model, its early times in the group with an sdf_cond and its late times
 # in the other, and a clock tree path once for each. Only the cell delay tables are scaled; transitions are not
 # derated, and the checks already are.
+# On the release 1.0 layout the derated view still gave up to 0.003 ns more slack than the netlist at the
+# transmit pins, and its setup and hold checks up to 0.019 ns more (hold at the local port's inputs at ss), so
+# every early delay is made shorter and every late one longer by the delay margin, and every check tighter by
+# the check margin.
 set delay_types {combinational rising_edge falling_edge max_clock_tree_path min_clock_tree_path}
-proc scale_table_line {line factor} {
+set check_types {setup_rising setup_falling hold_rising hold_falling}
+set delay_margin 0.005
+set check_margin 0.020
+proc change_table_line {line factor offset} {
     if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
         error "timing view: a table line that is not understood: $line"
     }
-    set scaled [lmap number [split $numbers ,] {format %.5f [expr {$number * $factor}]}]
-    return $head[join $scaled ,]$tail
+    set changed [lmap number [split $numbers ,] {format %.5f [expr {$number * $factor + $offset}]}]
+    return $head[join $changed ,]$tail
+}
+
+# the tables of a timing group that match a pattern, changed line by line
+proc change_tables {group pattern factor offset} {
+    set in_table 0
+    set changed {}
+    foreach item $group {
+        if {[regexp $pattern $item]} {
+            set in_table 1
+        } elseif {$in_table && [string trim $item] eq "\}"} {
+            set in_table 0
+        } elseif {$in_table} {
+            set item [change_table_line $item $factor $offset]
+        }
+        lappend changed $item
+    }
+    return $changed
 }
 set file [open $written]
 set lines [split [read $file] \n]
@@ -286,11 +310,13 @@ set derated {}
 set group {}
 set depth 0
 set scaled_groups [dict create early 0 late 0]
+set checks 0
 foreach line $lines {
     if {$depth == 0 && [string trim $line] ne "timing() \{"} {
         lappend derated $line
         if {[string match "library (*" $line]} {
-            lappend derated "  /* Delays carry the constraints' derates, $early early and $late late. */"
+            lappend derated "  /* Delays carry the constraints' derates, $early early and $late late, and a margin of\
+                $delay_margin, and setup and hold checks a margin of $check_margin. */"
         }
         continue
     }
@@ -304,20 +330,11 @@ foreach line $lines {
     if {$type in $delay_types} {
         set side [expr {[string match "*sdf_cond*" $text] || $type eq "min_clock_tree_path" ? "early" : "late"}]
         dict incr scaled_groups $side
-        set factor [set $side]
-        set in_table 0
-        set kept {}
-        foreach item $group {
-            if {[regexp {^\s*cell_(rise|fall)\(} $item]} {
-                set in_table 1
-            } elseif {$in_table && [string trim $item] eq "\}"} {
-                set in_table 0
-            } elseif {$in_table} {
-                set item [scale_table_line $item $factor]
-            }
-            lappend kept $item
-        }
-        set group $kept
+        set offset [expr {$side eq "early" ? -$delay_margin : $delay_margin}]
+        set group [change_tables $group {^\s*cell_(rise|fall)\(} [set $side] $offset]
+    } elseif {$type in $check_types} {
+        incr checks
+        set group [change_tables $group {^\s*(rise|fall)_constraint\(} 1.0 $check_margin]
     }
     lappend derated {*}$group
     set group {}
@@ -328,4 +345,5 @@ if {[dict get $scaled_groups early] == 0 || [dict get $scaled_groups early] != [
 set file [open $handoff_dir/${design_top}_$name.lib w]
 puts -nonewline $file [join $derated \n]
 close $file
-puts "timing view: [dict get $scaled_groups early] early delay groups scaled by $early and as many late ones by $late"
+puts "timing view: [dict get $scaled_groups early] early delay groups scaled by $early and as many late ones by $late,\
+    each moved by $delay_margin ns, $checks setup and hold checks made $check_margin ns tighter"
