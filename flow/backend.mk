@@ -5,7 +5,8 @@ CORNERS := ss ff
 MODES := func shift
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff
+.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff \
+	signoff-timing
 
 cts: place
 	@$(STAGE) 9_cts --out $(B)/9_cts.odb \
@@ -148,13 +149,28 @@ handoff: gds views
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_SET) --database $(B)/final.odb || status=1; \
 	exit $$status
 
+# Every later run of the sign-off command empties its folder, so make signoff copies the timing tables of its
+# run at once, with the digest of the layout that the run read, and the read-back takes them from the copy.
+SIGNOFF_DIR := build/signoff/frombork_htt
+SIGNOFF_TIMING := build/signoff_timing
+signoff-timing:
+	@test -f $(SIGNOFF_DIR)/report.json || { echo "signoff-timing: no sign-off run in $(SIGNOFF_DIR)"; exit 1; }
+	@rm -rf $(SIGNOFF_TIMING); mkdir -p $(SIGNOFF_TIMING)
+	@cd $(SIGNOFF_DIR)/timing && for table in */*/sta.tsv; do \
+		mkdir -p $(CURDIR)/$(SIGNOFF_TIMING)/$$(dirname $$table) && cp $$table $(CURDIR)/$(SIGNOFF_TIMING)/$$table || exit 1; \
+	done
+	@python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["$(B)/final.def"])' \
+		$(SIGNOFF_DIR)/report.json > $(SIGNOFF_TIMING)/layout.txt
+	@echo "signoff-timing: $$(ls $(SIGNOFF_TIMING)/*/*/sta.tsv | wc -l) tables copied to $(SIGNOFF_TIMING)"
+
 # Each view of the set is read back once by the kind of tool that takes it in: the abstract's pins against the
-# layout, the GDS against the abstract, the abstract and ss timing view in the router around a wrapper, each
-# corner's timing view in the timer, and each mode's constraints with the netlist and ss parasitics in the
-# timer, beside sign-off's timing where a run of it is at hand.
+# layout, the GDS against the abstract, the abstract in the router around a wrapper, each corner's timing view
+# in the timer, alone and in the wrapper against the specification's budgets, and each mode's constraints with
+# the netlist and parasitics in the timer, beside sign-off's timing where a copy of it is at hand. The wrapper
+# through each corner's timing view must be no more optimistic than the netlist at that corner.
 STA_RUN := sta -no_init -exit
-SIGNOFF_TIMING ?= build/signoff/frombork_htt/timing
 READBACK = $(HANDOFF_SET)/readback
+READBACK_RUNS = func:ss func:tt func:ff shift:ss
 handoff-readback: handoff
 	@mkdir -p $(READBACK); status=0; \
 	python3 flow/readback_pins.py --lef $(HANDOFF_SET)/frombork_htt.lef --def $(B)/final.def \
@@ -164,10 +180,12 @@ handoff-readback: handoff
 		--top frombork_htt --macro sky130_sram_1kbyte_1rw1r_32x256_8 --macros 8 --out $(READBACK)/gds.txt \
 		> $(READBACK)/gds.log 2>&1 || status=1; \
 	tail -1 $(READBACK)/gds.log; \
-	for mode in $(MODES); do \
-		env HANDOFF_SET=$(HANDOFF_SET) READBACK_MODE=$$mode READBACK_CORNER=ss SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
-			$(STA_RUN) flow/readback_timing.tcl > $(READBACK)/timing_$$mode.log 2>&1 || status=1; \
-		tail -1 $(READBACK)/timing_$$mode.log; \
+	for run in $(READBACK_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_MODE=$$mode READBACK_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+			READBACK_LAYOUT=$(B)/final.def $(STA_RUN) flow/readback_timing.tcl \
+			> $(READBACK)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+		tail -1 $(READBACK)/timing_$${mode}_$$corner.log; \
 	done; \
 	env HANDOFF_SET=$(HANDOFF_SET) $(layout_run) flow/readback_abstract.tcl > $(READBACK)/abstract.log 2>&1 || status=1; \
 	tail -1 $(READBACK)/abstract.log; \
@@ -175,6 +193,9 @@ handoff-readback: handoff
 		env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=$$corner $(STA_RUN) flow/readback_liberty.tcl \
 			> $(READBACK)/liberty_$$corner.log 2>&1 || status=1; \
 		tail -1 $(READBACK)/liberty_$$corner.log; \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=$$corner $(STA_RUN) flow/readback_view.tcl \
+			> $(READBACK)/view_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(READBACK)/view_$$corner.log; \
 	done; \
 	python3 flow/integration_tables.py --set $(HANDOFF_SET) --doc doc/integration.rst || status=1; \
 	exit $$status
@@ -210,7 +231,9 @@ handoff-readback-fault: handoff-readback
 signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-timing || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	exit $$status

@@ -122,35 +122,60 @@ for block in lanes.split("Per-lane skew of frombork_htt at ")[1:]:
 # A late tx_clk90 moves every TXCLK edge later, and so every transmit offset lower by the same amount.
 late = min(low for low, high in transmit) + 0.300
 early = max(high for low, high in transmit) - 0.300
+# With derates and uncertainty a late tx_clk90 eats the hold slack at the transmit pins and an early one the
+# setup slack, taken from the netlist's timing at ss that the read-back compares the timing view with.
+netlist_ss = {}
+for line in read("readback/timing_func_ss.tsv").splitlines():
+    kind, delay, slack, signoff = line.split("\t")
+    netlist_ss[kind, delay] = slack
+derated_early, derated_late = float(netlist_ss["transmit", "max"]), float(netlist_ss["transmit", "min"])
+if min(derated_early, derated_late) < 0:
+    derated = (f"With the constraints' 5% derates and uncertainties the netlist at ss leaves {derated_early:.3f} ns "
+               f"of setup and {derated_late:.3f} ns of hold slack at the transmit pins, so the window is missed "
+               "even with tx_clk90 on its phase.")
+else:
+    derated = (f"With the constraints' 5% derates and uncertainties (netlist at ss) it may arrive from "
+               f"{derated_early:.3f} ns early to {derated_late:.3f} ns late.")
 sections["lanes"] = [origin + " Offsets in ns, without derates or uncertainty. With these offsets tx_clk90 "
                      f"may arrive from {-early:.3f} ns early to {late:.3f} ns late against its 1.25 ns phase "
-                     "before a transmit lane leaves its window.", ""] + \
+                     f"before a transmit lane leaves its window. {derated}", ""] + \
     table(["corner", "receive A (±0.250)", "receive B (±0.250)", "capture clock spread A (0.5)",
            "capture clock spread B (0.5)", "transmit A (±0.300)", "transmit B (±0.300)"], rows,
           [14, 16, 16, 12, 12, 16, 16])
 
 # read-back
 abstract = read("readback/abstract.txt")
+corners = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
+names = {"local_in": "local port inputs", "local_out": "local port outputs", "receive": "receive pins",
+         "transmit": "transmit pins"}
 rows = []
-for line in abstract.splitlines():
-    match = re.match(r"(local port inputs|local port outputs|receive pins|transmit pins)\s+(.*)", line)
-    if match:
-        rows.append([match.group(1)] + match.group(2).split())
-if len(rows) != 4:
-    sys.exit("integration tables: the abstract's read-back has no slack table")
-reference = re.search(r"core_clk at ([\d.]+) \(early\) and ([\d.]+) \(late\)", abstract)
+references = []
+for corner, corner_name in corners.items():
+    slacks = {}
+    for line in read(f"readback/view_{corner}.tsv").splitlines():
+        kind, delay, view, netlist, signoff = line.split("\t")
+        slacks.setdefault(kind, {})[delay] = (view, netlist, signoff)
+    if set(slacks) != set(names):
+        sys.exit(f"integration tables: the view's read-back at {corner} has the port groups {sorted(slacks)}")
+    for kind, name in names.items():
+        rows.append([corner_name, name, *slacks[kind]["max"], *slacks[kind]["min"]])
+    early, late = read(f"readback/reference_{corner}.txt").split()
+    references.append(f"{float(early):.3f} and {float(late):.3f} ns at {corner}")
 signoff = re.search(r"sign-off\s+(.*)", read("readback/timing_func_ss.txt")).group(1)
-if signoff.startswith("no timing table"):
-    signoff = "no sign-off run was at hand, so the sign-off columns are empty"
+if signoff.endswith("sta.tsv"):
+    copy = os.path.dirname(os.path.dirname(os.path.dirname(signoff)))
+    layout = open(os.path.join(copy, "layout.txt")).read().split()[0]
+    signoff = (f"The sign-off figures come from the tables of the sign-off run on the layout whose DEF has the "
+               f"SHA-256 {layout[:16]}, as copied to {copy} after that run.")
 else:
-    signoff = f"sign-off figures from {signoff}"
+    signoff = signoff[0].upper() + signoff[1:] + "."
 routing = re.search(r"routing\s+(.*)", abstract).group(1)
 sections["readback-slack"] = [
-    origin + f" Worst slack in ns at ss_100C_1v60 against the specification's budgets, with the local port's "
-    f"budgets counted from core_clk at the reference register ({reference.group(1)} ns early, "
-    f"{reference.group(2)} ns late), {signoff}.", ""] + \
-    table(["pins", "setup, timing view", "setup, netlist", "setup, sign-off", "hold, timing view",
-           "hold, netlist", "hold, sign-off"], rows, [22, 13, 13, 13, 13, 13, 13])
+    origin + " Worst slack in ns against the specification's budgets, with the local port's budgets counted from "
+    f"core_clk at the reference register (early and late: {', '.join(references)}). {signoff} The read-back "
+    "fails where the timing view gives more than 0.010 ns more slack than the netlist.", ""] + \
+    table(["corner", "pins", "setup, timing view", "setup, netlist", "setup, sign-off", "hold, timing view",
+           "hold, netlist", "hold, sign-off"], rows, [14, 16, 12, 12, 12, 12, 12, 12])
 
 figures = {}
 for corner in ("ss", "tt", "ff"):
@@ -166,19 +191,20 @@ if not float(latest["ff"]) < float(latest["tt"]) < float(latest["ss"]):
 
 pins_text = read("readback/pins.txt").splitlines()
 gds_text = read("readback/gds.txt").splitlines()
-timing = {mode: read(f"readback/timing_{mode}_ss.txt") for mode in ("func", "shift")}
+timing = {(mode, corner): read(f"readback/timing_{mode}_{corner}.txt")
+          for mode, corner in (("func", "ss"), ("func", "tt"), ("func", "ff"), ("shift", "ss"))}
 rows = [
     ["abstract against the layout's DEF", "comparison script", pins_text[2]],
     ["GDS against the abstract", "KLayout", gds_text[1]],
     ["abstract in a wrapper", "router", routing],
 ]
-for mode, text in timing.items():
+for (mode, corner), text in timing.items():
     constraints = re.search(r"constraints\s+\S+, (.*) while reading", text).group(1)
     exceptions = re.search(r"exceptions\s+(\d+)", text).group(1)
     checks = re.search(r"check_setup\s+(.*)", text).group(1)
     parasitics = re.search(r"parasitics\s+\S+, (.*)", text).group(1)
     every = re.search(r"every path\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text).groups()
-    rows.append([f"{mode} constraints with the netlist and ss parasitics", "timer",
+    rows.append([f"{mode} constraints with the netlist and {corner} parasitics", "timer",
                  f"{constraints}, of which {exceptions} on exceptions that end on no endpoint; check_setup: "
                  f"{checks}; {parasitics}; worst setup {every[0]} ns (sign-off {every[1]}), "
                  f"worst hold {every[2]} ns (sign-off {every[3]})"])

@@ -21,7 +21,7 @@ proc fault {text} {
 }
 
 set timing_view $set_dir/${design_top}_ss_100C_1v60.lib
-foreach file [list $abstract $timing_view $result_dir/reference_ss.txt $result_dir/timing_func_ss.tsv] {
+foreach file [list $abstract $timing_view] {
     if {![file exists $file]} {
         error "readback: $file is missing"
     }
@@ -129,7 +129,7 @@ foreach mterm [$master getMTerms] {
     set y [expr {$margin + [um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
     place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
-say "Abstract and timing view read back in the router"
+say "Abstract read back in the router"
 say ""
 say "abstract      $abstract, [format %.2f $width] x [format %.2f $height] um, [dict size $lef_pins] signal pins ([join [lmap {layer count} $pins_by_layer {string cat "$count on $layer"}] {, }]), supply pins [join $supplies {, }]"
 say "timing view   $timing_view, [dict size $lib_pins] signal pins, the same names and directions as the abstract"
@@ -157,85 +157,10 @@ if {$open_nets > 0 || $violations > 0} {
     fault "the router did not reach every pin cleanly"
 }
 
-# timing through the view
-# The wrapper's budgets are the specification's at the pins. The local port's count from core_clk at the
-# block's reference register, as the hand-off constraints do, so that the slack compares with the flat
-# netlist's and sign-off's.
-set file [open $result_dir/reference_ss.txt]
-lassign [read $file] early late
-close $file
-create_clock -name core_clk -period 10.0 [get_ports core_clk]
-create_clock -name tx_clk -period 5.0 [get_ports tx_clk]
-create_clock -name tx_clk90 -period 5.0 -waveform {1.25 3.75} [get_ports tx_clk90]
-create_clock -name rxa_clk -period 5.0 [get_ports rxa_clk]
-create_clock -name rxb_clk -period 5.0 [get_ports rxb_clk]
-create_generated_clock -name txa_clk -source [get_ports tx_clk90] -divide_by 1 [get_ports txa_clk]
-create_generated_clock -name txb_clk -source [get_ports tx_clk90] -divide_by 1 [get_ports txb_clk]
-set_propagated_clock [all_clocks]
-set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.15 [get_clocks {tx_clk tx_clk90 txa_clk txb_clk rxa_clk rxb_clk}]
-set_clock_uncertainty -hold 0.05 [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-set_load 0.010 [all_outputs]
-set_load 0.015 [get_ports {txa_cad[*] txa_ctl txa_clk txb_cad[*] txb_ctl txb_clk}]
-set local_inputs [get_ports -filter "direction == input" loc_*]
-set local_outputs [get_ports -filter "direction == output" loc_*]
-set_input_delay -clock core_clk -max [expr {4.5 + $late}] $local_inputs
-set_input_delay -clock core_clk -min $early $local_inputs
-set_output_delay -clock core_clk -max [expr {4.0 - $early}] $local_outputs
-set_output_delay -clock core_clk -min [expr {-$late}] $local_outputs
-foreach side {a b} {
-    set receive [get_ports "rx${side}_cad* rx${side}_ctl"]
-    set_input_delay -clock rx${side}_clk -max 1.65 $receive
-    set_input_delay -clock rx${side}_clk -min 0.85 $receive
-    set_input_delay -clock rx${side}_clk -clock_fall -max 1.65 -add_delay $receive
-    set_input_delay -clock rx${side}_clk -clock_fall -min 0.85 -add_delay $receive
-    set transmit [get_ports "tx${side}_cad* tx${side}_ctl"]
-    set_output_delay -clock tx${side}_clk -max 0.95 $transmit
-    set_output_delay -clock tx${side}_clk -min -0.95 $transmit
-    set_output_delay -clock tx${side}_clk -clock_fall -max 0.95 -add_delay $transmit
-    set_output_delay -clock tx${side}_clk -clock_fall -min -0.95 -add_delay $transmit
-}
-
-proc worst {delay arguments} {
-    set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1 -sort_by_slack]
-    set slacks [lmap path $paths {get_property $path slack}]
-    if {[llength $slacks] == 0} {
-        return "-"
-    }
-    format %.3f [tcl::mathfunc::min {*}$slacks]
-}
-set flat {}
-set file [open $result_dir/timing_func_ss.tsv]
-foreach line [split [string trim [read $file]] \n] {
-    lassign [split $line \t] kind delay slack signoff
-    if {$signoff ne "-"} {
-        set signoff [format %.3f $signoff]
-    }
-    dict set flat $kind,$delay [list $slack $signoff]
-}
-close $file
-say ""
-say "worst slack at ss_100C_1v60 (ns), timing view in the wrapper, flat netlist with the hand-off SPEF and SDC, sign-off"
-say [format "%-20s %8s %8s %8s   %8s %8s %8s" "" setup flat sign-off hold flat sign-off]
-foreach {kind arguments text} [list \
-    local_in [list -from $local_inputs] "local port inputs" \
-    local_out [list -to $local_outputs] "local port outputs" \
-    receive [list -from [get_ports {rxa_cad* rxa_ctl rxb_cad* rxb_ctl}]] "receive pins" \
-    transmit [list -to [get_ports {txa_cad* txa_ctl txb_cad* txb_ctl}]] "transmit pins"] {
-    set row [list $text]
-    foreach delay {max min} {
-        lappend row [worst $delay $arguments] {*}[dict get $flat $kind,$delay]
-    }
-    say [format "%-20s %8s %8s %8s   %8s %8s %8s" {*}$row]
-}
-say ""
-say [format "local port budgets counted from core_clk at %.3f (early) and %.3f (late) ns, as in the hand-off constraints" $early $late]
 close $out
 
 if {$failures > 0} {
-    puts "FAIL readback of the abstract and timing view: $failures faults"
+    puts "FAIL readback of the abstract: $failures faults"
     exit 1
 }
-puts "PASS readback of the abstract and timing view"
+puts "PASS readback of the abstract"

@@ -106,46 +106,60 @@ proc worst {delay arguments} {
     format %.3f [tcl::mathfunc::min {*}$slacks]
 }
 
-# Sign-off's slacks of the same kinds, from its table of endpoints, where its run is at hand.
-set signoff_table ""
-if {[info exists ::env(SIGNOFF_TIMING)]} {
-    set signoff_table $::env(SIGNOFF_TIMING)/$mode/$corner_name/sta.tsv
-}
+# Sign-off's slacks of the same kinds, from its table of endpoints in the copy that make signoff takes right
+# after its run. A copy of another layout is not compared.
+set local_inputs [get_ports -filter "direction == input" loc_*]
+set local_outputs [get_ports -filter "direction == output" loc_*]
+set local_input_names [lmap port $local_inputs {get_full_name $port}]
+set local_output_names [lmap port $local_outputs {get_full_name $port}]
 set signoff {}
-if {$signoff_table ne "" && [file exists $signoff_table]} {
-    set in [open $signoff_table]
-    while {[gets $in line] >= 0} {
-        set fields [split $line \t]
-        if {[lindex $fields 0] ne "slack"} continue
-        lassign $fields - delay type - slack endpoint startpoint
-        set kinds [list all]
-        if {[regexp {^(loc_in|loc_cfg)} $startpoint]} {lappend kinds local_in}
-        if {[regexp {^loc_out} $endpoint]} {lappend kinds local_out}
-        if {[regexp {^rx[ab]_(cad|ctl)} $startpoint]} {lappend kinds receive}
-        if {[regexp {^tx[ab]_(cad|ctl)} $endpoint]} {lappend kinds transmit}
-        if {[regexp {^(core|tx|rxa|rxb)_rst_n$} $startpoint]} {lappend kinds resets}
-        if {[regexp {^scan_in} $startpoint]} {lappend kinds scan_in}
-        if {[regexp {^scan_out} $endpoint]} {lappend kinds scan_out}
-        if {$type eq "data check setup" || $type eq "data check hold"} {lappend kinds checks}
-        foreach kind $kinds {
-            set key $kind,$delay
-            if {![dict exists $signoff $key] || $slack < [dict get $signoff $key]} {
-                dict set signoff $key $slack
+set signoff_source "no copy of a sign-off run's timing at hand, so its column is empty"
+if {[info exists ::env(SIGNOFF_TIMING)] && [file isdirectory $::env(SIGNOFF_TIMING)]} {
+    set signoff_dir $::env(SIGNOFF_TIMING)
+    set signoff_table $signoff_dir/$mode/$corner_name/sta.tsv
+    set layout_file [open $signoff_dir/layout.txt]
+    set signoff_layout [string trim [read $layout_file]]
+    close $layout_file
+    set layout [lindex [exec sha256sum $::env(READBACK_LAYOUT)] 0]
+    if {$signoff_layout ne $layout} {
+        set signoff_source "the sign-off copy in $signoff_dir is of another layout than $::env(READBACK_LAYOUT), so its column is empty"
+    } elseif {![file exists $signoff_table]} {
+        say "FAIL the sign-off copy in $signoff_dir has no table $signoff_table"
+        incr failures
+    } else {
+        set in [open $signoff_table]
+        while {[gets $in line] >= 0} {
+            set fields [split $line \t]
+            if {[lindex $fields 0] ne "slack"} continue
+            lassign $fields - delay type - slack endpoint startpoint
+            set kinds [list all]
+            if {$startpoint in $local_input_names} {lappend kinds local_in}
+            if {$endpoint in $local_output_names} {lappend kinds local_out}
+            if {[regexp {^rx[ab]_(cad|ctl)} $startpoint]} {lappend kinds receive}
+            if {[regexp {^tx[ab]_(cad|ctl)} $endpoint]} {lappend kinds transmit}
+            if {[regexp {^(core|tx|rxa|rxb)_rst_n$} $startpoint]} {lappend kinds resets}
+            if {[regexp {^scan_in} $startpoint]} {lappend kinds scan_in}
+            if {[regexp {^scan_out} $endpoint]} {lappend kinds scan_out}
+            if {$type eq "data check setup" || $type eq "data check hold"} {lappend kinds checks}
+            foreach kind $kinds {
+                set key $kind,$delay
+                if {![dict exists $signoff $key] || $slack < [dict get $signoff $key]} {
+                    dict set signoff $key $slack
+                }
             }
         }
+        close $in
+        set signoff_source $signoff_table
     }
-    close $in
-    say "sign-off      $signoff_table"
-} else {
-    say "sign-off      no timing table of a sign-off run at hand, so its column is empty"
 }
+say "sign-off      $signoff_source"
 say ""
 
 set resets [get_ports {core_rst_n tx_rst_n rxa_rst_n rxb_rst_n}]
 set kinds [list \
     all {} "every path" \
-    local_in [list -from [get_ports {loc_in_* loc_cfg_*}]] "local port inputs" \
-    local_out [list -to [get_ports loc_out_*]] "local port outputs" \
+    local_in [list -from $local_inputs] "local port inputs" \
+    local_out [list -to $local_outputs] "local port outputs" \
     receive [list -from [get_ports {rxa_cad* rxa_ctl rxb_cad* rxb_ctl}]] "receive pins" \
     transmit [list -to [get_ports {txa_cad* txa_ctl txb_cad* txb_ctl}]] "transmit pins" \
     resets [list -from $resets] "reset ports" \
