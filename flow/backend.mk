@@ -201,8 +201,9 @@ handoff-readback: handoff
 	exit $$status
 
 # The read-backs must fail on an abstract with one pin on another layer, on one with a pin moved inside the
-# block, on parasitics without one loaded net, and on timing views whose clock to output does not fall
-# from ss to ff.
+# block, on parasitics without one loaded net, on timing views whose clock to output does not fall from ss
+# to ff, on an ss view whose arcs from tx_clk to side A's lanes are 0.05 ns faster, and on the ss view as
+# the writer leaves it, without derates.
 handoff-readback-fault: handoff-readback
 	sed '0,/^      LAYER met2 ;/s//      LAYER met3 ;/' $(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_layer.lef
 	awk '/^  PIN core_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 50; $$5 += 50; pin = 0} {print}' \
@@ -227,6 +228,20 @@ handoff-readback-fault: handoff-readback
 	! env HANDOFF_SET=$(READBACK)/fault_set READBACK_MODE=func READBACK_CORNER=ss $(STA_RUN) flow/readback_timing.tcl \
 		> $(READBACK)/fault_timing.log 2>&1
 	grep -E 'of which [1-9][0-9]* drive a load' $(READBACK)/fault_set/readback/timing_func_ss.txt
+	awk '/^    pin\("/ {lane = /pin\("txa_cad\[/} /related_pin :/ {related = /"tx_clk"/} \
+		/cell_(rise|fall)\(/ {table = lane && related; print; next} table && /}/ {table = 0} \
+		table {line = $$0; $$0 = ""; while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+			$$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 0.05); \
+			line = substr(line, RSTART + RLENGTH)} $$0 = $$0 line} {print}' \
+		$(HANDOFF_SET)/frombork_htt_ss_100C_1v60.lib > $(READBACK)/fault_fast_lanes.lib
+	! cmp -s $(READBACK)/fault_fast_lanes.lib $(HANDOFF_SET)/frombork_htt_ss_100C_1v60.lib
+	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=ss READBACK_VIEW=$(READBACK)/fault_fast_lanes.lib \
+		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_fast_lanes.log 2>&1
+	grep '^FAIL transmit pins setup' $(READBACK)/fault_fast_lanes.log
+	cp $(WRITTEN)_ss_100C_1v60.lib $(READBACK)/fault_written.lib
+	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=ss READBACK_VIEW=$(READBACK)/fault_written.lib \
+		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1
+	grep '^FAIL transmit pins' $(READBACK)/fault_written.log
 
 signoff: gds views
 	@status=0; \
