@@ -228,7 +228,7 @@ handoff-readback-fault: handoff-readback
 	! env HANDOFF_SET=$(READBACK)/fault_set READBACK_MODE=func READBACK_CORNER=ss $(STA_RUN) flow/readback_timing.tcl \
 		> $(READBACK)/fault_timing.log 2>&1
 	grep -E 'of which [1-9][0-9]* drive a load' $(READBACK)/fault_set/readback/timing_func_ss.txt
-	awk '/^    pin\("/ {lane = /pin\("txa_cad\[/} /related_pin :/ {related = /"tx_clk"/} \
+	awk '/^    pin\("/ {lane = /pin\("txa_(cad\[|ctl")/} /related_pin :/ {related = /"tx_clk"/} \
 		/cell_(rise|fall)\(/ {table = lane && related; print; next} table && /}/ {table = 0} \
 		table {line = $$0; $$0 = ""; while (match(line, /-?[0-9]+\.[0-9]+/)) { \
 			$$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 0.05); \
@@ -237,7 +237,7 @@ handoff-readback-fault: handoff-readback
 	! cmp -s $(READBACK)/fault_fast_lanes.lib $(HANDOFF_SET)/frombork_htt_ss_100C_1v60.lib
 	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=ss READBACK_VIEW=$(READBACK)/fault_fast_lanes.lib \
 		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_fast_lanes.log 2>&1
-	grep '^FAIL transmit pins setup' $(READBACK)/fault_fast_lanes.log
+	grep '^FAIL transmit pins, side A setup' $(READBACK)/fault_fast_lanes.log
 	cp $(WRITTEN)_ss_100C_1v60.lib $(READBACK)/fault_written.lib
 	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=ss READBACK_VIEW=$(READBACK)/fault_written.lib \
 		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1

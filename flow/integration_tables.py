@@ -128,7 +128,8 @@ netlist_ss = {}
 for line in read("readback/timing_func_ss.tsv").splitlines():
     kind, delay, slack, signoff = line.split("\t")
     netlist_ss[kind, delay] = slack
-derated_early, derated_late = float(netlist_ss["transmit", "max"]), float(netlist_ss["transmit", "min"])
+derated_early = min(float(netlist_ss[f"transmit_{side}", "max"]) for side in "ab")
+derated_late = min(float(netlist_ss[f"transmit_{side}", "min"]) for side in "ab")
 if min(derated_early, derated_late) < 0:
     derated = (f"With the constraints' 5% derates and uncertainties the netlist at ss leaves {derated_early:.3f} ns "
                f"of setup and {derated_late:.3f} ns of hold slack at the transmit pins, so the window is missed "
@@ -146,8 +147,9 @@ sections["lanes"] = [origin + " Offsets in ns, without derates or uncertainty. W
 # read-back
 abstract = read("readback/abstract.txt")
 corners = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
-names = {"local_in": "local port inputs", "local_out": "local port outputs", "receive": "receive pins",
-         "transmit": "transmit pins"}
+names = {"local_in": "local port inputs", "local_out": "local port outputs", "receive_a": "receive pins, side A",
+         "receive_b": "receive pins, side B", "transmit_a": "transmit pins, side A",
+         "transmit_b": "transmit pins, side B"}
 rows = []
 references = []
 for corner, corner_name in corners.items():

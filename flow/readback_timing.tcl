@@ -135,8 +135,8 @@ if {[info exists ::env(SIGNOFF_TIMING)] && [file isdirectory $::env(SIGNOFF_TIMI
             set kinds [list all]
             if {$startpoint in $local_input_names} {lappend kinds local_in}
             if {$endpoint in $local_output_names} {lappend kinds local_out}
-            if {[regexp {^rx[ab]_(cad|ctl)} $startpoint]} {lappend kinds receive}
-            if {[regexp {^tx[ab]_(cad|ctl)} $endpoint]} {lappend kinds transmit}
+            if {[regexp {^rx([ab])_(cad|ctl)} $startpoint -> side]} {lappend kinds receive_$side}
+            if {[regexp {^tx([ab])_(cad|ctl)} $endpoint -> side]} {lappend kinds transmit_$side}
             if {[regexp {^(core|tx|rxa|rxb)_rst_n$} $startpoint]} {lappend kinds resets}
             if {[regexp {^scan_in} $startpoint]} {lappend kinds scan_in}
             if {[regexp {^scan_out} $endpoint]} {lappend kinds scan_out}
@@ -160,12 +160,14 @@ set kinds [list \
     all {} "every path" \
     local_in [list -from $local_inputs] "local port inputs" \
     local_out [list -to $local_outputs] "local port outputs" \
-    receive [list -from [get_ports {rxa_cad* rxa_ctl rxb_cad* rxb_ctl}]] "receive pins" \
-    transmit [list -to [get_ports {txa_cad* txa_ctl txb_cad* txb_ctl}]] "transmit pins" \
+    receive_a [list -from [get_ports {rxa_cad* rxa_ctl}]] "receive pins, side A" \
+    receive_b [list -from [get_ports {rxb_cad* rxb_ctl}]] "receive pins, side B" \
+    transmit_a [list -to [get_ports {txa_cad* txa_ctl}]] "transmit pins, side A" \
+    transmit_b [list -to [get_ports {txb_cad* txb_ctl}]] "transmit pins, side B" \
     resets [list -from $resets] "reset ports" \
     scan_in [list -from [get_ports scan_in*]] "scan inputs" \
     scan_out [list -to [get_ports scan_out*]] "scan outputs"]
-say [format "%-20s %10s %10s %10s %10s" "worst slack (ns)" setup "sign-off" hold "sign-off"]
+say [format "%-24s %10s %10s %10s %10s" "worst slack (ns)" setup "sign-off" hold "sign-off"]
 set table [open $result_dir/timing_${mode}_$corner.tsv w]
 foreach {kind arguments text} $kinds {
     set row [list $text]
@@ -180,7 +182,7 @@ foreach {kind arguments text} $kinds {
             lappend row "-"
         }
     }
-    say [format "%-20s %10s %10s %10s %10s" {*}$row]
+    say [format "%-24s %10s %10s %10s %10s" {*}$row]
 }
 close $table
 

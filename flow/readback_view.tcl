@@ -112,13 +112,15 @@ say "Timing view $timing_view in the wrapper against the netlist's timing, at $c
 say ""
 say "local port budgets counted from core_clk at [format %.3f $early] (early) and [format %.3f $late] (late) ns"
 say ""
-say [format "%-20s %8s %8s %8s   %8s %8s %8s" "worst slack (ns)" setup netlist sign-off hold netlist sign-off]
+say [format "%-24s %8s %8s %8s   %8s %8s %8s" "worst slack (ns)" setup netlist sign-off hold netlist sign-off]
 set table [open $result_dir/$result_name.tsv w]
 foreach {kind arguments text} [list \
     local_in [list -from $local_inputs] "local port inputs" \
     local_out [list -to $local_outputs] "local port outputs" \
-    receive [list -from [get_ports {rxa_cad* rxa_ctl rxb_cad* rxb_ctl}]] "receive pins" \
-    transmit [list -to [get_ports {txa_cad* txa_ctl txb_cad* txb_ctl}]] "transmit pins"] {
+    receive_a [list -from [get_ports {rxa_cad* rxa_ctl}]] "receive pins, side A" \
+    receive_b [list -from [get_ports {rxb_cad* rxb_ctl}]] "receive pins, side B" \
+    transmit_a [list -to [get_ports {txa_cad* txa_ctl}]] "transmit pins, side A" \
+    transmit_b [list -to [get_ports {txb_cad* txb_ctl}]] "transmit pins, side B"] {
     set row [list $text]
     set misses {}
     foreach delay {max min} {
@@ -137,7 +139,7 @@ foreach {kind arguments text} [list \
                 $text [expr {$delay eq "max" ? "setup" : "hold"}] $corner_name $view [expr {$view - $flat}] $flat]
         }
     }
-    say [format "%-20s %8s %8s %8s   %8s %8s %8s" {*}$row]
+    say [format "%-24s %8s %8s %8s   %8s %8s %8s" {*}$row]
     foreach line $misses {
         say $line
         incr failures
