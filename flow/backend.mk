@@ -5,7 +5,8 @@ CORNERS := ss ff
 MODES := func shift
 PYTHON_EXE ?= python3
 
-.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff
+.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff \
+	signoff-timing
 
 cts: place
 	@$(STAGE) 9_cts --out $(B)/9_cts.odb \
@@ -63,9 +64,10 @@ gds: eco
 		--gds $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
 
 # Each view is written in a session of its own: one corner's parasitics and timing model, or one mode's
-# constraints.
+# constraints. The timing model is kept as the writer left it, before its delays were derated, in written/.
 VIEW_INPUTS = flow/handoff.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/final.odb
 HANDOFF = $(B)/handoff/frombork_htt
+WRITTEN = $(B)/handoff/written/frombork_htt
 views: eco
 	@$(STAGE) view_abstract --out $(HANDOFF).lef --in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=abstract $(layout_run) flow/handoff.tcl
@@ -73,11 +75,14 @@ views: eco
 		-- env HANDOFF_VIEW=func $(layout_run) flow/handoff.tcl
 	@$(STAGE) view_shift --out $(HANDOFF)_shift.sdc --in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=shift $(layout_run) flow/handoff.tcl
-	@$(STAGE) view_ss --out $(HANDOFF)_ss_100C_1v60.spef $(HANDOFF)_ss_100C_1v60.lib --in $(VIEW_INPUTS) \
+	@$(STAGE) view_ss --out $(HANDOFF)_ss_100C_1v60.spef $(HANDOFF)_ss_100C_1v60.lib $(WRITTEN)_ss_100C_1v60.lib \
+		--in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=ss $(layout_run) flow/handoff.tcl
-	@$(STAGE) view_tt --out $(HANDOFF)_tt_025C_1v80.spef $(HANDOFF)_tt_025C_1v80.lib --in $(VIEW_INPUTS) \
+	@$(STAGE) view_tt --out $(HANDOFF)_tt_025C_1v80.spef $(HANDOFF)_tt_025C_1v80.lib $(WRITTEN)_tt_025C_1v80.lib \
+		--in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=tt $(layout_run) flow/handoff.tcl
-	@$(STAGE) view_ff --out $(HANDOFF)_ff_n40C_1v95.spef $(HANDOFF)_ff_n40C_1v95.lib --in $(VIEW_INPUTS) \
+	@$(STAGE) view_ff --out $(HANDOFF)_ff_n40C_1v95.spef $(HANDOFF)_ff_n40C_1v95.lib $(WRITTEN)_ff_n40C_1v95.lib \
+		--in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=ff $(layout_run) flow/handoff.tcl
 
 # Every measurement runs, and the target fails afterwards if any of them failed.
@@ -138,13 +143,28 @@ handoff: gds views
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_SET) --database $(B)/final.odb || status=1; \
 	exit $$status
 
+# Every later run of the sign-off command empties its folder, so make signoff copies the timing tables of its
+# run at once, with the digest of the layout that the run read, and the read-back takes them from the copy.
+SIGNOFF_DIR := build/signoff/frombork_htt
+SIGNOFF_TIMING := build/signoff_timing
+signoff-timing:
+	@test -f $(SIGNOFF_DIR)/report.json || { echo "signoff-timing: no sign-off run in $(SIGNOFF_DIR)"; exit 1; }
+	@rm -rf $(SIGNOFF_TIMING); mkdir -p $(SIGNOFF_TIMING)
+	@cd $(SIGNOFF_DIR)/timing && for table in */*/sta.tsv; do \
+		mkdir -p $(CURDIR)/$(SIGNOFF_TIMING)/$$(dirname $$table) && cp $$table $(CURDIR)/$(SIGNOFF_TIMING)/$$table || exit 1; \
+	done
+	@python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"]["$(B)/final.def"])' \
+		$(SIGNOFF_DIR)/report.json > $(SIGNOFF_TIMING)/layout.txt
+	@echo "signoff-timing: $$(ls $(SIGNOFF_TIMING)/*/*/sta.tsv | wc -l) tables copied to $(SIGNOFF_TIMING)"
+
 # Each view of the set is read back once by the kind of tool that takes it in: the abstract's pins against the
-# layout, the GDS against the abstract, the abstract and ss timing view in the router around a wrapper, each
-# corner's timing view in the timer, and each mode's constraints with the netlist and ss parasitics in the
-# timer, beside sign-off's timing where a run of it is at hand.
+# layout, the GDS against the abstract, the abstract in the router around a wrapper, each corner's timing view
+# in the timer, alone and in the wrapper against the specification's budgets, and each mode's constraints with
+# the netlist and parasitics in the timer, beside sign-off's timing where a copy of it is at hand. The wrapper
+# through each corner's timing view must be no more optimistic than the netlist at that corner.
 STA_RUN := sta -no_init -exit
-SIGNOFF_TIMING ?= build/signoff/frombork_htt/timing
 READBACK = $(HANDOFF_SET)/readback
+READBACK_RUNS = func:ss func:tt func:ff shift:ss
 handoff-readback: handoff
 	@mkdir -p $(READBACK); status=0; \
 	python3 flow/readback_pins.py --lef $(HANDOFF_SET)/frombork_htt.lef --def $(B)/final.def \
@@ -154,10 +174,12 @@ handoff-readback: handoff
 		--top frombork_htt --macro sky130_sram_1kbyte_1rw1r_32x256_8 --macros 8 --out $(READBACK)/gds.txt \
 		> $(READBACK)/gds.log 2>&1 || status=1; \
 	tail -1 $(READBACK)/gds.log; \
-	for mode in $(MODES); do \
-		env HANDOFF_SET=$(HANDOFF_SET) READBACK_MODE=$$mode READBACK_CORNER=ss SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
-			$(STA_RUN) flow/readback_timing.tcl > $(READBACK)/timing_$$mode.log 2>&1 || status=1; \
-		tail -1 $(READBACK)/timing_$$mode.log; \
+	for run in $(READBACK_RUNS); do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_MODE=$$mode READBACK_CORNER=$$corner SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
+			READBACK_LAYOUT=$(B)/final.def $(STA_RUN) flow/readback_timing.tcl \
+			> $(READBACK)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+		tail -1 $(READBACK)/timing_$${mode}_$$corner.log; \
 	done; \
 	env HANDOFF_SET=$(HANDOFF_SET) $(layout_run) flow/readback_abstract.tcl > $(READBACK)/abstract.log 2>&1 || status=1; \
 	tail -1 $(READBACK)/abstract.log; \
@@ -165,13 +187,17 @@ handoff-readback: handoff
 		env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=$$corner $(STA_RUN) flow/readback_liberty.tcl \
 			> $(READBACK)/liberty_$$corner.log 2>&1 || status=1; \
 		tail -1 $(READBACK)/liberty_$$corner.log; \
+		env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=$$corner $(STA_RUN) flow/readback_view.tcl \
+			> $(READBACK)/view_$$corner.log 2>&1 || status=1; \
+		grep -E '^(PASS|FAIL)' $(READBACK)/view_$$corner.log; \
 	done; \
 	python3 flow/integration_tables.py --set $(HANDOFF_SET) --doc doc/integration.rst || status=1; \
 	exit $$status
 
 # The read-backs must fail on an abstract with one pin on another layer, on one with a pin moved inside the
-# block, on parasitics without one loaded net, and on timing views whose clock to output does not fall
-# from ss to ff.
+# block, on parasitics without one loaded net, on timing views whose clock to output does not fall from ss
+# to ff, on an ss view whose arcs from tx_clk to side A's lanes are 0.05 ns faster, and on the ss view as
+# the writer leaves it, without derates.
 handoff-readback-fault: handoff-readback
 	sed '0,/^      LAYER met2 ;/s//      LAYER met3 ;/' $(HANDOFF_SET)/frombork_htt.lef > $(READBACK)/fault_layer.lef
 	awk '/^  PIN core_clk$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 50; $$5 += 50; pin = 0} {print}' \
@@ -196,11 +222,27 @@ handoff-readback-fault: handoff-readback
 	! env HANDOFF_SET=$(READBACK)/fault_set READBACK_MODE=func READBACK_CORNER=ss $(STA_RUN) flow/readback_timing.tcl \
 		> $(READBACK)/fault_timing.log 2>&1
 	grep -E 'of which [1-9][0-9]* drive a load' $(READBACK)/fault_set/readback/timing_func_ss.txt
+	awk '/^    pin\("/ {lane = /pin\("txa_(cad\[|ctl")/} /related_pin :/ {related = /"tx_clk"/} \
+		/cell_(rise|fall)\(/ {table = lane && related; print; next} table && /}/ {table = 0} \
+		table {line = $$0; $$0 = ""; while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+			$$0 = $$0 substr(line, 1, RSTART - 1) sprintf("%.5f", substr(line, RSTART, RLENGTH) - 0.05); \
+			line = substr(line, RSTART + RLENGTH)} $$0 = $$0 line} {print}' \
+		$(HANDOFF_SET)/frombork_htt_ss_100C_1v60.lib > $(READBACK)/fault_fast_lanes.lib
+	! cmp -s $(READBACK)/fault_fast_lanes.lib $(HANDOFF_SET)/frombork_htt_ss_100C_1v60.lib
+	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=ss READBACK_VIEW=$(READBACK)/fault_fast_lanes.lib \
+		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_fast_lanes.log 2>&1
+	grep '^FAIL transmit pins, side A setup' $(READBACK)/fault_fast_lanes.log
+	cp $(WRITTEN)_ss_100C_1v60.lib $(READBACK)/fault_written.lib
+	! env HANDOFF_SET=$(HANDOFF_SET) READBACK_CORNER=ss READBACK_VIEW=$(READBACK)/fault_written.lib \
+		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1
+	grep '^FAIL transmit pins' $(READBACK)/fault_written.log
 
 signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-timing || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	exit $$status
