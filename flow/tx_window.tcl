@@ -60,18 +60,15 @@ foreach side {a b} {
         puts $budget [format "side %s, tx_clk %s to %s, L %.3f: %s" $side $edge $port [expr {$arrival - $start}] [join $stages ", "]]
     }
     set cells [lsort -dictionary [lmap inst [[block] getInsts] {
-        expr {[string match tx_clk90_${side}_root*_buffer [$inst getName]] ? [$inst getName] : [continue]}
+        expr {[regexp "^tx_clk90_${side}_root\[0-9\]+_buffer\$" [$inst getName]] ? [$inst getName] : [continue]}
     }]]
-    set cells [concat [lrange $cells 1 end] [lindex $cells 0]]
+    lappend cells tx_clk90_${side}_root_buffer
     lappend cells tx_clk90_${side}_select_lead tx_clk90_${side}_select_buffer u_tx_phy_${side}.u_clk_out.high_gate \
         u_tx_phy_${side}.u_clk_out.out_gate
     foreach edge {rise fall} start {1.25 3.75} {
         set transition $edge
         set previous $start
         set stages {}
-        set port_arrival [get_property [get_ports tx_clk90] arrival_max_$transition]
-        lappend stages [format "tx_clk90 %.3f" [expr {$port_arrival - $previous}]]
-        set previous $port_arrival
         foreach cell $cells {
             set inst [[block] findInst $cell]
             set output [get_pins [$inst getName]/[lindex [lmap iterm [$inst getITerms] {
