@@ -76,7 +76,7 @@ The clock trees and branches have these targets at ss. The first three rows are 
      - at most 1.0 ns
      - Receive timing
    * - tx_clk and tx_clk90 branches, port to TX pin
-     - about 1.5 ns, TXCLK delay set after routing to balance the window's four checks
+     - at most 1.4 ns, spread of a side's transitions at most 0.05 ns, each window check at least 0.03 ns
      - Transmit timing
    * - tx_clk branch to the ``tx_phy`` registers
      - 1.2 to 1.9 ns
@@ -385,18 +385,74 @@ For one select edge, whether the lane's output rises or falls depends on the dat
 
 All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector. The rise register and tx_clk meet in one nand2_2, the fall register and the inverted select in another, and a nand2_4 combines them and drives the pin. Both output directions then pass one rising and one falling nand2 transition. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold the same value across a select edge, the output can dip for up to about 100 ps at ss, as one gate opens a little after the other shuts. The dip falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
 
-With this cell, setup and hold at one TXCLK edge share 0.4 - 0.2 L ns at ss, less the spread of the lanes' transitions. The layout reaches L of about 1.5 ns, which leaves about 0.1 ns to share, and the checks keep a few tens of picoseconds each. At ff, where L shrinks to about 0.46 of its ss value, they keep about 0.08 ns. This is the tightest budget of the block.
+With this cell, setup and hold at one TXCLK edge share 0.4 - 0.2 L ns at ss, less the spread of the lanes' transitions, and d divides the share between them. The branches are therefore held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. That leaves at least 0.07 ns to share, and each of the four checks must keep at least 0.03 ns at ss with derates. At ff, where L shrinks to about 0.46 of its ss value, the checks keep about 0.07 ns or more. This is the tightest budget of the block.
+
+The output cell's last gate drives the pin. At ss, with a 0.12 ns input transition and the pin's 15 fF and about 3 fF of wire, the Liberty data give the nand2_4 0.135 ns for a falling and 0.146 ns for a rising output, with transitions of 0.102 and 0.107 ns. A nand2_2 followed by a buf_8 takes 0.305 and 0.351 ns for the same load, 0.17 to 0.20 ns more, which would take about 0.035 ns from the share, and the buffer alone separates its rising and falling outputs by 0.039 ns against the nand2_4's 0.011 ns. The pin's transition stays well inside the 0.15 ns allowed at ss, so no stage is added. The lane report checks at ss and ff that each transmit pin is driven by its output cell's last gate alone and that its transition stays within 0.15 ns.
 
 Structure
 ~~~~~~~~~
 
-Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux. A branch is the clock's port buffer (clkbuf_16), a clkinv_16 that drives a met3 run to the side's corner (met4 is vertical in this kit and carries the straps), and two local chains there. The select chain, a clock buffer lead and a clkinv_16, drives the nine high gates. The complement chain, a clock inverter lead and a clkinv_16, drives the nine low gates. Both output directions of a lane therefore follow the same run, and the leads are sized at the clock tree so that the transitions through the two chains lie together at ss. The TXCLK branch is built stage for stage like the lanes' branch, with dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis.
+Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch is built stage for stage like the lanes' branch, with dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own clock buffer at the pin, ahead of its test mux.
 
-The leads are chosen from clock and plain buffers and inverters, whose rise and fall delays differ in different ways, so that the two chains meet after both edges of tx_clk and not on one alone. What spread remains between them counts against the window.
+The drivers at the pin are chosen at the clock tree for each side from a clkbuf_16 and two inverter pairs, clkinv_4 or clkinv_8 followed by clkinv_16. An inverter pair drives the 0.3 pF run faster than the clkbuf_16, whose own first stage is small for that load, and it keeps the rising and falling edges at the corner closer together. A second driver halfway along the run was timed and not kept: it shortened the run by about 0.06 ns, and its load on the clock pin gave back about half of that.
 
-Each branch starts with a pair of clock inverters at the clock pins, whose first inverter is small, since the clock's port buffer drives both sides' pairs.
+The leads and inverters of the chains are chosen from clock and plain cells, whose rise and fall delays differ in different ways, so that the two chains meet after both edges of tx_clk and not on one alone. They are chosen with the drivers for the widest window once d is set, and chosen again once the structures stand on legal places, with the spread of the transitions held to its budget. What spread remains counts against the window.
 
-The deliberate delay d still depends on the difference between a side's two runs as they are routed, which placement estimates miss by up to 0.12 ns. It is therefore set after routing, by an ECO stage of three rounds. A round runs sign-off's extraction on its input layout and times each side's window at ss with those parasitics. It first resizes the lanes' select and complement chains, one cell at a time, for the widest window once d is set. It then sets d with the sizes of the two inverter pairs at the clock pins, which also shift one edge against the other, and of the TXCLK lead, output gate and output buffer, which give steps of 10 to 100 ps. Every change is made in place, so that the routed nets and their parasitics stand while the choices are timed. Each later round corrects what legalization and routing of the one before moved, every result is measured the same way, and the best is the final layout. Sign-off checks it once.
+The deliberate delay d is set by the sizes of TXCLK's select lead, its inverter and its two gates. Every combination of the listed sizes is timed at the clock tree on the legal placement, and the one whose worst check is best is kept. The sizes move TXCLK's rising and falling edges unequally, which the lanes' two launch edges need. These choices are made on placement estimates that follow the extraction rules, since the plain estimates put the branches about 0.15 ns later than the extraction of the routed layout.
+
+After routing, the window is timed on the router's extraction at ss. An ECO stage of two rounds resizes, in place, the lanes' chains and TXCLK's cells where that widens the window by more than 2 ps, and legalizes and routes the touched nets again. The routed layout and the two rounds are each timed the same way, and the best becomes the final layout. No stage of the flow calls the sign-off command. A resized lead changes its pin on the run, which the router then draws again, so a round's result can differ from its estimate by several tens of picoseconds. The choice among the three layouts guards against that.
+
+Branch budget
+~~~~~~~~~~~~~
+
+The stages of each side's branches at ss, without derates, from the router's extraction of the final layout of release 1.1 (run record Release 1.1). The lanes' figures are for the latest pin after each tx_clk edge, which passes the select chain (inv_2 lead) after the rising edge on side A and the complement chain (buf_16 or buf_12 lead) otherwise. TXCLK's figures are for each of its edges, with its select chain and gates at the sizes that set d: an inv_4 lead, a clkinv_8, a nand2_1 and a nand2_8. The first stage includes the delay of the clock pin's driver in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - stage
+     - lanes A, after rising / falling tx_clk
+     - lanes B, after rising / falling tx_clk
+     - TXCLK A, rising / falling
+     - TXCLK B, rising / falling
+   * - clock pin and first driver (clkinv_4)
+     - 0.314 / 0.239
+     - 0.314 / 0.239
+     - 0.284 / 0.225
+     - 0.283 / 0.224
+   * - run driver (clkinv_16)
+     - 0.225 / 0.242
+     - 0.212 / 0.227
+     - 0.213 / 0.228
+     - 0.206 / 0.220
+   * - chain lead, with the run's wire
+     - 0.274 / 0.392
+     - 0.294 / 0.356
+     - 0.190 / 0.253
+     - 0.186 / 0.248
+   * - chain inverter
+     - 0.169 / 0.098
+     - 0.131 / 0.115
+     - 0.131 / 0.158
+     - 0.129 / 0.156
+   * - first gate of the output cell
+     - 0.148 / 0.132
+     - 0.158 / 0.150
+     - 0.300 / 0.282
+     - 0.291 / 0.275
+   * - output gate and pin
+     - 0.141 / 0.156
+     - 0.143 / 0.155
+     - 0.200 / 0.164
+     - 0.194 / 0.161
+   * - L
+     - 1.271 / 1.258
+     - 1.253 / 1.242
+     - 1.316 / 1.309
+     - 1.289 / 1.282
+
+All values are in ns. Without derates, the lanes' transitions of a side at ss lie within 0.029 ns (A) and 0.020 ns (B) of each other, against the 0.05 ns budget.
 
 The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
 
