@@ -23,13 +23,19 @@ switch $::env(DAMAGE) {
             set mux_output [output_of [[lindex [net_loads $mux_output] 0] getInst]]
         }
         foreach iterm [net_loads $mux_output] {
-            swap [$iterm getInst] sky130_fd_sc_hd__clkbuf_1
+            set inst [$iterm getInst]
+            swap $inst [expr {[cell_is is_inverter $inst] ? "sky130_fd_sc_hd__clkinv_1" : "sky130_fd_sc_hd__clkbuf_1"}]
         }
     }
     area {
         foreach inst [[block] getInsts] {
             if {[[$inst getMaster] isBlock]} {
                 $inst setDoNotTouch 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] ne "NULL"} {
+                        [$iterm getNet] setDoNotTouch 0
+                    }
+                }
                 odb::dbInst_destroy $inst
             }
         }
