@@ -203,6 +203,63 @@ The transmit branches were changed after the final sign-off of the frozen RTL (D
      - The constraints hold them false with a written reason, and the plan states it.
      - sign-off exceptions check
 
+Review of the transmit branches after release 1.0
+-------------------------------------------------
+
+Release 1.0 missed the transmit window at ss by 2 ps in setup and hold. The branches were rebuilt without the shared port buffer, the trim pairs and the output buffers, with drivers of their own at each clock pin and the forwarded clock's delay set by sizes chosen at the clock tree (Block plan, Transmit timing). One reviewer read the changed sections against the requirements and the rest of the plan, in three passes (ordinary operation, limits and modes, budgets), and checked the figures on the Liberty data and on the timing of the layout then at hand, whose sign-off slack check gave +0.049 ns of setup and +0.064 ns of hold at the transmit pins at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - With the shared port buffer and the trims gone the selects arrive 0.4 ns earlier, at about 0.94 ns, but the tx_clk register branch still ran 1.9 to 2.3 ns. The rise and fall registers then settled only 0.049 ns ahead of the selects that pick them at ss, the block's worst functional setup, and an ECO round that brought a select earlier would have failed it unseen.
+     - serious
+     - The register tree starts at each trunk's end without a root buffer of its own, a stage less, and the buffer at the pin is a clkbuf_2. The plan gives the bound on the branch from the earlier selects. The check keeps 0.37 ns at ss on the router's extraction of the next layout.
+     - sign-off slack at ss (tx_phy data checks), run record Release 1.1
+   * - U2
+     - The sign-off command's port buffer item passes tx_clk90, whose pin meets two inverters, so an inverter pair at each transmit pin would likely pass it, and a tool row claims more than was shown.
+     - serious
+     - The stages that put a buffer or inverter at the pin were timed on the Liberty data (Block plan, Output cell): the lightest adds 0.14 ns, which takes TXCLK's branch past 1.4 ns. The row now gives these figures, and the stand-in check holds the pin's transition to the plan's 0.15 ns.
+     - signoff/pending, lane report, ``tests/liberty/output_stage.tcl``
+   * - U3
+     - The 0.03 ns margin was not derived. Sign-off's extraction moved side A's checks by 0.017 to 0.018 ns against the router's, so a layout balanced to 0.03 ns in the flow would keep about 0.013 ns in sign-off.
+     - minor
+     - The plan derives the margin from that difference and the ECO's step.
+     - sign-off slack beside the flow's window report, run record Release 1.1
+   * - U4
+     - TXCLK's cells now differ in size from the lanes', so d changes with the corner (+0.045 ns at ss, about -0.03 ns at tt and ff), and tt kept 0.052 ns of setup against 0.049 at ss while the flow timed ss alone.
+     - minor
+     - The window is timed at ss, tt and ff after routing, and the final layout is the best over the three. The plan no longer calls TXCLK's branch a copy of the lanes', and gives L at ff as 0.37 of ss.
+     - window reports at three corners, sign-off slack at tt and ff
+   * - U5
+     - tx_clk's pin carried 33.6 fF against tx_clk90's 27.6 fF, because of the register branch's clkbuf_16, so a weak driver in the hub delays tx_clk more than tx_clk90.
+     - minor
+     - The register branch takes a clkbuf_2 at the pin, and the integration notes give both pins' capacitance.
+     - timing view read-back
+   * - U6
+     - Some Liberty figures in the plan were off or paired the wrong way (nand2_2 with buf_8 takes 0.312 ns rising and 0.345 ns falling), and the pending row and the plan gave different costs for a buffer.
+     - minor
+     - The figures are written by a committed script and quoted as a table, and the row agrees with it.
+     - ``tests/liberty/output_stage.tcl``
+   * - U7
+     - At L = 1.4 ns and a spread of 0.05 ns a launch edge's two checks share only about 0.07 ns, so the limits alone leave 0.03 ns per check only with d exact.
+     - minor
+     - The plan says so and keeps the layout well inside both limits (L at most 1.29 ns, spread at most 0.03 ns).
+     - lane report, Branch budget
+   * - U8
+     - Comments in the clock tree script and the settings, and the integration notes, still described the release 1.0 branches and ECO.
+     - minor
+     - Updated.
+     - reading
+
+Checked and not a fault: the window formulas and the constraints' output delays; the stage table's sums against L; the transfer from core_clk to tx_clk (setup at least 1.08 ns at ss, hold at least 0.39 ns at ff); the registers' hold against the shutting select (at least 0.46 ns at ff); shift-mode hold at the transmit pins; that the two sides share no cell.
+
 Findings of the testbench
 -------------------------
 

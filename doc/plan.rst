@@ -136,7 +136,7 @@ The core hands each 36-bit word (txX_word) and the phase bit tx_phase to ``tx_ph
 
 With the core tree at its 3.5 ns limit and the tx_clk branch at 1.3 ns, setup keeps 2.63 - 2.2 - 0.24 = 0.19 ns. At ff the two insertions shrink to about 0.46 of their ss values (the ratio of a clkbuf_16 stage). D is then 0.7 to 1.0 ns, and hold keeps about 1.0 ns. The allowed difference of the two insertions is therefore from -0.2 ns (hold at ff) to +2.4 ns (setup at ss). Because the core tree lies between 2.9 and 3.5 ns, the tx_clk branch to the ``tx_phy`` registers must be at least 1.1 ns at ss.
 
-That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects about 1.1 ns from the port (see Transmit timing) and a clock to Q of 0.9 ns at ss, this holds for a register branch of up to 2.3 ns once 5% OCV and the 0.15 ns uncertainty are counted (2.5 + 1.05 x (R + 0.9) + 0.15 must stay below 5 + 0.95 x 1.1). The branch is built for 1.2 to 1.9 ns, and about 1.6 ns is aimed for.
+That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects S ns from the port at ss and a clock to Q of 0.9 ns, this holds for a register branch R while 2.5 + 1.05 (R + 0.9) + 0.15 stays below 5 + 0.95 S. The selects now arrive at about 0.9 ns (Transmit timing, Branch budget), which bounds R at about 2.1 ns. The branch is built for 1.2 to 1.9 ns: a clkbuf_2 of its own at the pin, which gives tx_clk about the load of tx_clk90, the test mux, two clkbuf_16 stages to each side's corner, and the tree of each side's registers, which starts at the trunk's end without a root buffer of its own. Built with the root buffer and a clkbuf_16 at the pin, the branch ran 1.9 to 2.3 ns and left the registers' settling check 0.05 ns at ss.
 
 Resets
 ~~~~~~
@@ -385,14 +385,41 @@ For one select edge, whether the lane's output rises or falls depends on the dat
 
 All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector. The rise register and tx_clk meet in one nand2_2, the fall register and the inverted select in another, and a nand2_4 combines them and drives the pin. Both output directions then pass one rising and one falling nand2 transition. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold the same value across a select edge, the output can dip for up to about 100 ps at ss, as one gate opens a little after the other shuts. The dip falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
 
-With this cell, setup and hold at one TXCLK edge share 0.4 - 0.2 L ns at ss, less the spread of the lanes' transitions, and d divides the share between them. The branches are therefore held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. That leaves at least 0.07 ns to share, and each of the four checks must keep at least 0.03 ns at ss with derates. At ff, where L shrinks to about 0.46 of its ss value, the checks keep about 0.07 ns or more. This is the tightest budget of the block.
+With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.018 ns against the router's on the layouts that led to release 1.1 (run record Transmit branches after release 1.0), and an ECO step is 2 ps. TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.37 of its ss value, the checks keep about 0.1 ns. This is the tightest budget of the block.
 
-The output cell's last gate drives the pin. At ss, with a 0.12 ns input transition and the pin's 15 fF and about 3 fF of wire, the Liberty data give the nand2_4 0.135 ns for a falling and 0.146 ns for a rising output, with transitions of 0.102 and 0.107 ns. A nand2_2 followed by a buf_8 takes 0.305 and 0.351 ns for the same load, 0.17 to 0.20 ns more, which would take about 0.035 ns from the share, and the buffer alone separates its rising and falling outputs by 0.039 ns against the nand2_4's 0.011 ns. The pin's transition stays well inside the 0.15 ns allowed at ss, so no stage is added. The lane report checks at ss and ff that each transmit pin is driven by its output cell's last gate alone and that its transition stays within 0.15 ns.
+The output cell's last gate drives the pin. The figures below are from the Liberty data at ss with a 0.12 ns transition at the gate's input and the pin's 15 fF with about 3 fF of wire (``tests/liberty/output_stage.tcl``, in OpenSTA).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - last stages
+     - rising output
+     - falling output
+     - transition, rising / falling
+   * - nand2_4
+     - 0.146
+     - 0.135
+     - 0.118 / 0.102
+   * - nand2_2, buf_8
+     - 0.312
+     - 0.345
+     - 0.070 / 0.051
+   * - nand2_4, clkbuf_8
+     - 0.326
+     - 0.330
+     - 0.082 / 0.066
+   * - nand2_2, inv_2, inv_4
+     - 0.286
+     - 0.282
+     - 0.091 / 0.049
+
+All values are in ns. The nand2_4 meets the 0.15 ns transition allowed at the pin at ss, and its two output directions lie 0.011 ns apart. Any stage that puts a buffer at the pin adds 0.14 to 0.21 ns to every transmit branch, which takes 0.03 to 0.04 ns from the share of each launch edge and would bring TXCLK's branch past 1.4 ns, and the buf_8 would also part the two directions by 0.033 ns. No stage is added. The lane report checks at ss and ff that each transmit pin is driven by its output cell's last gate alone and that its transition stays within 0.15 ns, and the forwarded clock's sizes are chosen within that limit too.
 
 Structure
 ~~~~~~~~~
 
-Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch is built stage for stage like the lanes' branch, with dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own clock buffer at the pin, ahead of its test mux.
+Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch has the lanes' stages, with cells of other sizes where they set d, and dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own small clock buffer at the pin, ahead of its test mux (Transfer from core_clk to tx_clk).
 
 The drivers at the pin are chosen at the clock tree for each side from a clkbuf_16 and two inverter pairs, clkinv_4 or clkinv_8 followed by clkinv_16. An inverter pair drives the 0.3 pF run faster than the clkbuf_16, whose own first stage is small for that load, and it keeps the rising and falling edges at the corner closer together. A second driver halfway along the run was timed and not kept: it shortened the run by about 0.06 ns, and its load on the clock pin gave back about half of that.
 
@@ -400,7 +427,7 @@ The leads and inverters of the chains are chosen from clock and plain cells, who
 
 The deliberate delay d is set by the sizes of TXCLK's select lead, its inverter and its two gates. Every combination of the listed sizes is timed at the clock tree on the legal placement, and the one whose worst check is best is kept. The sizes move TXCLK's rising and falling edges unequally, which the lanes' two launch edges need. These choices are made on placement estimates that follow the extraction rules, since the plain estimates put the branches about 0.15 ns later than the extraction of the routed layout.
 
-After routing, the window is timed on the router's extraction at ss. An ECO stage of two rounds resizes, in place, the lanes' chains and TXCLK's cells where that widens the window by more than 2 ps, and legalizes and routes the touched nets again. The routed layout and the two rounds are each timed the same way, and the best becomes the final layout. No stage of the flow calls the sign-off command. A resized lead changes its pin on the run, which the router then draws again, so a round's result can differ from its estimate by several tens of picoseconds. The choice among the three layouts guards against that.
+After routing, the window is timed on the router's extraction at ss, tt and ff, in a session for each corner. An ECO stage of two rounds resizes, in place, the lanes' chains and TXCLK's cells where that widens the window by more than 2 ps, and legalizes and routes the touched nets again. Each round works from the extraction at ss. The routed layout and the two rounds are each timed the same way at the three corners, and the one whose worst check over the corners is best becomes the final layout. No stage of the flow calls the sign-off command. A resized lead changes its pin on the run, which the router then draws again, so a round's result can differ from its estimate by several tens of picoseconds. The choice among the three layouts guards against that.
 
 Branch budget
 ~~~~~~~~~~~~~

@@ -28,14 +28,17 @@ finish: route
 		--in flow/finish.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/11_route.odb \
 		-- $(layout_run) flow/finish.tcl
 
-# The routed layout's transmit window is timed on the router's extraction at ss. Each ECO round resizes
-# transmit cells in place from that extraction, and is timed the same way. Every result is measured alike,
-# and the best becomes the final layout.
+# The routed layout's transmit window is timed on the router's extraction at each corner, one session each.
+# Each ECO round resizes transmit cells in place from the extraction at ss, and is timed the same way. Every
+# result is measured alike, and the best over the three corners becomes the final layout.
+WINDOW_CORNERS := ss tt ff
 define tx_window
-	@$(STAGE) $(1)_window --out $(B)/$(1)_window.tcl $(B)/$(1)_ss.spef \
+	$(foreach corner,$(WINDOW_CORNERS),@$(STAGE) $(1)_window_$(corner) \
+		--out $(B)/$(1)_window_$(corner).tcl $(B)/$(1)_$(corner).spef \
 		--in flow/tx_window.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb \
-		-- env WINDOW_LAYOUT=$(1) $(layout_run) flow/tx_window.tcl
-	@cat $(B)/reports/$(1)_window.txt
+		-- env WINDOW_LAYOUT=$(1) WINDOW_CORNER=$(corner) $(layout_run) flow/tx_window.tcl
+	@cat $(B)/reports/$(1)_window_$(corner).txt
+	)
 endef
 define eco_round
 	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def \
@@ -44,6 +47,7 @@ define eco_round
 	@cat $(B)/reports/$(2)_summary.txt
 endef
 
+ECO_LAYOUTS := 12_finish 13_eco 14_eco
 eco: finish
 	$(call tx_window,12_finish)
 	$(call eco_round,12_finish,13_eco)
@@ -51,8 +55,9 @@ eco: finish
 	$(call eco_round,13_eco,14_eco)
 	$(call tx_window,14_eco)
 	@$(STAGE) eco_final --out $(B)/final.odb $(B)/final.def $(B)/final.v \
-		--in flow/eco_pick.tcl $(BACKEND_SETTINGS) $(foreach layout,12_finish 13_eco 14_eco,$(B)/$(layout).odb \
-		$(B)/$(layout)_window.tcl) -- env ECO_LAYOUTS="12_finish 13_eco 14_eco" $(layout_run) flow/eco_pick.tcl
+		--in flow/eco_pick.tcl $(BACKEND_SETTINGS) $(foreach layout,$(ECO_LAYOUTS),$(B)/$(layout).odb \
+		$(foreach corner,$(WINDOW_CORNERS),$(B)/$(layout)_window_$(corner).tcl)) \
+		-- env ECO_LAYOUTS="$(ECO_LAYOUTS)" $(layout_run) flow/eco_pick.tcl
 
 gds: eco
 	@$(STAGE) gds --out $(B)/final.gds \

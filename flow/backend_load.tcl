@@ -528,7 +528,7 @@ proc tx_lane_search {side {penalty 0.0}} {
 # given lane delays. The combination with the best worst check is applied and returned with that check. A
 # change from the sizes as they stand costs the penalty, and on a tie the fewer changes win.
 proc tx_clock_search {side data {penalty 0.0}} {
-    global tx_clock_roles
+    global tx_clock_roles transmit_pin_transition
     set db [ord::get_db]
     set cells {}
     set lists {}
@@ -555,6 +555,10 @@ proc tx_clock_search {side data {penalty 0.0}} {
         set changes [llength [lmap old $current new $combination {expr {$old eq $new ? [continue] : 1}}]]
         set checks [tx_checks $data [tx_window_clock $side ss]]
         set score [expr {[tcl::mathfunc::min {*}$checks] - $penalty * $changes}]
+        # A weak output gate must still hold the pin's transition.
+        if {[get_property [get_ports tx${side}_clk] slew_max] > $transmit_pin_transition} {
+            set score -1.0
+        }
         if {$best eq "" || $score > [lindex $best 0] + 1e-6
                 || (abs($score - [lindex $best 0]) <= 1e-6 && $changes < [lindex $best 2])} {
             set best [list $score $combination $changes]

@@ -72,11 +72,13 @@ set rx_lane_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_
 set rx_column_inset 1.5
 
 # transmit branches
-# Each branch is a strong buffer at the clock pins driving the run to the side's corner, where a select
-# chain and a complement chain of a lead and an inverter drive the nine lanes' gates. The leads are
-# chosen from these lists at the tree, and so are the forwarded clock's chain and gates, which set its
-# delay against the lanes'. The register trunks keep two strong buffer stages.
+# Each branch starts with drivers at the clock pin, chosen from these, that drive the run to the side's
+# corner, where a select chain and a complement chain of a lead and an inverter drive the nine lanes'
+# gates. The leads are chosen from these lists at the tree, and so are the forwarded clock's chain and
+# gates, which set its delay against the lanes'. The register branch takes a small buffer at the pin, so
+# that tx_clk's pin carries about the load of tx_clk90's, and its trunks keep two strong buffer stages.
 set tx_branch_stages {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16}
+set tx_register_port_buffer sky130_fd_sc_hd__clkbuf_2
 set tx_run_drivers {
     {sky130_fd_sc_hd__clkbuf_16}
     {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_16}
@@ -145,6 +147,7 @@ set handoff_dir $build_dir/handoff
 # eco
 # A change must gain more than this in the transmit window, about what legalizing and routing it moves.
 set tx_change_penalty 0.002
+set window_corners {ss tt ff}
 set eco_reach 30.0
 
 # measurements

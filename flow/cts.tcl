@@ -283,13 +283,13 @@ foreach side {a b} {
 
 # transmit branches
 # Each side gets a tx_clk branch to the selects of its lane output cells and a tx_clk90 branch to the select
-# of its forwarded clock cell. A branch is a strong inverter beside the clock pins that drives a met3 run to
-# the side's corner. There the run splits into a select chain and a complement chain of two local cells
-# each, a lead and an inverter. The select lead is a buffer and the complement lead an inverter, so that
-# the complement is made beside the lanes, behind the same run, and both output directions of a lane follow
-# the same long wire. The lane cells' own select inverters are taken out. The forwarded clock's
+# of its forwarded clock cell. A branch starts with drivers of its own at the clock pin, which drive a met3
+# run to the side's corner. There the run splits into a select chain and a complement chain of two local
+# cells each, a lead and an inverter. The select lead is an inverter and the complement lead a buffer, so
+# that the complement is made beside the lanes, behind the same run, and both output directions of a lane
+# follow the same long wire. The lane cells' own select inverters are taken out. The forwarded clock's
 # chains repeat the lanes' and carry dummy gates up to the same load, so that every select sees the same
-# edge. The register branch keeps tx_clk through its test mux.
+# edge. The register branch takes tx_clk through a small buffer of its own at the pin and its test mux.
 
 # select inverters of the output cells
 set tx_complement_loads {}
@@ -469,7 +469,7 @@ foreach clock {tx_clk tx_clk90} {
             error "tx_clk feeds [llength $other_loads] pins beside its branches, its test mux alone"
         }
         lassign [test_mux [lindex $other_loads 0]] mux_cells tx_register_root
-        set register_buffer [buffer_loads $clock_port_buffer tx_clk_registers_port $other_loads]
+        set register_buffer [buffer_loads $tx_register_port_buffer tx_clk_registers_port $other_loads]
         place_near $register_buffer $root_x [expr {$root_y + 8.0}]
         lappend built_insts $register_buffer
         place_row $mux_cells west [expr {$root_x + 8.0}] [expr {$root_y + 8.0}]
@@ -1167,9 +1167,11 @@ clock_tree_synthesis -clk_nets [lmap net $patch_taps {$net getName}] -root_buf $
     -buf_list $clock_buffers -max_skew $clock_max_skew \
     -max_slew $clock_max_slew -distance_between_buffers $clock_buffer_distance
 
-# The builder starts each patch's tree with a root buffer of its own beside the tap, which drives nothing
-# else. It is taken out and the tap drives the tree's first level, a stage less.
-foreach net $patch_taps {
+# The builder starts each patch's tree, and each tx_clk register tree, with a root buffer of its own beside
+# the tap or trunk end, which drives nothing else. It is taken out and the tap or trunk end drives the tree's
+# first level, a stage less. On the tx_clk registers that stage left the rise and fall registers 0.05 ns
+# from the selects that pick them at ss.
+foreach net [concat $patch_taps $tx_register_nets] {
     set loads [net_loads $net]
     if {[llength $loads] != 1 || ![cell_is is_buffer [[lindex $loads 0] getInst]]} continue
     set root [[lindex $loads 0] getInst]

@@ -1,27 +1,31 @@
 source flow/backend_load.tcl
 set layout $::env(WINDOW_LAYOUT)
-read_corner_stage $layout 1 [dict get $mode_sdc func] ss
+set corner $::env(WINDOW_CORNER)
+read_corner_stage $layout 1 [dict get $mode_sdc func] $corner
 set_thread_count $thread_count
-extract_parasitics -ext_model_file [dict get $corner_rules ss]
-write_spef $build_dir/${layout}_ss.spef
-read_spef $build_dir/${layout}_ss.spef
+extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+write_spef $build_dir/${layout}_$corner.spef
+read_spef $build_dir/${layout}_$corner.spef
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# transmit window at ss
+# transmit window at one corner
 # The session loads one corner, since with several the forwarded clocks' latencies mix them.
-set window [open $build_dir/${layout}_window.tcl w]
-set summary [open $report_dir/${layout}_window.txt w]
-puts $summary "transmit window at ss from the router's extraction of $layout (ns)"
+set window [open $build_dir/${layout}_window_$corner.tcl w]
+set summary [open $report_dir/${layout}_window_$corner.txt w]
+puts $summary "transmit window at $corner from the router's extraction of $layout (ns)"
 foreach side {a b} {
-    lassign [tx_window $side ss] data clock
-    puts $window [list dict set tx_windows $side [list $data $clock]]
+    lassign [tx_window $side $corner] data clock
+    puts $window [list dict set tx_windows $corner $side [list $data $clock]]
     puts $summary [format "side %s: lanes %s, forwarded clock %s, checks %s" $side [lmap value $data {format %.3f $value}] \
         [lmap value $clock {format %.3f $value}] [lmap value [tx_checks $data $clock] {format %.3f $value}]]
 }
 close $window
 close $summary
+if {$corner ne "ss"} {
+    exit
+}
 
 # stage budget of each branch at ss, without derates
 # For the lanes, the path to the latest pin after each tx_clk edge. For the forwarded clock, its select chain
