@@ -476,6 +476,15 @@ foreach clock {tx_clk tx_clk90} {
     }
 }
 
+# The runs keep three times their layers' spacing, so that neighbouring wires add little capacitance and
+# about the same to each run.
+create_ndr -name tx_run -spacing *3
+foreach side {a b} {
+    foreach clock {tx_clk tx_clk90} {
+        assign_ndr -ndr tx_run -net ${clock}_${side}_run_net
+    }
+}
+
 # output cells at their pins, the registers that feed them beside
 # Each output cell's last gate drives its pin.
 foreach side {a b} {
