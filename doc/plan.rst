@@ -419,7 +419,7 @@ All values are in ns. The nand2_4 meets the 0.15 ns transition allowed at the pi
 Structure
 ~~~~~~~~~
 
-Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch has the lanes' stages, with cells of other sizes where they set d, and dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own small clock buffer at the pin, ahead of its test mux (Transfer from core_clk to tx_clk).
+Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only, at three times the layers' spacing, so that neighbouring wires add little capacitance and about the same to each run. Without it, sign-off's extraction put 0.02 pF more on one of side A's runs than the router's, which moved the window by 0.03 ns between the two. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch has the lanes' stages, with cells of other sizes where they set d, and dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own small clock buffer at the pin, ahead of its test mux (Transfer from core_clk to tx_clk).
 
 The drivers at the pin are chosen at the clock tree for each side from a clkbuf_16 and two inverter pairs, clkinv_4 or clkinv_8 followed by clkinv_16. An inverter pair drives the 0.3 pF run faster than the clkbuf_16, whose own first stage is small for that load, and it keeps the rising and falling edges at the corner closer together. A second driver halfway along the run was timed and not kept: it shortened the run by about 0.06 ns, and its load on the clock pin gave back about half of that.
 

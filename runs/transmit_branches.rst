@@ -39,8 +39,16 @@ Runs
      - 0.045 0.101 0.050 0.071 / 0.074 0.055 0.084 0.051
      - 0.066 0.075 0.074 0.048 / 0.059 0.077 0.064 0.068
      - setup +0.049, hold +0.064; electrical open only on the port buffer item
+   * - register tree without its root buffer, clkbuf_2 at the pin, window timed at three corners, forwarded clock held to the pin's transition (commit 36a61f8)
+     - 0.064 0.064 0.067 0.068 / 0.083 0.082 0.050 0.035
+     - 0.064 0.064 0.067 0.068 / 0.053 0.096 0.038 0.068
+     - setup +0.035, hold +0.036
+   * - runs at three times the spacing (commit 1710a59)
+     - 0.082 0.042 0.093 0.046 / 0.081 0.057 0.068 0.058
+     - 0.062 0.092 0.048 0.068 / 0.081 0.057 0.068 0.058
+     - setup +0.052, hold +0.050
 
-The last row's sign-off run (``signoff run signoff/frombork_htt.toml --only slack,electrical``) gave:
+The fourth row's sign-off run (``signoff run signoff/frombork_htt.toml --only slack,electrical``) gave:
 
 ::
 
@@ -52,13 +60,15 @@ The last row's sign-off run (``signoff run signoff/frombork_htt.toml --only slac
     output_setup/func/tt_025C_1v80 0.051719 ns;  output_hold 0.13151 ns
     output_setup/func/ff_n40C_1v95 0.071874 ns;  output_hold 0.16342 ns
 
-In that layout the branches run 1.242 to 1.316 ns at ss without derates, and the spread of a side's transitions is 0.029 ns (A) and 0.020 ns (B). The routed layout already kept at least 0.045 ns on every check before the ECO. The stage budget is in the Block plan (Transmit timing, Branch budget).
+In that layout the branches run 1.242 to 1.316 ns at ss without derates, and the spread of a side's transitions is 0.029 ns (A) and 0.020 ns (B). The routed layout already kept at least 0.045 ns on every check before the ECO.
+
+A review of the changed plan (Design review, U1) then found the rise and fall registers settling only 0.049 ns ahead of the earlier selects at ss. The fifth row takes a stage out of the register branch, which brought that check to 0.27 ns on the router's extraction, and times the window at tt and ff as well. Its sign-off run kept 0.035 ns in setup and hold, where the router's extraction had given at least 0.038 ns, side A's hold by 0.064 ns: sign-off's extraction put 0.220 pF on side A's tx_clk90 run against the router's 0.199 pF, while the tx_clk run agreed within 0.002 pF. The sixth row gives the four runs three times their layers' spacing, and the two extractions then agreed on the window within 0.002 ns (0.048 ns in the flow, 0.050 ns in sign-off). The stage budget of the released layout is in the Block plan (Transmit timing, Branch budget).
 
 The inverter pair at the pin drove the 0.3 pF run faster than the clkbuf_16 and brought the edges at the corner closer together (rising and falling arrivals at the lead 0.657 and 0.590 ns against 0.755 and 0.635 ns on estimates). A second driver halfway along the run shortened the path to the lead's output by 0.06 ns on estimates, but loaded the clock pin more, and was not kept. Leads moved halfway along the run, driving the second half themselves, made the branches 0.1 to 0.4 ns longer with the small leads that the matching chose.
 
 Open points
 -----------
 
-- The sign-off command's extraction put side A's window 0.017 ns further towards setup than the router's (setup 0.049 against 0.066 after the rising edge): its run capacitance was 0.229 pF on tx_clk against 0.224 pF on tx_clk90, where the router's gave 0.219 pF on both. The 0.03 ns margin of each check covers that difference.
+- The two extractions differ most on the long runs, by up to 0.02 pF on one run before the spacing rule. Their agreement after it was seen on one layout, the sixth row's.
 - An ECO round can miss its own estimate by several tens of picoseconds. Resizing a chain's lead moves its pin on the 1.55 mm run, which the router then draws again: in the last row the first round expected 0.054 ns as side B's worst check and routed 0.029 ns. The choice among the three layouts keeps the best.
 - The electrical check's port buffer item fails the 20 transmit pins, which the plan has the output cell's last gate drive directly. It stands as a tool row in signoff/pending, and the lane report checks each pin's driver, its load and its transition instead.
