@@ -125,8 +125,8 @@ The plan was reviewed again after the transmit output cell, the receive lane bou
    * - D1
      - The transmit branch of one clkbuf_16 driving 1.6 mm and nine lanes has a 0.59 ns transition, which slows the nand2 selector to 0.37 or 0.54 ns by output direction. Setup plus hold at a TXCLK edge is then -0.14 ns, whatever the TXCLK delay.
      - serious
-     - Each branch's run splits at the side's corner into a select and a complement chain, which replace the output cells' select inverters, the TXCLK cell has its own tie, and an ECO stage sets the TXCLK delay from sign-off's parasitics (W1 to W5). Sign-off's window with 5% derate on both branches went from -0.131 ns to +0.003 ns at ss on the layout without the reset tree, and ends 0.002 ns short in setup and hold at ss on the released layout. Open, listed.
-     - per-lane skew report at ss and ff, final sign-off
+     - Each branch's run splits at the side's corner into a select and a complement chain, which replace the output cells' select inverters, the TXCLK cell has its own tie, and an ECO stage sets the TXCLK delay from sign-off's parasitics (W1 to W5). Sign-off's window with 5% derate on both branches went from -0.131 ns to +0.003 ns at ss on the layout without the reset tree, and release 1.0 ended 0.002 ns short in setup and hold at ss. Release 1.1 rebuilt the branches without the shared port buffer, the trims and the output buffers (U1 to U8): sign-off keeps 0.052 ns of setup and 0.050 ns of hold at ss. Closed.
+     - per-lane skew report at ss and ff, release 1.1 sign-off
    * - D2
      - met4 runs vertically in this kit and carries the vertical straps, so a horizontal transmit clock run on met4 crosses about 29 straps.
      - minor
@@ -220,8 +220,8 @@ Release 1.0 missed the transmit window at ss by 2 ps in setup and hold. The bran
    * - U1
      - With the shared port buffer and the trims gone the selects arrive 0.4 ns earlier, at about 0.94 ns, but the tx_clk register branch still ran 1.9 to 2.3 ns. The rise and fall registers then settled only 0.049 ns ahead of the selects that pick them at ss, the block's worst functional setup, and an ECO round that brought a select earlier would have failed it unseen.
      - serious
-     - The register tree starts at each trunk's end without a root buffer of its own, a stage less, and the buffer at the pin is a clkbuf_2. The plan gives the bound on the branch from the earlier selects. The check keeps 0.37 ns at ss on the router's extraction of the next layout.
-     - sign-off slack at ss (tx_phy data checks), run record Release 1.1
+     - The register tree starts at each trunk's end without a root buffer of its own, a stage less, and the buffer at the pin is a clkbuf_2. The plan gives the bound on the branch from the earlier selects. The check keeps 0.27 ns at ss on the router's extraction of the released layout.
+     - sign-off slack at ss (tx_phy data checks, the worst functional setup apart from the ports is 0.251 ns), run record Release 1.1
    * - U2
      - The sign-off command's port buffer item passes tx_clk90, whose pin meets two inverters, so an inverter pair at each transmit pin would likely pass it, and a tool row claims more than was shown.
      - serious
@@ -230,7 +230,7 @@ Release 1.0 missed the transmit window at ss by 2 ps in setup and hold. The bran
    * - U3
      - The 0.03 ns margin was not derived. Sign-off's extraction moved side A's checks by 0.017 to 0.018 ns against the router's, so a layout balanced to 0.03 ns in the flow would keep about 0.013 ns in sign-off.
      - minor
-     - The plan derives the margin from that difference and the ECO's step.
+     - The plan derives the margin from that difference and the ECO's step. The runs were then given three times their layers' spacing, after which the two extractions differed by 0.013 ns at most on the released layout.
      - sign-off slack beside the flow's window report, run record Release 1.1
    * - U4
      - TXCLK's cells now differ in size from the lanes', so d changes with the corner (+0.045 ns at ss, about -0.03 ns at tt and ff), and tt kept 0.052 ns of setup against 0.049 at ss while the flow timed ss alone.
@@ -250,7 +250,7 @@ Release 1.0 missed the transmit window at ss by 2 ps in setup and hold. The bran
    * - U7
      - At L = 1.4 ns and a spread of 0.05 ns a launch edge's two checks share only about 0.07 ns, so the limits alone leave 0.03 ns per check only with d exact.
      - minor
-     - The plan says so and keeps the layout well inside both limits (L at most 1.29 ns, spread at most 0.03 ns).
+     - The plan says so, and the layout keeps well inside both limits (release 1.1: L at most 1.301 ns, spread at most 0.022 ns).
      - lane report, Branch budget
    * - U8
      - Comments in the clock tree script and the settings, and the integration notes, still described the release 1.0 branches and ECO.

@@ -136,7 +136,7 @@ The core hands each 36-bit word (txX_word) and the phase bit tx_phase to ``tx_ph
 
 With the core tree at its 3.5 ns limit and the tx_clk branch at 1.3 ns, setup keeps 2.63 - 2.2 - 0.24 = 0.19 ns. At ff the two insertions shrink to about 0.46 of their ss values (the ratio of a clkbuf_16 stage). D is then 0.7 to 1.0 ns, and hold keeps about 1.0 ns. The allowed difference of the two insertions is therefore from -0.2 ns (hold at ff) to +2.4 ns (setup at ss). Because the core tree lies between 2.9 and 3.5 ns, the tx_clk branch to the ``tx_phy`` registers must be at least 1.1 ns at ss.
 
-That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects S ns from the port at ss and a clock to Q of 0.9 ns, this holds for a register branch R while 2.5 + 1.05 (R + 0.9) + 0.15 stays below 5 + 0.95 S. The selects now arrive at about 0.9 ns (Transmit timing, Branch budget), which bounds R at about 2.1 ns. The branch is built for 1.2 to 1.9 ns: a clkbuf_2 of its own at the pin, which gives tx_clk about the load of tx_clk90, the test mux, two clkbuf_16 stages to each side's corner, and the tree of each side's registers, which starts at the trunk's end without a root buffer of its own. Built with the root buffer and a clkbuf_16 at the pin, the branch ran 1.9 to 2.3 ns and left the registers' settling check 0.05 ns at ss.
+That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects S ns from the port at ss and a clock to Q of 0.9 ns, this holds for a register branch R while 2.5 + 1.05 (R + 0.9) + 0.15 stays below 5 + 0.95 S. The selects now arrive at about 0.9 ns (Transmit timing, Branch budget), which bounds R at about 2.1 ns. The branch is built for 1.2 to 2.0 ns: a clkbuf_2 of its own at the pin, which gives tx_clk about the load of tx_clk90, the test mux, two clkbuf_16 stages to each side's corner, and the tree of each side's registers, which starts at the trunk's end without a root buffer of its own. It runs 1.7 to 2.0 ns at ss in release 1.1, where the registers settle 0.27 ns ahead of their selects on the router's extraction. Built with the tree's root buffer and a clkbuf_16 at the pin, the branch ran 1.9 to 2.3 ns and left that check 0.05 ns (Design review, U1).
 
 Resets
 ~~~~~~
@@ -385,7 +385,7 @@ For one select edge, whether the lane's output rises or falls depends on the dat
 
 All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector. The rise register and tx_clk meet in one nand2_2, the fall register and the inverted select in another, and a nand2_4 combines them and drives the pin. Both output directions then pass one rising and one falling nand2 transition. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold the same value across a select edge, the output can dip for up to about 100 ps at ss, as one gate opens a little after the other shuts. The dip falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
 
-With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.018 ns against the router's on the layouts that led to release 1.1 (run record Transmit branches after release 1.0), and an ECO step is 2 ps. TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.37 of its ss value, the checks keep about 0.1 ns. This is the tightest budget of the block.
+With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.03 ns against the router's before the runs were spaced apart, and by 0.013 ns on the released layout (run records Transmit branches after release 1.0 and Release 1.1), and an ECO step is 2 ps. TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.38 of its ss value, the checks keep about 0.08 ns or more. This is the tightest budget of the block.
 
 The output cell's last gate drives the pin. The figures below are from the Liberty data at ss with a 0.12 ns transition at the gate's input and the pin's 15 fF with about 3 fF of wire (``tests/liberty/output_stage.tcl``, in OpenSTA).
 
@@ -432,7 +432,7 @@ After routing, the window is timed on the router's extraction at ss, tt and ff, 
 Branch budget
 ~~~~~~~~~~~~~
 
-The stages of each side's branches at ss, without derates, from the router's extraction of the final layout of release 1.1 (run record Release 1.1). The lanes' figures are for the latest pin after each tx_clk edge, which passes the select chain (inv_2 lead) after the rising edge on side A and the complement chain (buf_16 or buf_12 lead) otherwise. TXCLK's figures are for each of its edges, with its select chain and gates at the sizes that set d: an inv_4 lead, a clkinv_8, a nand2_1 and a nand2_8. The first stage includes the delay of the clock pin's driver in the constraints.
+The stages of each side's branches at ss, without derates, from the router's extraction of the final layout of release 1.1 (run record Release 1.1). The lanes' figures are for the latest pin after each tx_clk edge, which passes the select chain (inv_2 lead, inv_12 or inv_16) after side A's rising and side B's falling edge, and the complement chain (buf_12 lead, clkinv_16) otherwise. TXCLK's figures are for each of its edges, with its select chain and gates at the sizes that set d: inv_2, inv_12, nand2_2 and nand2_8 on side A, inv_6, clkinv_8, nand2_1 and nand2_8 on side B. The first stage includes the delay of the clock pin's driver in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -444,42 +444,42 @@ The stages of each side's branches at ss, without derates, from the router's ext
      - TXCLK A, rising / falling
      - TXCLK B, rising / falling
    * - clock pin and first driver (clkinv_4)
-     - 0.314 / 0.239
-     - 0.314 / 0.239
-     - 0.284 / 0.225
-     - 0.283 / 0.224
+     - 0.286 / 0.225
+     - 0.286 / 0.225
+     - 0.281 / 0.223
+     - 0.279 / 0.222
    * - run driver (clkinv_16)
-     - 0.225 / 0.242
-     - 0.212 / 0.227
-     - 0.213 / 0.228
-     - 0.206 / 0.220
+     - 0.221 / 0.239
+     - 0.219 / 0.235
+     - 0.222 / 0.239
+     - 0.223 / 0.240
    * - chain lead, with the run's wire
-     - 0.274 / 0.392
-     - 0.294 / 0.356
-     - 0.190 / 0.253
-     - 0.186 / 0.248
+     - 0.276 / 0.395
+     - 0.336 / 0.387
+     - 0.274 / 0.352
+     - 0.190 / 0.258
    * - chain inverter
-     - 0.169 / 0.098
-     - 0.131 / 0.115
-     - 0.131 / 0.158
-     - 0.129 / 0.156
+     - 0.169 / 0.097
+     - 0.118 / 0.143
+     - 0.162 / 0.136
+     - 0.124 / 0.149
    * - first gate of the output cell
-     - 0.148 / 0.132
-     - 0.158 / 0.150
-     - 0.300 / 0.282
-     - 0.291 / 0.275
+     - 0.149 / 0.132
+     - 0.140 / 0.137
+     - 0.198 / 0.185
+     - 0.289 / 0.272
    * - output gate and pin
-     - 0.141 / 0.156
-     - 0.143 / 0.155
-     - 0.200 / 0.164
-     - 0.194 / 0.161
+     - 0.143 / 0.157
+     - 0.142 / 0.128
+     - 0.145 / 0.133
+     - 0.194 / 0.160
    * - L
-     - 1.271 / 1.258
-     - 1.253 / 1.242
-     - 1.316 / 1.309
-     - 1.289 / 1.282
+     - 1.243 / 1.244
+     - 1.241 / 1.256
+     - 1.282 / 1.267
+     - 1.299 / 1.301
 
-All values are in ns. Without derates, the lanes' transitions of a side at ss lie within 0.029 ns (A) and 0.020 ns (B) of each other, against the 0.05 ns budget.
+All values are in ns. Without derates, the lanes' transitions of a side at ss lie within 0.019 ns (A) and 0.022 ns (B) of each other, against the 0.05 ns budget.
 
 The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
 

@@ -105,3 +105,21 @@ Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% der
      - 
      - 0
      - 0.519
+   * - Transmit branches after release 1.0, six structures on the router's extraction
+     - 1710a59
+     - GDS, sign-off slack and electrical
+     - +0.052 (transmit pins)
+     - 0
+     - +0.050 (transmit pins)
+     - 
+     - 0 router violations, deck not run
+     - 
+   * - Release 1.1
+     - 3fce785
+     - GDS, full sign-off with --record and --release
+     - +0.052 (transmit pins)
+     - 0
+     - +0.050 (transmit pins)
+     - 
+     - 0
+     - 0.515
