@@ -152,4 +152,6 @@ The project's measurements in the same run (``make reports``, ``make scan-sim``,
      - 
      - 
 
+On the same build, ``make handoff-readback-fault`` passed: each read-back failed on its damaged input, among them an ss timing view with side A's tx_clk arcs 0.05 ns faster (``FAIL transmit pins, side A setup at ss_100C_1v60: the timing view gives 0.094 ns, 0.049 ns more than the netlist's 0.045 ns``) and the model writer's own view without derates (0.124 to 0.128 ns more at the transmit pins). ``make reports-fault`` was run on the build of commit 7d80c05, where the damaged transmit lane failed the lane report's spread check (0.120 ns against 0.050 ns); it was not run on the release build.
+
 Not run: the DRC deck's density check (the sign-off command notes it as not checked), and the SRAMs' insides in DRC and LVS, which the command takes as the kit's black boxes. The sign-off routing check notes that nets with a non-default rule, the four transmit runs, were held to the LEF's spacing and not to that rule's.
