@@ -123,10 +123,14 @@ reports-fault: views
 	env DAMAGE=clock DAMAGED=$(B)/damaged_clock.odb $(layout_run) flow/damage_layout.tcl
 	env DAMAGE=area DAMAGED=$(B)/damaged_area.odb $(layout_run) flow/damage_layout.tcl
 	env DAMAGE=transmit DAMAGED=$(B)/damaged_transmit.odb $(layout_run) flow/damage_layout.tcl
+	env DAMAGE=transmit_driver DAMAGED=$(B)/damaged_transmit_driver.odb $(layout_run) flow/damage_layout.tcl
 	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_lane.odb $(layout_run) flow/measure_lanes.tcl
 	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_transmit.odb $(layout_run) flow/measure_lanes.tcl \
 		> $(B)/reports/fault_transmit.log 2>&1
 	grep -E '^spread of the transitions .* FAIL' $(B)/reports/fault_transmit.log
+	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_transmit_driver.odb $(layout_run) flow/measure_lanes.tcl \
+		> $(B)/reports/fault_transmit_driver.log 2>&1
+	grep -E '^txa_cad\[5\] +damage_pin_buffer .* FAIL' $(B)/reports/fault_transmit_driver.log
 	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_clock.odb $(layout_run) flow/measure_clocks.tcl
 	! env MEASURE_DB=$(B)/damaged_area.odb $(layout_run) flow/measure_utilization.tcl
 	! env MEASURE_CORNER=ss MEASURE_MODE=func MEASURE_SDC=tests/cases/clock_slew_limit.sdc \

@@ -475,9 +475,9 @@ proc verdict {name failures} {
 }
 
 # transmit window
-# a cell of a side's forwarded clock: its select chain's lead and inverter, or a gate of its output cell
+# a cell of a side's forwarded clock: a chain's lead or inverter, or a gate or the pin inverter of its output cell
 proc tx_clock_cell {side role} {
-    set name [expr {$role in {high_gate low_gate out_gate} ? "u_tx_phy_${side}.u_clk_out.$role" : "tx_clk90_${side}_$role"}]
+    set name [expr {$role in {high_gate low_gate out_gate pin_inverter} ? "u_tx_phy_${side}.u_clk_out.$role" : "tx_clk90_${side}_$role"}]
     set inst [[block] findInst $name]
     if {$inst eq "NULL"} {
         error "no cell $name"
@@ -486,16 +486,18 @@ proc tx_clock_cell {side role} {
 }
 
 # A side's window once the forwarded clock's delay is set for it, the mean of its worst setup and its worst
-# hold, less a heavy charge where the spread of its lanes' transitions without derates exceeds the budget.
+# hold, less a heavy charge where the spread of its lanes' transitions or their latest delay, both without
+# derates, exceeds its budget.
 proc tx_lane_score {side} {
-    global transmit_derates transmit_spread_budget
+    global transmit_derates transmit_spread_budget transmit_lane_limit
     lassign [tx_window $side ss] data clock
     lassign [tx_checks $data $clock] setup_rise hold_rise setup_fall hold_fall
     lassign $data early_rise late_rise early_fall late_fall
     lassign $transmit_derates early late
-    set spread [expr {max($late_rise, $late_fall) / $late - min($early_rise, $early_fall) / $early}]
+    set latest [expr {max($late_rise, $late_fall) / $late}]
+    set spread [expr {$latest - min($early_rise, $early_fall) / $early}]
     expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0
-        - 10.0 * max(0.0, $spread - $transmit_spread_budget)}
+        - 10.0 * max(0.0, $spread - $transmit_spread_budget) - 10.0 * max(0.0, $latest - $transmit_lane_limit)}
 }
 
 # The lanes' select and complement chains of a side are sized one cell at a time, over two passes, for the
@@ -526,9 +528,10 @@ proc tx_lane_search {side {penalty 0.0}} {
 
 # Every combination of sizes of a side's forwarded clock cells, each role from its list, is timed against the
 # given lane delays. The combination with the best worst check is applied and returned with that check. A
-# change from the sizes as they stand costs the penalty, and on a tie the fewer changes win.
+# change from the sizes as they stand costs the penalty, a branch over its limit without derates a heavy
+# charge, and on a tie the fewer changes win.
 proc tx_clock_search {side data {penalty 0.0}} {
-    global tx_clock_roles transmit_pin_transition
+    global tx_clock_roles transmit_pin_transition transmit_derates transmit_branch_limit
     set db [ord::get_db]
     set cells {}
     set lists {}
@@ -553,8 +556,11 @@ proc tx_clock_search {side data {penalty 0.0}} {
             }
         }
         set changes [llength [lmap old $current new $combination {expr {$old eq $new ? [continue] : 1}}]]
-        set checks [tx_checks $data [tx_window_clock $side ss]]
-        set score [expr {[tcl::mathfunc::min {*}$checks] - $penalty * $changes}]
+        set clock [tx_window_clock $side ss]
+        set checks [tx_checks $data $clock]
+        set latest [expr {max([lindex $clock 1], [lindex $clock 3]) / [lindex $transmit_derates 1]}]
+        set score [expr {[tcl::mathfunc::min {*}$checks] - $penalty * $changes
+            - 10.0 * max(0.0, $latest - $transmit_branch_limit)}]
         # A weak output gate must still hold the pin's transition.
         if {[get_property [get_ports tx${side}_clk] slew_max] > $transmit_pin_transition} {
             set score -1.0

@@ -101,18 +101,21 @@ set tx_complement_leads {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_4
     sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
 }
-# The forwarded clock's chain reaches down to weak cells, since it must come later than the lanes'.
+# The forwarded clock passes its output cell's low gate, so its sizes are those of its complement chain, that
+# gate, the output gate and the pin inverter. Its chain reaches down to weak cells, since it must come later
+# than the lanes'.
 set tx_clock_roles {
-    select_lead {
-        sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_4
-        sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__clkinv_8
+    complement_lead {
+        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_4
+        sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8
     }
-    select_buffer {
+    complement_buffer {
         sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12
         sky130_fd_sc_hd__clkinv_16
     }
-    high_gate {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4}
-    out_gate {sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8}
+    low_gate {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4}
+    out_gate {sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_4}
+    pin_inverter {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8}
 }
 set tx_local_inset 45.0
 set tx_column_inset 1.5
@@ -158,6 +161,9 @@ set transmit_budget 0.30
 # the delay of each branch, without derates.
 set transmit_spread_budget 0.05
 set transmit_branch_limit 1.4
+# The lanes' branches are held 0.05 ns under the limit, which leaves the forwarded clock room for its delay
+# against them.
+set transmit_lane_limit 1.35
 set transmit_pin_transition 0.15
 # the constraints' derates, early and late, on every cell and net of the transmit branches
 set transmit_derates {0.95 1.05}

@@ -421,8 +421,11 @@ foreach clock {tx_clk tx_clk90} {
 
         # forwarded clock cell's constants and dummy selector loads
         # The cell's fixed inputs take a tie of their own beside it. On the design's shared constant net, which
-        # repair buffers across the die, their slow edges would count in the cell's output transition. Copies
-        # of its two gates fill its select and complement nets up to the lanes' load.
+        # repair buffers across the die, their slow edges would count in the cell's output transition. The
+        # cell's data inverters go, and the tie holds its gates' data inputs in their place: the high gate's
+        # low and the low gate's high, so that the forwarded clock passes the low gate on the complement chain
+        # and leaves the pin inverter with tx_clk90's sense. Copies of its two gates fill its select and
+        # complement nets up to the lanes' load.
         set spare [expr {$tx_lanes_per_buffer - [llength $cells]}]
         if {$clock eq "tx_clk90"} {
             set tie [new_inst $tie_master tx_clk90_${side}_tie]
@@ -434,8 +437,33 @@ foreach clock {tx_clk tx_clk90} {
             lappend built_nets $high $low
             set select_gate [[lindex [dict get $selects [lindex $cells 0 0]] 0 0] getInst]
             set complement_gate [[lindex [dict get $tx_complement_loads [list $side $clock]] 0] getInst]
-            connect [master_pin $select_gate A] $high
-            connect [master_pin $complement_gate A] $low
+            connect [master_pin $select_gate A] $low
+            connect [master_pin $complement_gate A] $high
+            foreach role {high_inverter low_inverter} {
+                set inverter [[block] findInst u_tx_phy_${side}.u_clk_out.$role]
+                if {$inverter eq "NULL"} {
+                    error "no data inverter $role in the forwarded clock cell of side $side"
+                }
+                set inverted [output_of $inverter]
+                if {$inverted ne "" && [llength [net_loads $inverted]] != 0} {
+                    error "the data inverter $role of side $side's forwarded clock cell still has loads"
+                }
+                foreach iterm [$inverter getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        set held [$net isDoNotTouch]
+                        $net setDoNotTouch 0
+                        disconnect $iterm
+                        $net setDoNotTouch $held
+                    }
+                }
+                $inverter setDoNotTouch 0
+                odb::dbInst_destroy $inverter
+                if {$inverted ne ""} {
+                    $inverted setDoNotTouch 0
+                    odb::dbNet_destroy $inverted
+                }
+            }
             place_near $tie [expr {$x + ($edge eq "west" ? 12.0 : -12.0)}] $middle_y
         }
         if {$clock eq "tx_clk90" && $spare > 0} {
@@ -486,7 +514,7 @@ foreach side {a b} {
 }
 
 # output cells at their pins, the registers that feed them beside
-# Each output cell's last gate drives its pin.
+# Each output cell's pin inverter drives its pin.
 foreach side {a b} {
     set lane_ports [concat [ports_of tx${side}_cad*] tx${side}_ctl]
     set clock_port tx${side}_clk
@@ -496,7 +524,7 @@ foreach side {a b} {
         remove_output_buffers $port
         lassign [output_cone $port $built_insts] cells registers
         lassign [port_location $port] port_x port_y
-        place_row [concat [lreverse $cells] $registers] $edge $x $port_y
+        place_row [concat $cells $registers] $edge $x $port_y
         lappend built_insts {*}$cells
         lappend built_nets [port_net $port]
     }
@@ -719,9 +747,9 @@ foreach side {a b} {
 }
 
 # transmit drivers and leads
-# A transition that follows its select edge directly passes the select chain, one that follows the edge of
-# the other gate the complement chain, so each chain is timed alone, the forwarded clock's with the lanes'
-# select chain, of which it is a copy. Each side keeps the drivers and pair whose window is widest once the
+# Behind the pin inverter, a pin falls after the select chain's own edge and rises after the complement
+# chain's, so each chain is timed alone on its own pairs of edge and pin direction, the forwarded clock's with
+# the lanes' complement chain, which it follows. Each side keeps the drivers and pair whose window is widest once the
 # forwarded clock's delay is set for it, and then the forwarded clock's sizes that set that delay.
 # The choices are judged on estimates from the extraction rules at ss where the layout tool offers them.
 # The plain estimates put these branches 0.15 ns later than the routed layout's extraction.
@@ -738,6 +766,7 @@ proc set_lead {clock side kind masters} {
 }
 # Each side's drivers at the clock pins are chosen with its chains, by the same window.
 set root_choice {}
+set root_best {}
 foreach root $tx_run_drivers {
     foreach side {a b} {
         foreach clock {tx_clk tx_clk90} {
@@ -746,7 +775,7 @@ foreach root $tx_run_drivers {
     }
     set lead_options {}
     foreach kind {select complement} leads [list $tx_select_leads $tx_complement_leads] \
-        paths {{rise rise fall fall} {rise fall fall rise}} {
+        paths {{rise fall fall rise} {rise rise fall fall}} {
         set chains {}
         foreach lead $leads {
             foreach local $tx_local_buffers {
@@ -768,19 +797,25 @@ foreach root $tx_run_drivers {
     }
 
     # A pair is judged by its window once the forwarded clock's delay is set for it, which is the mean of
-    # its worst setup and its worst hold.
+    # its worst setup and its worst hold, less a heavy charge where its latest lane without derates is over
+    # the lanes' limit.
     foreach side {a b} {
         dict for {select_master select} [dict get $lead_options $side select] {
-            lassign $select select_data clock
+            set select_data [lindex $select 0]
             dict for {complement_master complement} [dict get $lead_options $side complement] {
-                set complement_data [lindex $complement 0]
+                lassign $complement complement_data clock
                 set data [lmap index {0 1 2 3} pick {min max min max} {
                     tcl::mathfunc::$pick [lindex $select_data $index] [lindex $complement_data $index]
                 }]
                 lassign [tx_checks $data $clock] setup_rise hold_rise setup_fall hold_fall
-                set window [expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0}]
+                set latest [expr {max([lindex $data 1], [lindex $data 3]) / [lindex $transmit_derates 1]}]
+                set window [expr {(min($setup_rise, $setup_fall) + min($hold_rise, $hold_fall)) / 2.0
+                    - 10.0 * max(0.0, $latest - $transmit_lane_limit)}]
                 if {![dict exists $root_choice $side] || $window > [lindex [dict get $root_choice $side] 0]} {
                     dict set root_choice $side [list $window $select_master $complement_master $root]
+                }
+                if {![dict exists $root_best $side $root] || $window > [lindex [dict get $root_best $side $root] 0]} {
+                    dict set root_best $side $root [list $window $latest]
                 }
             }
         }
@@ -801,9 +836,9 @@ set lead_options [dict create a [dict get $root_options a [lindex [dict get $roo
     b [dict get $root_options b [lindex [dict get $root_choice b] 3]]]
 
 # forwarded clock's delay
-# The lanes' chains fixed, each side's forwarded clock takes the sizes of its select chain and output gates
-# whose worst check of the four is best. Every combination is timed, since the sizes move its two edges
-# unequally. Its complement chain only loads the gates. The sizes are chosen again once the structures
+# The lanes' chains fixed, each side's forwarded clock takes the sizes of its complement chain, its low and
+# output gates and its pin inverter whose worst check of the four is best. Every combination is timed, since
+# the sizes move its two edges unequally. Its select chain only loads the gates. The sizes are chosen again once the structures
 # stand on legal places, which moved the forwarded clock by 0.03 ns against the lanes.
 proc choose_clock_sizes {} {
     global clock_choice
@@ -855,6 +890,13 @@ foreach side {a b} {
             puts $summary [format "side %s, %s chain %-20s %s" $side $kind [string map {sky130_fd_sc_hd__ "" } $master] \
                 [lmap value [lindex $data 0] {format %.3f $value}]]
         }
+    }
+}
+puts $summary "drivers at the clock pins: the best pair of chains' score and its latest lane without derates, before legalizing"
+dict for {side roots} $root_best {
+    dict for {root best} $roots {
+        puts $summary [format "side %s, drivers %-24s score %.3f, latest %.3f" $side \
+            [string map {sky130_fd_sc_hd__ ""} $root] {*}$best]
     }
 }
 puts $summary "chosen, with the output checks at these estimates on legal places (setup and hold after the rising edge, then after the falling edge):"

@@ -7,14 +7,26 @@ proc swap {inst master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-# A layout with one fault for one measurement: a slow cell in a receive or a transmit lane, a weak first buffer in the core
-# clock tree, or no memories.
+# A layout with one fault for one measurement: a slow cell in a receive or a transmit lane, a buffer at a transmit pin,
+# a weak first buffer in the core clock tree, or no memories.
 switch $::env(DAMAGE) {
     lane {
         swap [[block] findInst rxa_cad_3_delay_buffer] sky130_fd_sc_hd__dlygate4sd3_1
     }
     transmit {
-        swap [[block] findInst {u_tx_phy_a.g_out\[3\].u_out.out_gate}] sky130_fd_sc_hd__nand2_1
+        swap [[block] findInst {u_tx_phy_a.g_out\[3\].u_out.pin_inverter}] sky130_fd_sc_hd__clkinv_1
+    }
+    transmit_driver {
+        # a buffer between a lane's pin inverter and its pin
+        set inverter [[block] findInst {u_tx_phy_a.g_out\[5\].u_out.pin_inverter}]
+        set pin_net [output_of $inverter]
+        set inner [new_net damage_pin_net]
+        set buffer [new_inst sky130_fd_sc_hd__buf_4 damage_pin_buffer]
+        connect [master_pin $inverter Y] $inner
+        connect [master_pin $buffer A] $inner
+        connect [master_pin $buffer X] $pin_net
+        lassign [inst_center $inverter] x y
+        place_near $buffer $x [expr {$y + 2.72}]
     }
     clock {
         set root [lindex [net_loads [[lindex [net_loads [port_net core_clk]] 0] getNet]] 0]

@@ -144,8 +144,8 @@ foreach side {a b} {
 }
 
 # transmit pin drivers
-# Each transmit pin is driven by its output cell's last gate alone, with no buffer between, so the
-# pin's transition is held here to the plan's limit.
+# Each transmit pin is driven by its output cell's pin inverter alone, with no other load on the pin's net,
+# and the pin's transition is held to the plan's limit.
 say ""
 say "Transmit pins: driver, other loads on the pin's net, and the latest transition at the pin"
 say ""
@@ -156,7 +156,7 @@ foreach side {a b} {
         set driver_name [expr {$driver eq "" ? "none" : [string map {\\ ""} [[$driver getInst] getName]]}]
         set loads [llength [net_loads $net]]
         set transition [get_property [get_ports $port] slew_max]
-        set ok [expr {[string match "u_tx_phy_${side}.*.out_gate" $driver_name]
+        set ok [expr {[string match "u_tx_phy_${side}.*.pin_inverter" $driver_name]
             && $loads == 0 && $transition <= $transmit_pin_transition}]
         incr failures [expr {!$ok}]
         incr checked

@@ -28,8 +28,8 @@ if {$corner ne "ss"} {
 }
 
 # stage budget of each branch at ss, without derates
-# For the lanes, the path to the latest pin after each tx_clk edge. For the forwarded clock, its select chain
-# and gates after each tx_clk90 edge, at each cell's output transition that the edge makes.
+# For the lanes, the path to the latest pin after each tx_clk edge. For the forwarded clock, its complement
+# chain, gates and pin inverter after each tx_clk90 edge, at each cell's output transition that the edge makes.
 unset_timing_derate
 set budget [open $report_dir/${layout}_budget.txt w]
 puts $budget "stage delays of the transmit branches at ss from the router's extraction of $layout, without derates (ns)"
@@ -67,8 +67,8 @@ foreach side {a b} {
         expr {[regexp "^tx_clk90_${side}_root\[0-9\]+_buffer\$" [$inst getName]] ? [$inst getName] : [continue]}
     }]]
     lappend cells tx_clk90_${side}_root_buffer
-    lappend cells tx_clk90_${side}_select_lead tx_clk90_${side}_select_buffer u_tx_phy_${side}.u_clk_out.high_gate \
-        u_tx_phy_${side}.u_clk_out.out_gate
+    lappend cells tx_clk90_${side}_complement_lead tx_clk90_${side}_complement_buffer \
+        u_tx_phy_${side}.u_clk_out.low_gate u_tx_phy_${side}.u_clk_out.out_gate u_tx_phy_${side}.u_clk_out.pin_inverter
     foreach edge {rise fall} start {1.25 3.75} {
         set transition $edge
         set previous $start
