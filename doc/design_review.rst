@@ -260,6 +260,68 @@ Release 1.0 missed the transmit window at ss by 2 ps in setup and hold. The bran
 
 Checked and not a fault: the window formulas and the constraints' output delays; the stage table's sums against L; the transfer from core_clk to tx_clk (setup at least 1.08 ns at ss, hold at least 0.39 ns at ff); the registers' hold against the shutting select (at least 0.46 ns at ff); shift-mode hold at the transmit pins; that the two sides share no cell.
 
+Review of the transmit pin inverter
+-----------------------------------
+
+Release 1.1 left one sign-off item open: the electrical check asks for a buffer or inverter at every switching port, and the transmit pins were driven by the selector's output nand2. Each output cell now ends in a clkinv_4 that drives its pin, and the selector takes the registers' inverted data, so that the branch grows by one inverter (Block plan, Transmit timing, Output cell). One reviewer read the changed sections and the RTL, constraint and flow changes against the requirements and the rest of the plan, in three passes (ordinary operation, limits and modes, budgets), recomputed the Liberty figures with OpenSTA and read the reports of the first layout with the pin inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Behind the pin inverter a pin falls after the select chain's own edge and rises after the complement chain's, the reverse of before. The clock tree stage still timed each chain on the other chain's pairs of edge and pin direction, so every size of the local inverter gave the same figures, and it read the forwarded clock from the select chain's sweep, although TXCLK now follows the complement chain.
+     - serious
+     - The pairs are swapped and the forwarded clock is read from the complement chain's sweep.
+     - clock tree report of the transmit chains, whose rows now differ by local inverter; window reports after routing
+   * - V2
+     - On the first layout with the pin inverter TXCLK's branch on side B ran 1.415 ns after its rising and 1.439 ns after its falling edge at ss, over the plan's 1.4 ns, and the lanes grew by 0.08 to 0.14 ns, since nothing in the searches held L.
+     - serious
+     - The driver and chain searches at the clock tree and in the ECO charge a lane latest delay over 1.35 ns, and TXCLK's size search a branch over 1.4 ns, both without derates. With V1 mended the branches run 1.305 to 1.363 ns.
+     - lane report at ss (branch rows), Branch budget, run record Release 1.2
+   * - V3
+     - The plan chose the clkinv_4 by comparing a whole-selector figure with a two-stage one. What the pin stage adds to the spread is how far the select and complement paths part after each edge, which the plan did not give.
+     - minor
+     - The script times both paths of each selector whole, and the plan gives the table (the clkinv_4 leaves about 0.02 ns that no chain size removes, the inv_4 0.08 ns).
+     - ``tests/liberty/output_stage.tcl``
+   * - V4
+     - The clkinv_2 left TXCLK's pin 0.139 ns of transition at 18 fF and 0.152 ns at 20 fF at ss, and the output row put the pin inverter sixth from the edge, about 6 um more wire on the pin.
+     - minor
+     - The clkinv_2 is no longer among TXCLK's pin inverters, and the row starts with the pin inverter at the edge.
+     - lane report, pin rows at ss and ff
+   * - V5
+     - The data inverters delay the registers' data at the gates by about 0.06 ns at ss, which the plan's margin of the data checks did not count.
+     - minor
+     - The plan states it. Sign-off's setup report of the release layout gives the data checks' figure (Transfer from core_clk to tx_clk).
+     - sign-off slack at ss, tx_phy data checks
+   * - V6
+     - The plan's glitch text still held for the nand2 output: with the inverted data the pin pulses high only when both registers hold 0, which in the DOWN and SYNC patterns is every CAD lane of a side.
+     - minor
+     - Rewritten.
+     - reading
+   * - V7
+     - The integration notes, the README and the pending row still said that the nand2 drives the pin.
+     - minor
+     - Updated. The pending row was removed once sign-off's electrical check passed the 20 pins on the new layout.
+     - sign-off electrical check, run record Release 1.2
+   * - V8
+     - The lane report's driver check had never been seen to fail.
+     - minor
+     - A damage case puts a buffer between a lane's pin inverter and its pin, and ``make reports-fault`` looks for that pin's failing row.
+     - ``make reports-fault``
+   * - V9
+     - TXCLK's size search grows from 315 combinations to about three times that with a pin inverter of three sizes.
+     - minor
+     - With the clkinv_2 gone it times 630, and the clock tree stage takes about 2.5 minutes.
+     - clock tree stage log
+
+Checked and not a fault: each lane's pin carries the rise register while tx_clk is high and the fall register while it is low; TXCLK keeps tx_clk90's sense with the high gate held low and the low gate high, as the RTL cell does with 1 and 0; the idle and reset patterns at the pins; the false paths and data checks at the gates' A inputs still cover the paths through the data inverters; shift-mode paths keep ample margin.
+
 Findings of the testbench
 -------------------------
 

@@ -136,7 +136,7 @@ The core hands each 36-bit word (txX_word) and the phase bit tx_phase to ``tx_ph
 
 With the core tree at its 3.5 ns limit and the tx_clk branch at 1.3 ns, setup keeps 2.63 - 2.2 - 0.24 = 0.19 ns. At ff the two insertions shrink to about 0.46 of their ss values (the ratio of a clkbuf_16 stage). D is then 0.7 to 1.0 ns, and hold keeps about 1.0 ns. The allowed difference of the two insertions is therefore from -0.2 ns (hold at ff) to +2.4 ns (setup at ss). Because the core tree lies between 2.9 and 3.5 ns, the tx_clk branch to the ``tx_phy`` registers must be at least 1.1 ns at ss.
 
-That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects S ns from the port at ss and a clock to Q of 0.9 ns, this holds for a register branch R while 2.5 + 1.05 (R + 0.9) + 0.15 stays below 5 + 0.95 S. The selects now arrive at about 0.9 ns (Transmit timing, Branch budget), which bounds R at about 2.1 ns. The branch is built for 1.2 to 2.0 ns: a clkbuf_2 of its own at the pin, which gives tx_clk about the load of tx_clk90, the test mux, two clkbuf_16 stages to each side's corner, and the tree of each side's registers, which starts at the trunk's end without a root buffer of its own. It runs 1.7 to 2.0 ns at ss in release 1.1, where the registers settle 0.27 ns ahead of their selects on the router's extraction. Built with the tree's root buffer and a clkbuf_16 at the pin, the branch ran 1.9 to 2.3 ns and left that check 0.05 ns (Design review, U1).
+That branch also feeds the rise and fall registers in front of the output cells. A register must settle before the select edge that picks it and must not change before the select edge that drops it. With the selects S ns from the port at ss, a clock to Q of 0.9 ns and 0.06 ns for the output cell's data inverter, this holds for a register branch R while 2.5 + 1.05 (R + 0.96) + 0.15 stays below 5 + 0.95 S. The selects now arrive at about 0.95 ns (Transmit timing, Branch budget), which bounds R at about 2.1 ns. The branch is built for 1.2 to 2.0 ns: a clkbuf_2 of its own at the pin, which gives tx_clk about the load of tx_clk90, the test mux, two clkbuf_16 stages to each side's corner, and the tree of each side's registers, which starts at the trunk's end without a root buffer of its own. It runs 1.7 to 2.1 ns at ss in release 1.2 (``make reports``), where the registers settle 0.358 ns ahead of their selects in sign-off's setup report at ss (0.27 ns in release 1.1, before the data inverters, on the router's extraction). Built with the tree's root buffer and a clkbuf_16 at the pin, the branch ran 1.9 to 2.3 ns and left that check 0.05 ns (Design review, U1).
 
 Resets
 ~~~~~~
@@ -383,17 +383,17 @@ For one select edge, whether the lane's output rises or falls depends on the dat
      - +0.03
      - 0.00
 
-All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector. The rise register and tx_clk meet in one nand2_2, the fall register and the inverted select in another, and a nand2_4 combines them and drives the pin. Both output directions then pass one rising and one falling nand2 transition. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold the same value across a select edge, the output can dip for up to about 100 ps at ss, as one gate opens a little after the other shuts. The dip falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
+All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector, which works on the registers' inverted data. An inv_1 inverts each register's output, the inverted rise data and tx_clk meet in one nand2_2, the inverted fall data and the inverted select in another, a nand2_2 combines them, and a clkinv_4 drives the pin and restores the register's value. Both output directions then pass one rising and one falling nand2 transition and one clock inverter. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold 0 across a select edge, the pin can pulse high for up to about 100 ps at ss, as one gate opens a little after the other shuts, and with both at 1 it stays steady. In the DOWN and SYNC patterns every CAD lane of a side holds 0, so the pulse can come at every select edge during training. It falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
 
-With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.03 ns against the router's before the runs were spaced apart, and by 0.013 ns on the released layout (run records Transmit branches after release 1.0 and Release 1.1), and an ECO step is 2 ps. TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.38 of its ss value, the checks keep about 0.08 ns or more. This is the tightest budget of the block.
+With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.03 ns against the router's before the runs were spaced apart, and by 0.013 ns on the layout of release 1.1 (run records Transmit branches after release 1.0 and Release 1.1), and an ECO step is 2 ps. On the layout of release 1.2 it moved them by up to 0.033 ns, mostly because sign-off puts 0.023 pF more on side A's tx_clk90 run than the router does, so that margin no longer covers the difference in full (run record Release 1.2). TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.38 of its ss value, the checks keep about 0.08 ns or more. This is the tightest budget of the block.
 
-The output cell's last gate drives the pin. The figures below are from the Liberty data at ss with a 0.12 ns transition at the gate's input and the pin's 15 fF with about 3 fF of wire (``tests/liberty/output_stage.tcl``, in OpenSTA).
+A buffer or an inverter drives each pin, since the sign-off command's electrical check asks for one at every switching port. An inverter alone costs the least: it inverts the pin, so the selector takes the inverted data, and the inverters that do that stand on the register side, where the data checks at the gates keep 0.358 ns at ss in release 1.2 (Transfer from core_clk to tx_clk). The figures below are from the Liberty data at ss with a 0.12 ns transition at the first cell's input and the pin's 15 fF with about 3 fF of wire (``tests/liberty/output_stage.tcl``, in OpenSTA). The last two rows are the whole selector from its select input, as in release 1.1 and as built now.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - last stages
+   * - stages
      - rising output
      - falling output
      - transition, rising / falling
@@ -413,26 +413,70 @@ The output cell's last gate drives the pin. The figures below are from the Liber
      - 0.286
      - 0.282
      - 0.091 / 0.049
+   * - nand2_2, clkinv_2
+     - 0.229
+     - 0.275
+     - 0.109 / 0.139
+   * - nand2_2, clkinv_4
+     - 0.248
+     - 0.272
+     - 0.072 / 0.080
+   * - nand2_2, inv_4
+     - 0.256
+     - 0.230
+     - 0.093 / 0.054
+   * - selector as in release 1.1: nand2_2, nand2_4
+     - 0.266
+     - 0.265
+     - 0.118 / 0.101
+   * - selector with the pin inverter: nand2_2, nand2_2, clkinv_4
+     - 0.339
+     - 0.352
+     - 0.072 / 0.080
 
-All values are in ns. The nand2_4 meets the 0.15 ns transition allowed at the pin at ss, and its two output directions lie 0.011 ns apart. Any stage that puts a buffer at the pin adds 0.14 to 0.21 ns to every transmit branch, which takes 0.03 to 0.04 ns from the share of each launch edge and would bring TXCLK's branch past 1.4 ns, and the buf_8 would also part the two directions by 0.033 ns. No stage is added. The lane report checks at ss and ff that each transmit pin is driven by its output cell's last gate alone and that its transition stays within 0.15 ns, and the forwarded clock's sizes are chosen within that limit too.
+All values are in ns. A buffer stage behind the nand2_4 adds 0.14 to 0.21 ns to every transmit branch and would bring TXCLK's branch past 1.4 ns. The whole selector with the clkinv_4 is 0.073 ns slower than the released one on a rising pin and 0.087 ns on a falling pin.
+
+What the pin stage adds to the spread of a lane's transitions is how far the select and the complement paths part after each tx_clk edge, since one output direction follows each. A chain's sizes can take out the part that is common to both edges, but not the rest. The same script builds each selector whole and times both paths, with 0.12 ns on both selects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - pin stage
+     - select minus complement, rising tx_clk
+     - select minus complement, falling tx_clk
+   * - nand2_4 output gate (release 1.1)
+     - -0.017
+     - -0.014
+   * - nand2_2 and clkinv_4
+     - -0.003
+     - -0.023
+   * - nand2_2 and inv_4
+     - -0.054
+     - +0.027
+   * - nand2_2 and clkinv_8
+     - -0.004
+     - -0.020
+
+All values are in ns. The clkinv_4 leaves about 0.02 ns between the two edges that no chain size removes, against 0.08 ns for the inv_4, and it is the smallest clock inverter whose transition at the pin keeps margin to 0.15 ns at ss (0.080 ns). The clkinv_2, at 0.139 ns with 18 fF and 0.152 ns with 20 fF, is left out. The data inverters delay the registers' data at the gates by about 0.06 ns at ss, which the data checks at the gates carry (Transfer from core_clk to tx_clk). The lane report checks at ss and ff that each transmit pin is driven by its output cell's pin inverter alone and that its transition stays within 0.15 ns, and the forwarded clock's sizes are chosen within that limit too.
 
 Structure
 ~~~~~~~~~
 
-Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only, at three times the layers' spacing, so that neighbouring wires add little capacitance and about the same to each run. Without it, sign-off's extraction put 0.02 pF more on one of side A's runs than the router's, which moved the window by 0.03 ns between the two. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch has the lanes' stages, with cells of other sizes where they set d, and dummy gates that give its chains the lanes' load. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own small clock buffer at the pin, ahead of its test mux (Transfer from core_clk to tx_clk).
+Each side's link pins and its ``tx_phy`` sit at the southern end of its edge, and the tx_clk and tx_clk90 pins sit side by side in the middle of the south edge. From there each side has two branches of about 1.55 mm, one from tx_clk to the selects of its nine lanes and one from tx_clk90 to its TXCLK cell, and none contains a mux or a cell shared with the other side. A branch starts with drivers of its own at the clock pin, which drive a met3 run to the side's corner (met4 is vertical in this kit and carries the straps). The run is a clock net, routed on met3 and met4 only, at three times the layers' spacing, so that neighbouring wires add little capacitance and about the same to each run. Without it, sign-off's extraction put 0.02 pF more on one of side A's runs than the router's, which moved the window by 0.03 ns between the two. At the corner it splits into two local chains. The select chain, an inverter lead and an inverter, drives the nine high gates. The complement chain, a buffer lead and an inverter, drives the nine low gates. Both output directions of a lane therefore follow the same run. The TXCLK branch has the lanes' stages, with cells of other sizes where they set d, and dummy gates that give its chains the lanes' load. TXCLK passes its cell's low gate, on the complement chain: the cell's data inverters are taken out in the layout, and the tie holds the high gate's data input low and the low gate's high, so that TXCLK leaves the pin inverter with tx_clk90's sense. The TXCLK cell's fixed inputs take a tie cell beside it, because on the design's shared constant net, which repair buffers across the die, their slow edges counted in the cell's output transition and delayed TXCLK by 0.07 ns in the late analysis. The tx_clk register branch takes its own small clock buffer at the pin, ahead of its test mux (Transfer from core_clk to tx_clk).
 
 The drivers at the pin are chosen at the clock tree for each side from a clkbuf_16 and two inverter pairs, clkinv_4 or clkinv_8 followed by clkinv_16. An inverter pair drives the 0.3 pF run faster than the clkbuf_16, whose own first stage is small for that load, and it keeps the rising and falling edges at the corner closer together. A second driver halfway along the run was timed and not kept: it shortened the run by about 0.06 ns, and its load on the clock pin gave back about half of that.
 
 The leads and inverters of the chains are chosen from clock and plain cells, whose rise and fall delays differ in different ways, so that the two chains meet after both edges of tx_clk and not on one alone. They are chosen with the drivers for the widest window once d is set, and chosen again once the structures stand on legal places, with the spread of the transitions held to its budget. What spread remains counts against the window.
 
-The deliberate delay d is set by the sizes of TXCLK's select lead, its inverter and its two gates. Every combination of the listed sizes is timed at the clock tree on the legal placement, and the one whose worst check is best is kept. The sizes move TXCLK's rising and falling edges unequally, which the lanes' two launch edges need. These choices are made on placement estimates that follow the extraction rules, since the plain estimates put the branches about 0.15 ns later than the extraction of the routed layout.
+The deliberate delay d is set by the sizes of TXCLK's complement lead, its inverter, its low and output gates and its pin inverter. Every combination of the listed sizes is timed at the clock tree on the legal placement, and the one whose worst check is best is kept. The sizes move TXCLK's rising and falling edges unequally, which the lanes' two launch edges need. These choices are made on placement estimates that follow the extraction rules, since the plain estimates put the branches about 0.15 ns later than the extraction of the routed layout.
 
 After routing, the window is timed on the router's extraction at ss, tt and ff, in a session for each corner. An ECO stage of two rounds resizes, in place, the lanes' chains and TXCLK's cells where that widens the window by more than 2 ps, and legalizes and routes the touched nets again. Each round works from the extraction at ss. The routed layout and the two rounds are each timed the same way at the three corners, and the one whose worst check over the corners is best becomes the final layout. No stage of the flow calls the sign-off command. A resized lead changes its pin on the run, which the router then draws again, so a round's result can differ from its estimate by several tens of picoseconds. The choice among the three layouts guards against that.
 
 Branch budget
 ~~~~~~~~~~~~~
 
-The stages of each side's branches at ss, without derates, from the router's extraction of the final layout of release 1.1 (run record Release 1.1). The lanes' figures are for the latest pin after each tx_clk edge, which passes the select chain (inv_2 lead, inv_12 or inv_16) after side A's rising and side B's falling edge, and the complement chain (buf_12 lead, clkinv_16) otherwise. TXCLK's figures are for each of its edges, with its select chain and gates at the sizes that set d: inv_2, inv_12, nand2_2 and nand2_8 on side A, inv_6, clkinv_8, nand2_1 and nand2_8 on side B. The first stage includes the delay of the clock pin's driver in the constraints.
+The stages of each side's branches at ss, without derates, from the router's extraction of the final layout of release 1.2 (run record Release 1.2). The lanes' figures are for the latest pin after each tx_clk edge, which passes the complement chain (buf_12 lead, clkinv_16) on side A and the select chain (inv_2 lead, inv_16) on side B. TXCLK's figures are for each of its edges, with its complement chain, gates and pin inverter at the sizes that set d: buf_6, clkinv_8, nand2_2, nand2_2 and clkinv_4 on side A, buf_6, clkinv_8, nand2_2, nand2_4 and clkinv_8 on side B. The first stage includes the delay of the clock pin's driver in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -444,42 +488,47 @@ The stages of each side's branches at ss, without derates, from the router's ext
      - TXCLK A, rising / falling
      - TXCLK B, rising / falling
    * - clock pin and first driver (clkinv_4)
-     - 0.286 / 0.225
-     - 0.286 / 0.225
-     - 0.281 / 0.223
-     - 0.279 / 0.222
+     - 0.284 / 0.225
+     - 0.285 / 0.225
+     - 0.275 / 0.219
+     - 0.278 / 0.221
    * - run driver (clkinv_16)
-     - 0.221 / 0.239
-     - 0.219 / 0.235
-     - 0.222 / 0.239
-     - 0.223 / 0.240
+     - 0.216 / 0.232
+     - 0.224 / 0.242
+     - 0.218 / 0.235
+     - 0.217 / 0.233
    * - chain lead, with the run's wire
-     - 0.276 / 0.395
-     - 0.336 / 0.387
-     - 0.274 / 0.352
-     - 0.190 / 0.258
+     - 0.334 / 0.388
+     - 0.298 / 0.394
+     - 0.335 / 0.382
+     - 0.327 / 0.373
    * - chain inverter
-     - 0.169 / 0.097
-     - 0.118 / 0.143
-     - 0.162 / 0.136
-     - 0.124 / 0.149
+     - 0.118 / 0.097
+     - 0.161 / 0.139
+     - 0.141 / 0.119
+     - 0.140 / 0.119
    * - first gate of the output cell
-     - 0.149 / 0.132
-     - 0.140 / 0.137
-     - 0.198 / 0.185
-     - 0.289 / 0.272
-   * - output gate and pin
-     - 0.143 / 0.157
-     - 0.142 / 0.128
-     - 0.145 / 0.133
-     - 0.194 / 0.160
+     - 0.111 / 0.107
+     - 0.114 / 0.109
+     - 0.131 / 0.123
+     - 0.156 / 0.147
+   * - output gate
+     - 0.137 / 0.139
+     - 0.124 / 0.122
+     - 0.141 / 0.142
+     - 0.149 / 0.166
+   * - pin inverter and pin
+     - 0.104 / 0.120
+     - 0.119 / 0.104
+     - 0.105 / 0.121
+     - 0.091 / 0.103
    * - L
-     - 1.243 / 1.244
-     - 1.241 / 1.256
-     - 1.282 / 1.267
-     - 1.299 / 1.301
+     - 1.305 / 1.307
+     - 1.325 / 1.335
+     - 1.345 / 1.341
+     - 1.357 / 1.363
 
-All values are in ns. Without derates, the lanes' transitions of a side at ss lie within 0.019 ns (A) and 0.022 ns (B) of each other, against the 0.05 ns budget.
+All values are in ns. The pin inverter added 0.06 to 0.08 ns to the lanes' branches against release 1.1 (1.241 to 1.256 ns) and 0.06 to 0.07 ns to TXCLK's (1.267 to 1.301 ns). Without derates, the lanes' transitions of a side at ss lie within 0.023 ns (A) and 0.026 ns (B) of each other, against the 0.05 ns budget.
 
 The rise and fall registers that feed the output cells are clocked from the tx_clk branch behind the test mux (see Transfer from core_clk to tx_clk).
 

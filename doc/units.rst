@@ -58,7 +58,7 @@ Wrappers
    * - reset_sync
      - reset synchronizer, asynchronous assertion and synchronized release, bypassed when test_mode is 1
    * - ddr_out_cell
-     - output multiplexer cell of one transmit lane, its select driven by a clock
+     - output multiplexer cell of one transmit lane, its select driven by a clock and its pin by an inverter
 
 Clocks and resets of the units
 ------------------------------

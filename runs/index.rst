@@ -123,3 +123,21 @@ Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% der
      - 
      - 0
      - 0.515
+   * - Transmit pin inverter, first layout, searches not yet holding L (not committed)
+     - 
+     - GDS, sign-off slack and electrical
+     - +0.023 (transmit pins)
+     - 0
+     - +0.028 (transmit pins)
+     - 
+     - 0 router violations, deck not run
+     - 
+   * - Release 1.2
+     - 4e9b59b
+     - GDS, full sign-off with --record and --release
+     - +0.020 (transmit pins)
+     - 0
+     - +0.024 (transmit pins)
+     - 
+     - 0
+     - 0.518

@@ -4,45 +4,43 @@ Frombork-HTT is the HyperTransport tunnel of an embedded I/O hub on sky130 (sky1
 
 ![layout](doc/layout.png)
 
-**Release 1.1** is commit 3fce785. The block is **not signed off**: the `signoff` command, run on a fresh clone of that commit with `--record`, ended in SIGNOFF OPEN with 28 checks passed, slack among them at every corner in both modes, DRC with no marker and LVS clean. The one open item is the electrical check's demand for a buffer or pad at every switching port, which the 20 transmit pins do not meet by design: the Block plan has each output cell's last gate drive its pin, since the lightest buffer stage would take the forwarded clock's branch past its 1.4 ns limit. It stands in `signoff/pending` as a tool row, and the lane report of `make reports` checks those pins' drivers, loads and transitions instead. The run with `--release`, where no item may be open, gave SIGNOFF FAIL with 29 checks passed (the record among them) and the same item failed. Every figure below comes from these runs ([runs/release_1_1.rst](runs/release_1_1.rst)) unless a row says otherwise. The RTL is frozen at commit a365657, with assertion code changed since (commit 84f03fc).
+**Release 1.2** is commit 4e9b59b, and the block is **signed off**: the `signoff` command, run on a fresh clone of that commit with an empty build folder, ended in SIGNOFF PASS with `--record` (29 checks passed) and again with `--release` on the same build (30 checks passed, the record among them). Slack passes at every corner in both modes, DRC has no marker, LVS is clean, the pending list is empty, and every measurement of the project passed in the same `make signoff`. Every figure below comes from these runs ([runs/release_1_2.rst](runs/release_1_2.rst)) unless a row says otherwise.
 
-Release 1.1 changes the layout only; the RTL, the testbench, the ports and the pin positions are those of release 1.0 (commit 167f6a5, [runs/release_1_0.rst](runs/release_1_0.rst)), which missed the transmit window at ss by 2 ps in setup and hold. Since then:
+Release 1.2 changes the transmit output cell and the layout; the testbench, the ports and the pin positions are those of release 1.1 (commit 3fce785, [runs/release_1_1.rst](runs/release_1_1.rst)), which left the sign-off command's demand for a buffer or inverter at every switching port open at the 20 transmit pins. Since then:
 
-- Each side's transmit branches start with drivers of their own at the clock pins. The shared port buffer, the trim pairs and the output buffers are gone, and the 1.55 mm runs are clock nets on met3 and met4 at three times the layers' spacing. The branches run 1.24 to 1.30 ns at ss, against 1.63 to 1.67 ns.
-- The forwarded clock's delay is set by the sizes of its chain and gates, chosen at the clock tree on legal places. After routing, two ECO rounds resize cells in place on the router's extraction, and the best layout over ss, tt and ff is kept. No flow stage runs the sign-off command.
-- The tx_clk register branch is a stage shorter, so that the rise and fall registers settle 0.27 ns ahead of the earlier selects.
-- The hand-off timing views carry the constraints' derates, and `make handoff-readback` fails where a view is more than 0.010 ns more optimistic than the netlist at any port group and corner.
-- The lane report checks each side's transmit spread (0.05 ns), each branch's delay (1.4 ns) and each transmit pin's driver and transition.
+- Each transmit output cell ends in a clkinv_4 that drives its pin, and its nand2 selector takes the registers' data through an inverter each, so that the pin keeps the register's value. This is the only RTL change since the freeze at commit a365657 (besides assertion code, commit 84f03fc), and it adds 0.06 to 0.08 ns to each transmit branch, against 0.14 to 0.21 ns for a buffer stage.
+- The forwarded clock passes its cell's low gate on the complement chain, and its sizes now include the output gate and the pin inverter. The clock tree stage times each chain on its own pairs of edge and pin direction, and the searches hold the lanes to 1.35 ns and the forwarded clock to 1.4 ns. The branches run 1.305 to 1.363 ns at ss.
+- The lane report checks that a pin inverter drives each transmit pin, and `make reports-fault` sees that check fail on a layout with a buffer at a pin.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core_clk setup at ss, 5% OCV, 0.3 ns uncertainty | met | met; the reset ports keep 2.58 ns against their 5 ns bound | release | closed |
-| 200 MHz setup and hold at the transmit pins, ss | met | +0.052 ns setup, +0.050 ns hold | release | closed |
-| setup at tt and ff | met | +0.071 ns, +0.082 ns (transmit pins) | release | closed |
-| hold at ss and ff, 50 ps | met | +0.050 ns at ss (transmit pins), +0.096 ns at ff | release | closed |
-| transmit branch delay at ss, spread of a side's transitions | 1.4 ns, 0.05 ns (Block plan) | 1.241 to 1.301 ns, 0.019 and 0.022 ns | `make reports` | closed |
-| each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.048 ns | flow, router's extraction | closed |
-| buffer or pad at every switching port | sign-off's electrical check | the 20 transmit pins are driven by their output gates | release | open (tool row) |
-| receive lanes, clock minus data | ±250 ps | +26 to +61 ps (ss), +8 to +37 ps (ff), all 18 | release, `make reports` | closed |
-| receive capture clock spread per side | 0.5 ns | 0.012 ns (ss) | `make reports` | closed |
-| transmit lanes around the window's middle | ±300 ps | -67 to -31 ps (ss), -23 to +5 ps (ff), all 18, no derate | `make reports` | closed |
+| core_clk setup at ss, 5% OCV, 0.3 ns uncertainty | met | met; the reset ports keep 2.38 ns against their 5 ns bound | release | closed |
+| 200 MHz setup and hold at the transmit pins, ss | met | +0.020 ns setup, +0.024 ns hold | release | closed |
+| setup at tt and ff | met | +0.063 ns, +0.091 ns (transmit pins) | release | closed |
+| hold at ss and ff, 50 ps | met | +0.024 ns at ss (transmit pins), +0.089 ns at ff | release | closed |
+| transmit branch delay at ss, spread of a side's transitions | 1.4 ns, 0.05 ns (Block plan) | 1.305 to 1.363 ns, 0.023 and 0.026 ns | `make reports` | closed |
+| each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.043 ns | flow, router's extraction | closed |
+| buffer or inverter at every switching port | sign-off's electrical check | met, a clkinv_4 at each transmit pin | release | closed |
+| receive lanes, clock minus data | ±250 ps | +29 to +65 ps (ss), +9 to +45 ps (ff), all 18 | release, `make reports` | closed |
+| receive capture clock spread per side | 0.5 ns | 0.015 ns (ss) | `make reports` | closed |
+| transmit lanes around the window's middle | ±300 ps | -60 to -25 ps (ss), -23 to 0 ps (ff), all 18, no derate | `make reports` | closed |
 | local port delays | 4.5 ns in, 4.0 ns out | met | release | closed |
-| core_clk insertion, skew | 3.5 ns, 0.6 ns | 3.138 ns, 0.398 ns (ss) | `make reports` | closed |
-| RX clock insertion | 3.0 ns | 1.49 ns (ss) | `make reports` | closed |
+| core_clk insertion, skew | 3.5 ns, 0.6 ns | 3.221 ns, 0.528 ns (ss) | `make reports` | closed |
+| RX clock insertion | 3.0 ns | 1.45 ns (ss) | `make reports` | closed |
 | forwarding latency | 160 ns | 136.9 ns | bench, workload | closed |
 | link throughput (link_pct) | at least 97.0 | 97.41 | bench, workload | closed |
 | utilization, outline | 46%, about 2.2:1 | 46.4%, 3,150 x 1,431 um core | release | closed |
-| static IR drop per rail | 3% | 1.01% (18.2 mV), SRAM currents estimated | release | closed |
+| static IR drop per rail | 3% | 1.05% (18.9 mV), SRAM currents estimated | release | closed |
 | routing layers | met1 to met4, met5 straps | 0 router violations, 0 DRC markers, LVS clean | release | closed |
-| size | about 38,000 cells | 39,742 at 16 entries per channel, the smallest accepted | release | closed |
+| size | about 38,000 cells | 40,092 at 16 entries per channel, the smallest accepted | release | closed |
 | scan shift through every chain | all chains | 12 of 12 | `make scan-sim` | closed |
 | no control output unknown after reset | four-state run | passes, and the run from a random start | `make bench-sim` | closed |
 | coverage, mutants | 90%, bars of the command | 99.2% lines, 98.9% branches, 96.7% and 100% | release | closed |
 | timing view no more optimistic than the netlist | 0.010 ns at every port group and corner | met | `make handoff-readback` | closed |
 
-Setup and hold at one TXCLK launch edge share about 0.4 - 0.1 (Ld + Lc) ns at ss with 5% derate on the two branches, less the spread of the lanes' transitions. With the shorter branches that share is about 0.12 ns, and each check keeps 0.05 ns in sign-off ([runs/transmit_branches.rst](runs/transmit_branches.rst)).
+Setup and hold at one TXCLK launch edge share about 0.4 - 0.1 (Ld + Lc) ns at ss with 5% derate on the two branches, less the spread of the lanes' transitions. The flow's own timing keeps at least 0.043 ns on each check at ss, and sign-off 0.020 ns, since its extraction puts more capacitance on side A's tx_clk90 run than the router's does. That difference, up to 0.033 ns, is more than the 0.03 ns margin that the Block plan asks of the flow's timing, which was derived from the 0.013 ns of release 1.1. It is the weakest point of the release.
 
 ## Documents
 
