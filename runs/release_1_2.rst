@@ -68,7 +68,7 @@ The window's four checks per side (setup and hold after the rising edge of tx_cl
 
 The final layout is the first ECO round's (worst check 0.043 ns over the three corners, against 0.037 ns for the routed layout and the second round). That round gave side B's complement chain a clkinv_16 in place of a clkinv_8 and resized both forwarded clocks.
 
-Sign-off's slack at ss is 0.023 ns below the flow's in setup (side B) and 0.033 ns below it in hold (side A). The flow's window procedures, run once by hand on this layout with sign-off's SPEF in place of the router's, gave 0.024 and 0.025 ns, so the difference is the extraction's, not the analysis's. Of the transmit nets, sign-off's extraction puts the most extra capacitance on side A's tx_clk90 run (0.245 pF against 0.222 pF), which delays TXCLK A by about 0.046 ns against 0.02 ns for the lanes. On release 1.1 the two extractions differed by at most 0.013 ns, from which the plan's 0.03 ns margin on the flow's timing was derived, so that margin no longer covers the difference in full. The cause of the larger difference on this run was not traced further.
+Sign-off's slack at ss is 0.023 ns below the flow's in setup (side B) and 0.033 ns below it in hold (side A). The flow's window procedures, run once by hand on this layout with sign-off's SPEF in place of the router's, gave 0.024 and 0.025 ns, so the difference is the extraction's, not the analysis's. Of the transmit nets, sign-off's extraction puts the most extra capacitance on side A's tx_clk90 run (0.245 pF against 0.222 pF), which delays TXCLK A by about 0.046 ns against 0.02 ns for the lanes. On release 1.1 the two extractions differed by at most 0.013 ns, from which the plan's 0.03 ns margin on the flow's timing was derived, so that margin no longer covers the difference in full. The other three runs' totals agree within 0.004 pF between the two extractions. Why sign-off's extraction finds more on this run alone was not traced, and the layout was not changed for it.
 
 Each branch's delay L at ss without derates, from the router's extraction (stage budget in the Block plan, Transmit timing, Branch budget), against the 1.4 ns limit:
 
