@@ -17,6 +17,7 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/equiv.mk
 -include model/model.mk
+include flow/eco_crc_force.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
 	model bench netlist ci ci-function layout-picture clean-flow

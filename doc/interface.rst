@@ -474,6 +474,20 @@ Receive errors
 
 A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up.
 
+CRC force
+~~~~~~~~~
+
+From release 1.3, the CrcForce bit of a side's link register (bit 3 of 8'h44 for side A, of 8'h48 for side B) lets software test the partner's CRC error logging. While the bit is 1, every CRC dword that the side sends is stomped, so the partner reports a CRC error for every window. Nothing else changes: the link stays up, the dwords of the windows are sent as without the bit, and forwarding, credits, ordering and both receivers work as before. The bit is cleared by core_rst_n alone, not by a link going down, tx_rst_n or a receiver reset.
+
+The bit acts through the same pending stomp as a receive error (see Receive errors). Take W as the core cycle in which config_regs performs a write to the register, and a CRC dword as chosen in cycle c when it is the dword that the side's transmit register takes at the end of cycle c.
+
+- A write that sets the bit: the first CRC dword that it stomps is the first one chosen in cycle W + 2 or later. A CRC dword chosen in cycle W + 1 is sent as without the write.
+- While the bit is 1: every CRC dword is stomped, also the first one after the link comes up again.
+- A write that clears the bit: the first CRC dword chosen in cycle W + 1 or later is still stomped, also when the link goes down before it is sent, and the bit stomps none after it.
+- A write that leaves the bit as it is changes nothing.
+
+At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped, and that exactly one CRC dword that the side sends after a write of 0 is performed is stomped by the bit.
+
 Local port
 ----------
 
@@ -551,6 +565,11 @@ The tunnel's own function (device BaseUnitID, function 0) answers type-0 configu
      - RW
      - 0
      - UpstreamB, 1 makes side B the upstream side
+   * - 8'h44
+     - [3]
+     - RW
+     - 0
+     - CrcForce A, from release 1.3: 1 stomps every CRC dword that side A sends (see CRC force)
    * - 8'h44
      - [4]
      - RW1C
