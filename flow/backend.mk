@@ -4,6 +4,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CORNERS := ss ff
 MODES := func shift
 PYTHON_EXE ?= python3
+# the target that makes the final layout, which an ECO's make replaces by a check that its layout is there
+LAYOUT_READY ?= eco
 
 .PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff \
 	signoff-timing
@@ -59,7 +61,7 @@ eco: finish
 		$(foreach corner,$(WINDOW_CORNERS),$(B)/$(layout)_window_$(corner).tcl)) \
 		-- env ECO_LAYOUTS="$(ECO_LAYOUTS)" $(layout_run) flow/eco_pick.tcl
 
-gds: eco
+gds: $(LAYOUT_READY)
 	@$(STAGE) gds --out $(B)/final.gds \
 		--in flow/gds.py $(B)/final.def $(SRAM_LEF) \
 		-- $(PYTHON_EXE) flow/gds.py --def $(B)/final.def --top frombork_htt --out $(B)/final.gds \
@@ -73,7 +75,7 @@ gds: eco
 VIEW_INPUTS = flow/handoff.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/final.odb
 HANDOFF = $(B)/handoff/frombork_htt
 WRITTEN = $(B)/handoff/written/frombork_htt
-views: eco
+views: $(LAYOUT_READY)
 	@$(STAGE) view_abstract --out $(HANDOFF).lef --in $(VIEW_INPUTS) \
 		-- env HANDOFF_VIEW=abstract $(layout_run) flow/handoff.tcl
 	@$(STAGE) view_func --out $(HANDOFF)_func.sdc --in $(VIEW_INPUTS) \
@@ -154,8 +156,8 @@ handoff: gds views
 
 # Every later run of the sign-off command empties its folder, so make signoff copies the timing tables of its
 # run at once, with the digest of the layout that the run read, and the read-back takes them from the copy.
-SIGNOFF_DIR := build/signoff/frombork_htt
-SIGNOFF_TIMING := build/signoff_timing
+SIGNOFF_DIR ?= build/signoff/frombork_htt
+SIGNOFF_TIMING ?= build/signoff_timing
 signoff-timing:
 	@test -f $(SIGNOFF_DIR)/report.json || { echo "signoff-timing: no sign-off run in $(SIGNOFF_DIR)"; exit 1; }
 	@rm -rf $(SIGNOFF_TIMING); mkdir -p $(SIGNOFF_TIMING)

@@ -17,3 +17,108 @@ eco-patch:
 		&& patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH) \
 		&& python3 -c "import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + \"/\"; \
 		d[\"files\"] = [p + f for f in d[\"files\"]]; d[\"bench\"][\"files\"] = [p + f for f in d[\"bench\"][\"files\"]]; json.dump(d, open(sys.argv[1], \"w\"), indent=2)" $(ECO_SRC)/design.json $(ECO_SRC)'
+
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco-synth
+
+# the project's synthesis on the patched copy, whose netlist shows the new logic and is the reference of the
+# equivalence proofs
+eco-synth: eco-patch memory-views
+	@$(STAGE) eco_synth --out $(ECO_BUILD)/synth.v \
+		--in tools/synth.tcl $(SETTINGS):general,kit,memories,cells,synthesis $(CONSTRAINTS) $(ECO_SRC)/design.json \
+		$(ECO_RTL) $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		-- $(synth_run) $(ECO_BUILD) constraints/flow.sdc $(ECO_RTL)
+
+# ECO layout
+# Each stage runs with the ECO's build folder as the flow's, so its logs, stamps and reports stay there. The
+# start is the released final layout, read through the link start.odb.
+ECO_STAGE = env FLOW_BUILD=$(ECO_BUILD) $(STAGE)
+eco_layout_run = env FLOW_BUILD=$(ECO_BUILD) $(layout_run)
+ECO_SETTINGS = flow/eco/eco_load.tcl flow/eco/settings.tcl $(BACKEND_SETTINGS)
+
+.PHONY: eco-start eco-layout eco-timing eco-window-fault eco-layout-present eco-gds eco-views eco-reports \
+	eco-reports-fault eco-handoff eco-handoff-readback eco-scan-sim eco-signoff
+
+eco-start: eco
+	@mkdir -p $(ECO_BUILD)
+	@ln -sfn ../../flow/views $(ECO_BUILD)/views
+	@ln -sfn ../../flow/final.odb $(ECO_BUILD)/start.odb
+
+eco-layout: eco-start eco-synth
+	@$(ECO_STAGE) eco_1_edit --out $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/eco_1_edit.def $(ECO_BUILD)/eco_changed_nets.txt \
+		--in flow/eco/edit.tcl $(ECO_SETTINGS) $(CONSTRAINTS) $(B)/final.odb $(B)/scan_chains.txt \
+		-- env ECO_START=start $(eco_layout_run) flow/eco/edit.tcl
+	@cat $(ECO_BUILD)/reports/eco_1_edit.txt | grep -v '^net '
+	@$(ECO_STAGE) eco_2_route --out $(ECO_BUILD)/eco_2_route.def \
+		--in flow/eco/route.tcl $(ECO_SETTINGS) $(CONSTRAINTS) $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/eco_changed_nets.txt \
+		-- $(eco_layout_run) flow/eco/route.tcl
+	@cat $(ECO_BUILD)/reports/eco_2_route.txt
+	@$(ECO_STAGE) eco_3_splice --out $(ECO_BUILD)/eco_3_splice.def \
+		--in flow/eco/splice.py $(ECO_BUILD)/eco_1_edit.def $(ECO_BUILD)/eco_2_route.def $(ECO_BUILD)/eco_changed_nets.txt \
+		-- python3 flow/eco/splice.py --edited $(ECO_BUILD)/eco_1_edit.def --routed $(ECO_BUILD)/eco_2_route.def \
+		--changed $(ECO_BUILD)/eco_changed_nets.txt --out $(ECO_BUILD)/eco_3_splice.def
+	@$(ECO_STAGE) eco_final --out $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v \
+		$(ECO_BUILD)/final.pg.v $(ECO_BUILD)/scan_chains.txt \
+		--in flow/eco/final.tcl $(ECO_SETTINGS) $(ECO_BUILD)/eco_3_splice.def $(B)/scan_chains.txt \
+		-- $(eco_layout_run) flow/eco/final.tcl
+	@cat $(ECO_BUILD)/reports/eco_final.txt
+
+# The window of the start and of the ECO layout on the router's extraction at each corner, each in a session
+# of its own, and the slack of both modes.
+ECO_TIMING_MODES := func shift
+define eco_window
+	$(foreach corner,$(WINDOW_CORNERS),@$(ECO_STAGE) $(1)_window_$(corner) \
+		--out $(ECO_BUILD)/$(1)_window_$(corner).tcl $(ECO_BUILD)/$(1)_$(corner).spef \
+		--in flow/tx_window.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(ECO_BUILD)/$(1).odb \
+		-- env WINDOW_LAYOUT=$(1) WINDOW_CORNER=$(corner) $(eco_layout_run) flow/tx_window.tcl
+	)
+	$(foreach corner,$(WINDOW_CORNERS),$(foreach mode,$(ECO_TIMING_MODES),@$(ECO_STAGE) $(1)_timing_$(mode)_$(corner) \
+		--out $(ECO_BUILD)/reports/$(1)_timing_$(mode)_$(corner).txt \
+		--in flow/eco/timing.tcl $(ECO_SETTINGS) $(CONSTRAINTS) $(ECO_BUILD)/$(1).odb $(ECO_BUILD)/$(1)_$(corner).spef \
+		-- env TIMING_LAYOUT=$(1) TIMING_MODE=$(mode) TIMING_CORNER=$(corner) $(eco_layout_run) flow/eco/timing.tcl
+	))
+endef
+ECO_WINDOW_REPORTS = $(foreach corner,$(WINDOW_CORNERS),$(ECO_BUILD)/reports/$(1)_window_$(corner).txt)
+
+eco-timing: eco-layout
+	$(call eco_window,start)
+	$(call eco_window,final)
+	@cat $(ECO_BUILD)/reports/final_timing_*.txt
+	@python3 flow/eco/window_compare.py --corners $(WINDOW_CORNERS) --start $(call ECO_WINDOW_REPORTS,start) \
+		--eco $(call ECO_WINDOW_REPORTS,final) --out $(ECO_BUILD)/reports/window_compare.txt | tail -1
+
+# The compare must fail on an ECO window whose side A setup check after the rising edge at ss lies 0.006 ns
+# below the start's.
+eco-window-fault: eco-timing
+	awk '/^side a:/ {split($$0, part, "checks "); split(part[2], value, " "); \
+		$$0 = part[1] "checks " sprintf("%.3f", value[1] - 0.006) " " value[2] " " value[3] " " value[4]} {print}' \
+		$(ECO_BUILD)/reports/start_window_ss.txt > $(ECO_BUILD)/reports/fault_window_ss.txt
+	! python3 flow/eco/window_compare.py --corners ss --start $(ECO_BUILD)/reports/start_window_ss.txt \
+		--eco $(ECO_BUILD)/reports/fault_window_ss.txt --out $(ECO_BUILD)/reports/fault_window_compare.txt > /dev/null
+	grep -E '^ss side a setup after rise .* FAIL$$' $(ECO_BUILD)/reports/fault_window_compare.txt
+
+# The released targets for GDS, views, measurements and hand-off run on the ECO layout with its build folder,
+# and start from the ECO layout as built.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOUT_READY=eco-layout-present \
+	SIGNOFF_DIR=build/signoff/frombork_htt_crc_force SIGNOFF_TIMING=build/eco/signoff_timing
+eco-layout-present:
+	@test -f $(B)/final.odb -a -f $(B)/final.def || { echo "no ECO layout in $(B)"; exit 1; }
+
+eco-gds: eco-layout
+	@$(ECO_MAKE) gds
+eco-views: eco-layout
+	@$(ECO_MAKE) views
+eco-reports: eco-layout
+	@$(ECO_MAKE) reports
+eco-reports-fault: eco-layout
+	@$(ECO_MAKE) reports-fault
+eco-handoff: eco-layout
+	@$(ECO_MAKE) handoff
+eco-handoff-readback: eco-layout
+	@$(ECO_MAKE) handoff-readback
+
+# scan shift through every chain of the ECO netlist, by its own chain list
+eco-scan-sim: eco-layout
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
+		SCAN_BUILD=build/eco/scan
