@@ -4,13 +4,9 @@ design = "design.json"
 # clocks of one PLL
 related_clocks = [["core_clk", "tx_clk"], ["tx_clk", "tx_clk90"]]
 
-# The ECO stage runs the slack check on the finished layout before the ECO with -D layout=12_finish.
-[vars]
-layout = "final"
-
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/$layout.def"
+def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # The hub feeds the met5 straps only at their ends on the east and west edges.
