@@ -486,7 +486,7 @@ The bit acts through the same pending stomp as a receive error (see Receive erro
 - A write that clears the bit: the first CRC dword chosen in cycle W + 1 or later is still stomped, also when the link goes down before it is sent, and the bit stomps none after it.
 - A write that leaves the bit as it is changes nothing.
 
-At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped, and that exactly one CRC dword that the side sends after a write of 0 is performed is stomped by the bit.
+At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one chosen after it, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
 
 Local port
 ----------

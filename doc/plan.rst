@@ -766,3 +766,50 @@ Every flip-flop is a mux-D scan flop on a chain, except the 36 receive capture f
 With about 10,000 core flip-flops the core chains hold about 1,250 each, which takes about 50 us to load at 25 MHz. The rx chains hold about 360 flip-flops and the tx chains under 100.
 
 Shift and capture run from test_clk at 25 MHz through the four test clock muxes. In shift mode the reset synchronizers are bypassed, so the tester controls the reset of each register. Clock gates are sky130_fd_sc_hd__sdlclkp behind ``clock_gate``, with the test enable tied to scan_en. While scan_en is 1 all gates pass the clock, and during capture each gate follows its functional enable.
+
+CRC force ECO
+-------------
+
+Release 1.3 adds the CrcForce bit of each link register (Interface specification, CRC force) as a functional ECO on release 1.2's routed layout. The released RTL, testbench, constraints and flow stay as they are, so that make still builds release 1.2's layout, and the change is a patch under ``eco/crc_force`` that make applies to a copy of the sources under ``build/eco/crc_force/src``. The ECO stages start from release 1.2's final layout and its chain list.
+
+Logic
+~~~~~
+
+The bit acts on stomp_pending's next state, which keeps the new logic to a few gates beside nets that the released netlist already has. Acting on the CRC dword's select instead would change tx_word's next state, whose cone through the buffer read, the bypass and the NOP and training words is 200 to 350 cells a side. The price is the one extra stomped CRC dword after the bit is cleared, which the specification states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - new logic
+     - cells
+     - joins the released netlist at
+   * - CrcForce registers
+     - 2 sdfrtp_1
+     - the reset net of the side's EndOfChain register
+   * - write
+     - 2 mux2_1
+     - the link register's write enable, which the EndOfChain register's and-or cell pairs with data bit 6, and data bit 3 of the request register
+   * - read-back
+     - a22o_1, or2_1
+     - the two offset decodes behind the write enables, and the read value of bit 3 ahead of the response register's and-or cell
+   * - stomp term
+     - 2 or2_1
+     - the D pin of each side's stomp_pending
+
+The edit finds each of these by its register names and the structure that synthesis left around them, and stops on anything else. No released cell is removed, moved or resized. The synthesis of the patched copy is the reference of the equivalence proof and shows where the new logic lies; its own netlist is not used, because synthesis restructures the whole design around any change.
+
+Place, clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+New cells are placed beside their loads and legalized with every released cell locked. Placement blockages keep them 5 um from every cell of the transmit structures, and off the met1 wiring of other nets within 40 um, where their pins could not be reached without moving released wires. Repair works on the new nets alone, with released cells and nets held, and buffers the force net of each side, which runs about 1.0 mm to side A's stomp_pending and 1.6 mm to side B's. Each register is clocked by the nearest leaf driver that already clocks the link registers, and enters the nearest core_clk chain after the nearest flop on that leaf, which adds one flop to chain 2 for each register. The chain list is traced again from scan_in to scan_out in the ECO layout.
+
+Route
+~~~~~
+
+The router also moves wires of nets that it is not asked to route, so the nets whose pins changed are routed in a session in which every other routed net is held as special wiring. Held nets with a non-default rule grow by that rule's extra spacing, and obstructions keep new wires 1.5 um from the transmit structures' wiring on its layer and the layers next to it. Antennas are judged on the routed wires, and fill follows. The routed nets are then spliced into the edited layout, whose other nets keep their released wiring exactly.
+
+Timing and checks
+~~~~~~~~~~~~~~~~~
+
+The start and the ECO layout are timed on the router's extraction at ss, tt and ff, each corner in a session of its own, in both modes. About 5 fF on a forwarded clock run moves the window by 0.005 ns, so each of the window's four checks per side must stay within 0.005 ns of the start's at every corner. A compare of the transmit structures' cells and wiring between the two layouts fails on any difference.

@@ -248,12 +248,17 @@ handoff-readback-fault: handoff-readback
 		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1
 	grep '^FAIL transmit pins' $(READBACK)/fault_written.log
 
-signoff: gds views
+# Release 1.2's layout and the CRC force ECO on it, each with its sign-off configuration; the project's own
+# checks run on the ECO layout, which is the one handed off, and the equivalence proofs on both.
+signoff: gds views eco-gds eco-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-timing || status=1; \
-	$(MAKE) --no-print-directory reports || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
-	$(MAKE) --no-print-directory handoff-readback || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(ECO_MAKE) signoff-timing || status=1; \
+	for step in eco-timing eco-compare eco-equiv eco-reports eco-scan-sim eco-bench-sim eco-handoff-readback; do \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "$$step: FAIL"; }; \
+	done; \
 	exit $$status

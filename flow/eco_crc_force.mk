@@ -5,6 +5,7 @@ ECO_NAME := crc_force
 ECO_BUILD := build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/$(ECO_NAME)/$(ECO_NAME).patch
+ECO_SIGNOFF_CONFIG := signoff/frombork_htt_$(ECO_NAME).toml
 ECO_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.sv)
 
 .PHONY: eco-patch
@@ -79,24 +80,26 @@ define eco_window
 		-- env TIMING_LAYOUT=$(1) TIMING_MODE=$(mode) TIMING_CORNER=$(corner) $(eco_layout_run) flow/eco/timing.tcl
 	))
 endef
-ECO_WINDOW_REPORTS = $(foreach corner,$(WINDOW_CORNERS),$(ECO_BUILD)/reports/$(1)_window_$(corner).txt)
-
 eco-timing: eco-layout
 	$(call eco_window,start)
 	$(call eco_window,final)
 	@cat $(ECO_BUILD)/reports/final_timing_*.txt
-	@python3 flow/eco/window_compare.py --corners $(WINDOW_CORNERS) --start $(call ECO_WINDOW_REPORTS,start) \
-		--eco $(call ECO_WINDOW_REPORTS,final) --out $(ECO_BUILD)/reports/window_compare.txt | tail -1
+	@python3 flow/eco/window_compare.py --build $(ECO_BUILD) --start start --eco final --corners $(WINDOW_CORNERS) \
+		--out $(ECO_BUILD)/reports/window_compare.txt | tail -1
 
-# The compare must fail on an ECO window whose side A setup check after the rising edge at ss lies 0.006 ns
-# below the start's.
+# The compare must fail on an ECO window whose side A lanes rise 0.0051 ns later at ss than the start's, which
+# the report's rounded checks do not show.
 eco-window-fault: eco-timing
-	awk '/^side a:/ {split($$0, part, "checks "); split(part[2], value, " "); \
-		$$0 = part[1] "checks " sprintf("%.3f", value[1] - 0.006) " " value[2] " " value[3] " " value[4]} {print}' \
-		$(ECO_BUILD)/reports/start_window_ss.txt > $(ECO_BUILD)/reports/fault_window_ss.txt
-	! python3 flow/eco/window_compare.py --corners ss --start $(ECO_BUILD)/reports/start_window_ss.txt \
-		--eco $(ECO_BUILD)/reports/fault_window_ss.txt --out $(ECO_BUILD)/reports/fault_window_compare.txt > /dev/null
-	grep -E '^ss side a setup after rise .* FAIL$$' $(ECO_BUILD)/reports/fault_window_compare.txt
+	@mkdir -p $(ECO_BUILD)/fault/reports
+	cp $(ECO_BUILD)/reports/start_window_ss.txt $(ECO_BUILD)/fault/reports/
+	cp $(ECO_BUILD)/reports/start_window_ss.txt $(ECO_BUILD)/fault/reports/late_window_ss.txt
+	cp $(ECO_BUILD)/start_window_ss.tcl $(ECO_BUILD)/fault/
+	awk '$$5 == "a" {split($$0, part, "{{"); split(part[2], value, " "); \
+		$$0 = part[1] "{{" value[1] " " sprintf("%.6f", value[2] + 0.0051) " " value[3] " " value[4] " " value[5] " " value[6] " " value[7] " " value[8]} {print}' \
+		$(ECO_BUILD)/start_window_ss.tcl > $(ECO_BUILD)/fault/late_window_ss.tcl
+	! python3 flow/eco/window_compare.py --build $(ECO_BUILD)/fault --start start --eco late --corners ss \
+		--out $(ECO_BUILD)/fault/window_compare.txt > /dev/null
+	grep -E '^ss side a setup after rise .* change -0.005100 FAIL$$' $(ECO_BUILD)/fault/window_compare.txt
 
 # The released targets for GDS, views, measurements and hand-off run on the ECO layout with its build folder,
 # and start from the ECO layout as built.
