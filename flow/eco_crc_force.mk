@@ -7,6 +7,8 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/$(ECO_NAME)/$(ECO_NAME).patch
 ECO_SOURCES := design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard model/*.sv)
 
+include flow/eco_compare.mk
+
 .PHONY: eco-patch
 
 # The copy's design.json names the copy's files, so that the ECO's sign-off configuration reads them.
