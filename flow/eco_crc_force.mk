@@ -67,14 +67,14 @@ eco-layout: eco-start eco-synth
 		-- $(eco_layout_run) flow/eco/final.tcl
 	@cat $(ECO_BUILD)/reports/eco_final.txt
 
-# The window of the start and of the ECO layout on the router's extraction at each corner, each in a session
-# of its own, and the slack of both modes.
+# The window of the start and of the ECO layout on the router's extraction, with the vias' resistance, at each
+# corner in a session of its own, and the slack of both modes on the same parasitics.
 ECO_TIMING_MODES := func shift
 define eco_window
 	$(foreach corner,$(WINDOW_CORNERS),@$(ECO_STAGE) $(1)_window_$(corner) \
 		--out $(ECO_BUILD)/$(1)_window_$(corner).tcl $(ECO_BUILD)/$(1)_$(corner).spef \
-		--in flow/tx_window.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(ECO_BUILD)/$(1).odb \
-		-- env WINDOW_LAYOUT=$(1) WINDOW_CORNER=$(corner) $(eco_layout_run) flow/tx_window.tcl
+		--in flow/eco/window.tcl $(ECO_SETTINGS) $(CONSTRAINTS) $(ECO_BUILD)/$(1).odb \
+		-- env WINDOW_LAYOUT=$(1) WINDOW_CORNER=$(corner) $(eco_layout_run) flow/eco/window.tcl
 	)
 	$(foreach corner,$(WINDOW_CORNERS),$(foreach mode,$(ECO_TIMING_MODES),@$(ECO_STAGE) $(1)_timing_$(mode)_$(corner) \
 		--out $(ECO_BUILD)/reports/$(1)_timing_$(mode)_$(corner).txt \
@@ -127,3 +127,13 @@ eco-handoff-readback: eco-layout
 eco-scan-sim: eco-layout
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 		SCAN_BUILD=build/eco/scan
+
+# The edit must stop on a start layout whose side A write enable decodes only part of its offset. The damaged
+# start and the failing edit stay in a folder of their own.
+ECO_FAULT = $(ECO_BUILD)/fault
+eco-edit-fault: eco-start
+	@mkdir -p $(ECO_FAULT)/reports
+	@ln -sfn ../../../flow/views $(ECO_FAULT)/views
+	env FLOW_BUILD=$(ECO_FAULT) ECO_START=../start $(layout_run) flow/eco/damage_start.tcl > $(ECO_FAULT)/damage_start.log 2>&1
+	! env FLOW_BUILD=$(ECO_FAULT) ECO_START=damaged_start $(layout_run) flow/eco/edit.tcl > $(ECO_FAULT)/edit.log 2>&1
+	grep -E "the decode of side 0 selects 8'h40 8'h44 " $(ECO_FAULT)/edit.log

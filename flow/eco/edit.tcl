@@ -102,7 +102,25 @@ foreach side {0 1} {
         error "no offset decode for side $side"
     }
     dict set decode $side [lindex $nets 0]
-    puts $summary "side $side: write enable [[dict get $write_enable $side] getName], offset decode [[dict get $decode $side] getName]"
+
+    # The decode must follow the six offset bits alone and select exactly the side's link register.
+    set offset_nets [lmap bit {0 1 2 3 4 5} {
+        pin_net [register [string map [list @ $bit] {u_local_port.config_req_offset[@]}]] Q
+    }]
+    set selected {}
+    for {set offset 0} {$offset < 64} {incr offset} {
+        set values {}
+        foreach net $offset_nets bit {0 1 2 3 4 5} {
+            dict set values [$net getName] [expr {($offset >> $bit) & 1}]
+        }
+        if {[net_value [dict get $decode $side] $values]} {
+            lappend selected [format "8'h%02X" [expr {$offset * 4}]]
+        }
+    }
+    if {$selected ne [lindex {8'h44 8'h48} $side]} {
+        error "the decode of side $side selects [expr {$selected eq "" ? "nothing" : $selected}]"
+    }
+    puts $summary "side $side: write enable [[dict get $write_enable $side] getName], offset decode [[dict get $decode $side] getName] of $selected alone"
 }
 
 # read-back of bit 3

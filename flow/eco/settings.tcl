@@ -11,3 +11,8 @@ set eco_wiring_reach 40.0
 # route
 # New wires keep this far from the transmit runs' wiring, on its layer and the layers next to it.
 set eco_transmit_clearance 1.5
+
+# extraction
+# The technology LEF gives the cut layers no resistance, and the flow's extraction then takes the vias as
+# shorts. The ECO's timing sets them to the values of the sign-off extraction (ohms per cut).
+set eco_via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
