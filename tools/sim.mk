@@ -5,12 +5,13 @@ SIM_PERIOD_NS ?= 10
 SIM_RANDOM_SEED ?= 7
 SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
-SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+SIM_DESIGN ?= design.json
+SIM_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SIM_DESIGN)"))["files"]))' 2>/dev/null \
 	|| { ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg.sv$$'; })
-SIM_BENCH := model/htt_model.sv tb/htt_bench.sv tb/htt_link_partner.sv tb/htt_hub.sv tb/frombork_htt_tb.sv
+SIM_BENCH ?= model/htt_model.sv tb/htt_bench.sv tb/htt_link_partner.sv tb/htt_hub.sv tb/frombork_htt_tb.sv
 
 # the runs of the sign-off bench and its second list, as NAME:PLUSARGS
-SIM_RUNS := workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix:+test=ordering,+seed=5 \
+SIM_RUNS ?= workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix:+test=ordering,+seed=5 \
 	config:+test=config local:+test=local insertion:+test=insertion errors:+test=errors \
 	end_of_chain:+test=end_of_chain resets:+test=resets,+seed=3 reset_forward:+test=reset_forward \
 	reset_claim:+test=reset_claim reset_fifo:+test=reset_fifo \
@@ -18,8 +19,8 @@ SIM_RUNS := workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix
 SIM_NAMES := $(foreach run,$(SIM_RUNS),$(firstword $(subst :, ,$(run))))
 
 # four-state run from X, and a run from a random two-state start of the design
-SIM_XCHECK_RUN := +test=resets +seed=2
-SIM_RANDOM_RUN := +test=resets +seed=4
+SIM_XCHECK_RUN ?= +test=resets +seed=2
+SIM_RANDOM_RUN ?= +test=resets +seed=4
 
 poppy_sim = poppy sim --cache $(SIM_BUILD)/cache --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	--top frombork_htt_tb -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v \
@@ -63,3 +64,26 @@ bench-sim: $(addprefix bench-sim-,$(SIM_NAMES)) bench-xcheck bench-random
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 comma := ,
+
+# The CRC force ECO's patched copy, with the CRC force runs chained to the released errors and resets runs as in the
+# copy's design.json. ECO_SIM_SRC may name a changed copy of it.
+ECO_SIM_SRC ?= build/eco/crc_force/src
+ECO_SIM_BUILD ?= build/eco/crc_force/tb
+ECO_SIM_RUNS := $(subst errors:+test=errors,errors_crc_force:+test=errors$(comma)+then=crc_force,\
+	$(subst resets:+test=resets$(comma)+seed=3,resets_crc_force:+test=resets$(comma)+seed=3$(comma)+then=crc_force_resets,\
+	$(SIM_RUNS)))
+ECO_CRC_RUNS := errors_crc_force resets_crc_force
+
+eco_sim = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(ECO_SIM_BUILD) SIM_DESIGN=$(ECO_SIM_SRC)/design.json \
+	SIM_BENCH="$(addprefix $(ECO_SIM_SRC)/,$(SIM_BENCH))" SIM_RUNS="$(ECO_SIM_RUNS)" \
+	SIM_XCHECK_RUN="$(SIM_XCHECK_RUN) +then=crc_force_resets" SIM_RANDOM_RUN="$(SIM_RANDOM_RUN) +then=crc_force_resets"
+
+.PHONY: eco-bench-sim eco-crc-sim
+
+eco-bench-sim: eco-patch
+	@$(eco_sim) bench-sim
+
+# the CRC force runs alone, for the ECO's mutants
+eco-crc-sim:
+	@$(eco_sim) $(addprefix bench-sim-,$(ECO_CRC_RUNS))
+	@test "$$(cat $(foreach name,$(ECO_CRC_RUNS),$(ECO_SIM_BUILD)/$(name).result) | grep -cx pass)" -eq $(words $(ECO_CRC_RUNS))
