@@ -120,6 +120,11 @@ endif
 
 bench: bench-sim
 
+# changes of the CRC force ECO's new logic, each run through the CRC force runs of the patched copy
+.PHONY: eco-mutants
+eco-mutants: eco-patch
+	python3 tests/eco/crc_force_mutants.py
+
 netlist: place
 	@$(STAGE) netlist --out $(B)/8_place_detail.v \
 		--in flow/write_netlist.tcl $(LOAD) $(SETTINGS):taps $(B)/8_place_detail.odb \
