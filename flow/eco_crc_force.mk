@@ -19,7 +19,7 @@ eco-patch:
 		-- sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb model design.json $(ECO_SRC)/ \
 		&& patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH) \
 		&& python3 -c "import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + \"/\"; \
-		d[\"files\"] = [p + f for f in d[\"files\"]]; d[\"bench\"][\"files\"] = [p + f for f in d[\"bench\"][\"files\"]]; json.dump(d, open(sys.argv[1], \"w\"), indent=2)" $(ECO_SRC)/design.json $(ECO_SRC)'
+		d[\"files\"] = [p + f for f in d[\"files\"]]; d[\"bench\"][\"files\"] = [p + f for f in d[\"bench\"][\"files\"]]; d[\"model\"] = p + d[\"model\"]; json.dump(d, open(sys.argv[1], \"w\"), indent=2)" $(ECO_SRC)/design.json $(ECO_SRC)'
 
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
