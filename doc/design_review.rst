@@ -322,6 +322,88 @@ Release 1.1 left one sign-off item open: the electrical check asks for a buffer 
 
 Checked and not a fault: each lane's pin carries the rise register while tx_clk is high and the fall register while it is low; TXCLK keeps tx_clk90's sense with the high gate held low and the low gate high, as the RTL cell does with 1 and 0; the idle and reset patterns at the pins; the false paths and data checks at the gates' A inputs still cover the paths through the data inverters; shift-mode paths keep ample margin.
 
+Review of the CRC force ECO
+---------------------------
+
+Release 1.3 adds the CrcForce bits as a functional ECO on release 1.2's layout (Block plan, CRC force ECO). The plan of the change was reviewed before the ECO flow was written (E1 to E7). Once it ran, one reviewer read the specification's new section, the RTL patch, the ECO scripts, the sign-off configuration and the built ECO layout against the requirements, worked the set and clear sequences through the patched RTL cycle by cycle, traced the netlist edit gate by gate, and compared the start and ECO layouts net by net with scripts of their own (C1 to C6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Copying the changed registers' fan-in cones from the new synthesis and sweeping the released gates that go dead fails the frozen placement, which counts every missing start cell as removed.
+     - serious
+     - The edit adds cells and reconnects pins, and removes none. A cells_removed goal of 0 holds it.
+     - sign-off frozen check and goals of the ECO configuration
+   * - E2
+     - The stomp select sits in tx_word's next state, whose cone is 200 to 350 cells a side and would undo the released sizing beside ``tx_phy``.
+     - serious
+     - The bit acts on stomp_pending's next state, and the specification states the extra stomped CRC dword after the bit is cleared. The ECO adds 10 cells.
+     - goals cells_added (at most 20), sign-off equiv and rtl checks, ``make eco-equiv``
+   * - E3
+     - Each force register drives loads 1.2 to 1.5 mm apart; a dfrtp_1 on 0.16 pF gives about 1.7 ns of transition at ss, past the constraints' 1.5 ns.
+     - serious
+     - Repair runs on the new nets alone, with released cells and nets held. It put a buf_4 and a buf_6 on the force nets, which run 1.15 and 1.72 mm.
+     - sign-off electrical and antenna checks of the ECO
+   * - E4
+     - About 110 um of new wire beside a forwarded clock run at the runs' spacing adds the 5 fF that moves the window by 0.005 ns, while the runs' own wiring stays as it was.
+     - serious
+     - New cells are kept 5 um from the transmit cells, every other net's wiring is held while the changed nets are routed, and obstructions keep new wires 1.5 um from the transmit wiring on its layer and the layers next to it. A compare of the transmit structures and the window rule stay as guards.
+     - ``make eco-compare`` and its fault target, window compare in ``make eco-timing`` and ``make eco-window-fault``
+   * - E5
+     - The chain list is written only by the released stitch stage, so release 1.3 would hand off chains shorter than the layout's and scan shift would still pass on the released netlist.
+     - serious
+     - The ECO traces every chain from scan_in to scan_out in its own layout and writes the list in the released format. Scan shift, the read-back and the hand-off take the ECO's netlist and list.
+     - ``make eco-scan-sim``, ``make eco-handoff-readback``
+   * - E6
+     - The released bench clears its RW1C bits by writing 32'hFFFFFFBF to 8'h44, which sets CrcForce A in the ECO; every later CRC dword of side A is then stomped and the partner model fails. Hub software that clears the status so would force errors too.
+     - minor
+     - The patch writes 32'hFFFFFFB7 there, and the integration notes tell software to keep bit 3 at 0 in such writes.
+     - ECO bench, ``+test=config``; Integration notes, Configuration software
+   * - E7
+     - CI ran only the released configuration, so a patch that no longer applies or a failing new test would first show in ``make signoff``.
+     - minor
+     - CI applies the patch and runs the ECO configuration's lock, design and bench checks.
+     - ``make ci``
+   * - C1
+     - ``make signoff`` named four targets that had no rule (the equivalence proof of the final netlist, the transmit compare, the ECO's equivalence proof and the ECO bench), so it could not pass, and the compare had never been seen to fail.
+     - serious
+     - The targets are written, and the compare fails on four damaged copies of the start layout.
+     - ``make signoff``, ``make eco-compare-fault``
+   * - C2
+     - The placement blockages took only met1 shapes whose centre lay within 40 um of a new cell, so side B's stomp or2 and a repair buffer were legalized under long released met1 wires of other nets.
+     - minor
+     - A shape is blocked when any part of it lies within reach, and the stage fails when a new cell lies under another net's met1. Both cells moved clear.
+     - ECO edit stage
+   * - C3
+     - The specification said that exactly one CRC dword sent after a write of 0 is stomped by the bit. A CRC dword chosen in the cycle of the write is stomped, and so is the first one chosen after it, so two can leave the block after the write.
+     - minor
+     - The account at the pins is restated from the cycle rules: at most one such dword after the write's TDONE.
+     - ECO bench, ``+test=crc_force``
+   * - C4
+     - The window compare read the checks as printed to the picosecond, so a true move of up to about 0.0059 ns passed.
+     - minor
+     - The compare takes each check's change from the arrivals at full precision.
+     - ``make eco-window-fault`` (a 0.0051 ns move fails)
+   * - C5
+     - The edit took the side input of the write enable's nand2 as the offset decode without showing that it decodes all six offset bits; a legal structure that decodes only some of them would make reads of other offsets return CrcForce.
+     - minor
+     - The edit evaluates each decode through the cells' functions for all 64 offsets and stops unless it selects exactly 8'h44 or 8'h48.
+     - ``make eco-edit-fault``
+   * - C6
+     - The integration notes did not yet warn about writes of all ones, CI had no ECO step, and the patch had no model or bench hunks.
+     - minor
+     - E6 and E7 as above; the model and bench hunks are in the patch.
+     - as E6 and E7
+
+Checked and not a fault: the cycle rules of the specification against the patched RTL for set, clear, link down and up, tx_rst_n, a receiver reset, core_rst_n and a receive error's stomp in the same cycle; the netlist edit gate by gate against the patched RTL; the new registers on core_clk leaves with no gate between them and the root; chain 2 two flops longer in the intended order, with shift hold at ff as at the start; every unchanged net's wiring and every released cell's place equal to release 1.2's; the window's arrivals equal to the start's at ss, tt and ff.
+
 Findings of the testbench
 -------------------------
 

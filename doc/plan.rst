@@ -385,7 +385,7 @@ For one select edge, whether the lane's output rises or falls depends on the dat
 
 All values are in ns. The library's multiplexers, of which mux2_4 and mux2i_4 are the best, differ by 0.25 ns or more between the two output directions on one of the select edges, and none of them keeps the window at L = 1.3 ns. ``ddr_out_cell`` is therefore built as a nand2 selector, which works on the registers' inverted data. An inv_1 inverts each register's output, the inverted rise data and tx_clk meet in one nand2_2, the inverted fall data and the inverted select in another, a nand2_2 combines them, and a clkinv_4 drives the pin and restores the register's value. Both output directions then pass one rising and one falling nand2 transition and one clock inverter. In the RTL the inverted select is a clkinv_1 in the cell, whose 0.10 to 0.13 ns at ss would separate the two directions. In the layout it is taken out, and the inverted select comes from a complement chain of the branch (see Structure). When both registers hold 0 across a select edge, the pin can pulse high for up to about 100 ps at ss, as one gate opens a little after the other shuts, and with both at 1 it stays steady. In the DOWN and SYNC patterns every CAD lane of a side holds 0, so the pulse can come at every select edge during training. It falls at the lane's transition time, 1.1 ns or more from the TXCLK edges at which the partner samples. The paths from the rise and fall registers through the gates to the pins are false paths in the constraints, because each register changes only while its gate is shut, which the data checks at the gates hold (see Transfer from core_clk to tx_clk).
 
-With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.03 ns against the router's before the runs were spaced apart, and by 0.013 ns on the layout of release 1.1 (run records Transmit branches after release 1.0 and Release 1.1), and an ECO step is 2 ps. On the layout of release 1.2 it moved them by up to 0.033 ns, mostly because sign-off puts 0.023 pF more on side A's tx_clk90 run than the router does, so that margin no longer covers the difference in full (run record Release 1.2). TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.38 of its ss value, the checks keep about 0.08 ns or more. This is the tightest budget of the block.
+With this cell, the setup and hold checks of one launch edge sum to 0.4 - 0.1 (Ld + Lc) ns at ss, where Ld is the lanes' branch and Lc = Ld + d TXCLK's, less the spread of the lanes' transitions, and d divides the sum between them. The branches are held to L of at most 1.4 ns at ss, and the spread of a side's transitions, rising and falling outputs after both tx_clk edges of all nine lanes, to at most 0.05 ns at ss without derates. At those limits the sum is about 0.07 ns, which leaves each check 0.035 ns only if d divides it exactly, so the layout keeps well inside them (Branch budget). Each of the four checks must keep at least 0.03 ns at ss with derates on the flow's own timing, since sign-off's extraction moved a check by up to 0.03 ns against the router's before the runs were spaced apart, and by 0.013 ns on the layout of release 1.1 (run records Transmit branches after release 1.0 and Release 1.1), and an ECO step is 2 ps. On the layout of release 1.2 it moved them by up to 0.033 ns (run record Release 1.2), for two causes found by reading both extractions of side A's tx_clk90 run segment by segment (run record Release 1.3). The technology LEF gives the cut layers no resistance, so the flow's extraction takes the vias as shorts, where sign-off sets a resistance per cut; that is up to 0.008 ns on a check. Sign-off's extraction also adds the coupling of a met3 wire to long met1 wires two layers below on top of its capacitance to ground, where the router's lets that coupling take the place of part of it. Side A's run passes over about 750 um of such met1 wiring, most of it the tx_rst_n tree, and takes 0.245 pF at ss in sign-off's extraction against 0.222 pF in the router's. The ECO stages of release 1.3 time the window with the cuts' resistance set, and the 0.03 ns margin then stands on that capacitance alone: on release 1.2's layout the flow's worst check at ss becomes 0.047 ns on side A and 0.035 ns on side B, against about 0.025 and 0.024 ns on sign-off's parasitics, a difference of 0.022 and 0.011 ns. Keeping met1 and met2 signal wires out of the runs' corridor would remove the rest, which takes a new layout rather than an ECO. TXCLK's cells differ from the lanes' in size, so d changes with the corner. The window is therefore timed at ss, tt and ff after routing. At ff, where L shrinks to about 0.38 of its ss value, the checks keep about 0.08 ns or more. This is the tightest budget of the block.
 
 A buffer or an inverter drives each pin, since the sign-off command's electrical check asks for one at every switching port. An inverter alone costs the least: it inverts the pin, so the selector takes the inverted data, and the inverters that do that stand on the register side, where the data checks at the gates keep 0.358 ns at ss in release 1.2 (Transfer from core_clk to tx_clk). The figures below are from the Liberty data at ss with a 0.12 ns transition at the first cell's input and the pin's 15 fF with about 3 fF of wire (``tests/liberty/output_stage.tcl``, in OpenSTA). The last two rows are the whole selector from its select input, as in release 1.1 and as built now.
 
@@ -812,4 +812,4 @@ The router also moves wires of nets that it is not asked to route, so the nets w
 Timing and checks
 ~~~~~~~~~~~~~~~~~
 
-The start and the ECO layout are timed on the router's extraction at ss, tt and ff, each corner in a session of its own, in both modes. About 5 fF on a forwarded clock run moves the window by 0.005 ns, so each of the window's four checks per side must stay within 0.005 ns of the start's at every corner. A compare of the transmit structures' cells and wiring between the two layouts fails on any difference.
+The start and the ECO layout are timed on the router's extraction, with the cuts' resistance set as in sign-off's extraction (Transmit timing, Output cell), at ss, tt and ff, each corner in a session of its own, in both modes. About 5 fF on a forwarded clock run moves the window by 0.005 ns, so each of the window's four checks per side must stay within 0.005 ns of the start's at every corner. A compare of the transmit structures' cells and wiring between the two layouts fails on any difference.
