@@ -40,7 +40,7 @@ ECO_STAGE = env FLOW_BUILD=$(ECO_BUILD) $(STAGE)
 eco_layout_run = env FLOW_BUILD=$(ECO_BUILD) $(layout_run)
 ECO_SETTINGS = flow/eco/eco_load.tcl flow/eco/settings.tcl $(BACKEND_SETTINGS)
 
-.PHONY: eco-start eco-layout eco-timing eco-window-fault eco-layout-present eco-gds eco-views eco-reports \
+.PHONY: eco-start eco-layout eco-timing eco-window-fault eco-layout-present eco-gds eco-views eco-reports eco-edit-fault eco-layout-picture \
 	eco-reports-fault eco-handoff eco-handoff-readback eco-scan-sim eco-signoff
 
 eco-start: eco
@@ -137,3 +137,7 @@ eco-edit-fault: eco-start
 	env FLOW_BUILD=$(ECO_FAULT) ECO_START=../start $(layout_run) flow/eco/damage_start.tcl > $(ECO_FAULT)/damage_start.log 2>&1
 	! env FLOW_BUILD=$(ECO_FAULT) ECO_START=damaged_start $(layout_run) flow/eco/edit.tcl > $(ECO_FAULT)/edit.log 2>&1
 	grep -E "the decode of side 0 selects 8'h40 8'h44 " $(ECO_FAULT)/edit.log
+
+# the README's picture, of the ECO layout, which release 1.3 hands off
+eco-layout-picture: eco-layout
+	env PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_IMAGE=doc/layout.png PICTURE_RESOLUTION=5 $(openroad_run) flow/picture.tcl
