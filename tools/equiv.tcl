@@ -1,24 +1,50 @@
-set work_dir [file normalize [lindex $argv 0]]
-set rtl_files [lrange $argv 1 end]
 source flow/settings.tcl
 
-set netlist_file $build_dir/8_place_detail.v
-set stages_dir $build_dir/stages
+# options
+set options [dict create -work build/equiv -netlist $build_dir/8_place_detail.v -hints $build_dir/stages -wall 1800]
+set rtl_files {}
+foreach {name value} $argv {
+    if {$name eq "--"} {
+        set rtl_files [lrange $argv [expr {[lsearch -exact $argv --] + 1}] end]
+        break
+    }
+    if {![dict exists $options $name]} {
+        puts stderr "equivalence: unknown option $name"
+        exit 1
+    }
+    dict set options $name $value
+}
+set work_dir [file normalize [dict get $options -work]]
+set netlist_file [dict get $options -netlist]
+set hints_dir [dict get $options -hints]
+set wall_seconds [dict get $options -wall]
+if {[llength $rtl_files] == 0} {
+    puts stderr "equivalence: no RTL files given"
+    exit 1
+}
+
 set libraries [list [file normalize $slow_lib] [file normalize $sram_lib]]
 set clocks {core_clk tx_clk tx_clk90 rxa_clk rxb_clk test_clk}
-set wall_seconds 1800
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real folder
 # and reads copies one folder below.
 file delete -force $work_dir/in $work_dir/job.yaml $work_dir/report.json $work_dir/eqcheck.log
 file mkdir $work_dir/in
-foreach path [list $netlist_file $stages_dir {*}$rtl_files] {
+foreach path [list $netlist_file {*}$rtl_files] {
     if {![file exists $path]} {
         puts stderr "equivalence: $path is missing"
         exit 1
     }
 }
-file copy $stages_dir $work_dir/in/stages
+if {$hints_dir ne "none"} {
+    if {![file isdirectory $hints_dir]} {
+        puts stderr "equivalence: $hints_dir is missing"
+        exit 1
+    }
+    file copy $hints_dir $work_dir/in/stages
+}
+puts "equivalence: [file normalize $netlist_file] against [llength $rtl_files] RTL files, hints $hints_dir,\
+    budget $wall_seconds s"
 
 # reference without scan outputs
 exec gatesyn ref --top $design_top --lib [lindex $libraries 0] --lib [lindex $libraries 1] \
@@ -38,18 +64,21 @@ close $findings
 puts "reference: $open_values findings of kind x, undriven, full_case or parallel_case"
 
 # netlist copy without scan outputs
-# The chain ends stay as an internal bus, so that nothing else of the netlist changes.
+# The chain ends stay as an internal bus, so that nothing else of the netlist changes. Synthesis and the
+# layout tools write the port list differently, so only the top module's header is edited.
 set source [open $netlist_file]
 set text [read $source]
 close $source
-set header_edits [regsub {\n\s*scan_out,\n} $text "\n" text]
+set header_end [string first ";" $text [string first "module $design_top " $text]]
+set header [string range $text 0 $header_end]
+set header_edits [regsub {\mscan_out,\s*} $header "" header]
 set port_edits [regsub {\n\s*output \[11:0\] scan_out;\n} $text "\n wire \[11:0\] scan_out;\n" text]
 if {$header_edits != 1 || $port_edits != 1} {
     puts stderr "equivalence: $netlist_file does not declare scan_out as expected"
     exit 1
 }
 set out [open $work_dir/in/netlist.v w]
-puts -nonewline $out $text
+puts -nonewline $out $header[string range $text [expr {$header_end + 1}] end]
 close $out
 
 set job [open $work_dir/job.yaml w]
@@ -64,9 +93,11 @@ golden_x: free
 coarse_cells: true
 clock: \[[join $clocks {, }]\]
 control_rule: off
-constants: {scan_en: 0, test_mode: 0}
-hints: \['in/stages'\]
-threads: $thread_count
+constants: {scan_en: 0, test_mode: 0}"
+if {$hints_dir ne "none"} {
+    puts $job "hints: \['in/stages'\]"
+}
+puts $job "threads: $thread_count
 budget_wall_s: $wall_seconds
 report_json: report.json
 log_file: eqcheck.log"
@@ -89,6 +120,17 @@ set meaning [dict get {0 equivalent 1 "not equivalent" 2 "no answer" 3 "netlist 
 if {$status == 0} {
     puts "equivalence: pass, $meaning in $seconds s"
     exit 0
+}
+
+# the failing points and suspect gates, as the checker's diagnosis names them
+if {[file exists eqcheck.log]} {
+    set log [open eqcheck.log]
+    foreach line [split [read $log] \n] {
+        if {[regexp {\] (diagnosis: .*|Found difference: .*|Verdict: .*)$} $line -> text]} {
+            puts "equivalence: $text"
+        }
+    }
+    close $log
 }
 puts "equivalence: FAIL, $meaning (exit $status) after $seconds s, see $work_dir/eqcheck.log"
 exit 1
