@@ -20,7 +20,7 @@ include tools/equiv.mk
 include flow/eco_crc_force.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
-	model bench netlist ci ci-function layout-picture clean-flow
+	model bench netlist ci ci-function ci-eco-function layout-picture clean-flow
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -97,12 +97,18 @@ check-floorplan-fault: place
 
 ci-flow: place check-floorplan check-floorplan-fault early
 
-# checks of a landing: bench and mutants by the sign-off command, then the flow through placement,
-# its netlist proved against the RTL, and the placed design held to the floorplan and scan targets
-CI_STEPS := ci-function ci-flow equiv
+# checks of a landing: bench and mutants by the sign-off command on the released RTL and on the ECO's patched
+# copy, then the flow through placement, its netlist proved against the RTL, and the placed design held to the
+# floorplan and scan targets
+CI_STEPS := ci-function ci-eco-function ci-flow equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
+
+ECO_SIGNOFF_CONFIG ?= signoff/frombork_htt_crc_force.toml
+
+ci-eco-function: eco-patch
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8
 
 ci: tools-present
 	@passed=0; failed=0; \
