@@ -250,6 +250,8 @@ signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-timing || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
