@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 # options
-set options [dict create -work build/equiv -netlist $build_dir/8_place_detail.v -hints $build_dir/stages -wall 1800]
+set options [dict create -work "" -netlist "" -hints none -wall 1800]
 set rtl_files {}
 foreach {name value} $argv {
     if {$name eq "--"} {
@@ -14,14 +14,15 @@ foreach {name value} $argv {
     }
     dict set options $name $value
 }
-set work_dir [file normalize [dict get $options -work]]
+set work_dir [dict get $options -work]
 set netlist_file [dict get $options -netlist]
 set hints_dir [dict get $options -hints]
 set wall_seconds [dict get $options -wall]
-if {[llength $rtl_files] == 0} {
-    puts stderr "equivalence: no RTL files given"
+if {$work_dir eq "" || $netlist_file eq "" || [llength $rtl_files] == 0} {
+    puts stderr "usage: tclsh tools/equiv.tcl -work DIR -netlist FILE \[-hints DIR|none\] \[-wall SECONDS\] -- RTL_FILES"
     exit 1
 }
+set work_dir [file normalize $work_dir]
 
 set libraries [list [file normalize $slow_lib] [file normalize $sram_lib]]
 set clocks {core_clk tx_clk tx_clk90 rxa_clk rxb_clk test_clk}
