@@ -18,7 +18,7 @@ equiv-final: eco
 ECO_EQUIV_NETLIST ?= $(ECO_BUILD)/final.v
 ECO_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-eco-equiv: eco-patch
+eco-equiv: eco-layout
 	tclsh tools/equiv.tcl -work $(ECO_EQUIV_BUILD) -netlist $(ECO_EQUIV_NETLIST) -hints none -wall 1200 \
 		-- $(ECO_EQUIV_RTL)
 
