@@ -105,7 +105,6 @@ CI_STEPS := ci-function ci-eco-function ci-flow equiv
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 
-ECO_SIGNOFF_CONFIG ?= signoff/frombork_htt_crc_force.toml
 ci-eco-function: eco-patch
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8
 

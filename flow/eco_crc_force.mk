@@ -50,10 +50,11 @@ eco-start: eco
 
 eco-layout: eco-start eco-synth
 	@$(ECO_STAGE) eco_1_edit --out $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/eco_1_edit.def $(ECO_BUILD)/eco_changed_nets.txt \
+		$(ECO_BUILD)/reports/eco_1_edit.txt \
 		--in flow/eco/edit.tcl $(ECO_SETTINGS) $(CONSTRAINTS) $(B)/final.odb $(B)/scan_chains.txt \
 		-- env ECO_START=start $(eco_layout_run) flow/eco/edit.tcl
-	@cat $(ECO_BUILD)/reports/eco_1_edit.txt | grep -v '^net '
-	@$(ECO_STAGE) eco_2_route --out $(ECO_BUILD)/eco_2_route.def \
+	@grep -v '^net ' $(ECO_BUILD)/reports/eco_1_edit.txt
+	@$(ECO_STAGE) eco_2_route --out $(ECO_BUILD)/eco_2_route.def $(ECO_BUILD)/reports/eco_2_route.txt \
 		--in flow/eco/route.tcl $(ECO_SETTINGS) $(CONSTRAINTS) $(ECO_BUILD)/eco_1_edit.odb $(ECO_BUILD)/eco_changed_nets.txt \
 		-- $(eco_layout_run) flow/eco/route.tcl
 	@cat $(ECO_BUILD)/reports/eco_2_route.txt
@@ -62,7 +63,7 @@ eco-layout: eco-start eco-synth
 		-- python3 flow/eco/splice.py --edited $(ECO_BUILD)/eco_1_edit.def --routed $(ECO_BUILD)/eco_2_route.def \
 		--changed $(ECO_BUILD)/eco_changed_nets.txt --out $(ECO_BUILD)/eco_3_splice.def
 	@$(ECO_STAGE) eco_final --out $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v \
-		$(ECO_BUILD)/final.pg.v $(ECO_BUILD)/scan_chains.txt \
+		$(ECO_BUILD)/final.pg.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/reports/eco_final.txt \
 		--in flow/eco/final.tcl $(ECO_SETTINGS) $(ECO_BUILD)/eco_3_splice.def $(B)/scan_chains.txt \
 		-- $(eco_layout_run) flow/eco/final.tcl
 	@cat $(ECO_BUILD)/reports/eco_final.txt
