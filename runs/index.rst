@@ -141,3 +141,12 @@ Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% der
      - 
      - 0
      - 0.518
+   * - Release 1.3, CRC force ECO on release 1.2's layout
+     - 39fde1a
+     - ECO to GDS, full sign-off of both configurations with --record and --release
+     - +0.020 (transmit pins)
+     - 0
+     - +0.024 (transmit pins)
+     - 
+     - 0
+     - 0.518

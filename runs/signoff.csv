@@ -15,3 +15,19 @@ frombork_htt,setup_slack_ns,0.02036
 frombork_htt,synth_cells,40092
 frombork_htt,timed_endpoints,56387
 frombork_htt,wire_length_um,2.89699e+06
+frombork_htt_crc_force,bench_latency_ns,136.9
+frombork_htt_crc_force,bench_link_pct,97.41
+frombork_htt_crc_force,cell_area_um2,517658
+frombork_htt_crc_force,core_area_um2,4.50688e+06
+frombork_htt_crc_force,die_area_um2,4.60483e+06
+frombork_htt_crc_force,excepted_endpoints,500
+frombork_htt_crc_force,exceptions,14
+frombork_htt_crc_force,hold_slack_ns,0.024336
+frombork_htt_crc_force,max_delays_ns,15
+frombork_htt_crc_force,multicycles,0
+frombork_htt_crc_force,period_ns,10
+frombork_htt_crc_force,power_mw,169.746
+frombork_htt_crc_force,setup_slack_ns,0.02036
+frombork_htt_crc_force,synth_cells,40047
+frombork_htt_crc_force,timed_endpoints,56401
+frombork_htt_crc_force,wire_length_um,2.90056e+06
