@@ -37,7 +37,7 @@ The first command ran release 1.2's flow from synthesis through its two ECO roun
     PASS  record       18 of 18 items passed
     SIGNOFF PASS frombork_htt_crc_force: 31 passed; not applicable: rebuilt, levels, faults
 
-The fresh clone's release 1.2 final DEF is byte for byte the one of release 1.2's own release build (SHA-256 ca26ddcab155...), so make still builds the released layout exactly. Its GDS file differs from release 1.2's in its checksum, which was not traced; DRC and LVS passed on it. The block is signed off at release 1.3. The same ``make signoff`` passed every measurement of the project on the ECO layout (lane report at ss and ff, clock trees, utilization), the scan shift through all 12 chains of the ECO netlist by its traced chain list, all 17 simulator runs of the patched copy and the read-back of release 1.3's hand-off set. CI (``make ci`` through ``.ci/run`` with an empty HOME, in a fresh clone) passed in 10.6 minutes on commit 0fc5244, which differs from the release commit only in ``tools/README.rst``, and in 10.2 minutes on commit 909c557, which adds this record, with the ECO configuration's lock, design, bench, coverage and mutant checks beside the released ones. On the release build ``make eco-compare-fault``, ``make eco-window-fault``, ``make eco-edit-fault`` and ``make eco-reports-fault`` passed: each damaged input failed as it must. The equivalence fault targets were run only before the release, on release 1.2's final netlist and on the patched copy's synthesized netlist (Failed, left out or weak).
+The fresh clone's release 1.2 final DEF is byte for byte the one of release 1.2's own release build (SHA-256 ca26ddcab155...), so make still builds the released layout exactly. Its GDS file differs from release 1.2's from byte 18 on, in the library header's dates, and KLayout's layout compare (``LayoutDiff``) finds the layout data of the two files equal. The block is signed off at release 1.3. The same ``make signoff`` passed every measurement of the project on the ECO layout (lane report at ss and ff, clock trees, utilization), the scan shift through all 12 chains of the ECO netlist by its traced chain list, all 17 simulator runs of the patched copy and the read-back of release 1.3's hand-off set. CI (``make ci`` through ``.ci/run`` with an empty HOME, in a fresh clone) passed in 10.6 minutes on commit 0fc5244, which differs from the release commit only in ``tools/README.rst``, and in 10.2 minutes on commit 909c557, which adds this record, with the ECO configuration's lock, design, bench, coverage and mutant checks beside the released ones. On the release build ``make eco-compare-fault``, ``make eco-window-fault``, ``make eco-edit-fault`` and ``make eco-reports-fault`` passed: each damaged input failed as it must. The equivalence fault targets were run only before the release, on release 1.2's final netlist and on the patched copy's synthesized netlist (Failed, left out or weak).
 
 The ECO
 -------
