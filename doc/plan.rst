@@ -566,7 +566,7 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-At about 12 um² a cell, 38,000 cells take 0.46 mm², and scan flops, the clock trees and timing repair bring them to about 0.55 mm². The eight SRAMs take 8 × 479.78 × 397.5 um = 1.53 mm². At 46% utilization the core is (0.55 + 1.53) / 0.46 = 4.5 mm², and at 2.2:1 that is about 3,150 by 1,430 um. The outline is fixed from the first placed area at RTL freeze.
+At about 12 um² a cell, 38,000 cells take 0.46 mm², and scan flops, the clock trees and timing repair bring them to about 0.55 mm². The eight SRAMs take 8 × 479.78 × 397.5 um = 1.53 mm². At 46% utilization the core is (0.55 + 1.53) / 0.46 = 4.5 mm², and at 2.2:1 that is about 3,150 by 1,430 um. The outline is fixed from the first placed area at RTL freeze. The final layout is held to 45 to 47% utilization. The placed design is held to that band less the 0.49 points that the clock tree, repair and routing added to release 1.2's layout (45.93% placed, 46.42% final, each measured on that release's databases as make builds them), and each end moves in by a further 0.1 point, which gives 44.61 to 46.41%.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -3,7 +3,15 @@ set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$bui
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build_dir/scan_chains.txt"}]
 
 # targets of the floorplan
-set utilization_range {40.0 52.0}
+# The placed design is held to the final layout's utilization band less the 0.49 points that the clock tree,
+# repair and routing added to release 1.2's layout (45.93% placed, 46.42% final, 0.45 of it in the clock tree).
+# Each end moves in by a further 0.1 point, so that a run whose later stages add that much more or less still
+# ends inside the band.
+set utilization_growth 0.49
+set utilization_tolerance 0.1
+lassign $utilization_band final_low final_high
+set utilization_range [list [expr {$final_low - $utilization_growth + $utilization_tolerance}] \
+    [expr {$final_high - $utilization_growth - $utilization_tolerance}]]
 set aspect_range {2.0 2.4}
 set least_channel 60.0
 set chain_count 12
@@ -51,7 +59,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / $core_area}]
 lassign $utilization_range low high
 judge utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of %.0f x %.0f um (target %s to %s%%)" $utilization $core_width $core_height $low $high]
+    [format "%.2f%% of %.0f x %.0f um (target %.2f to %.2f%%)" $utilization $core_width $core_height $low $high]
 set aspect [expr {$core_width / $core_height}]
 lassign $aspect_range low high
 judge outline [expr {$aspect >= $low && $aspect <= $high}] [format "%.2f:1 (target %s to %s)" $aspect $low $high]

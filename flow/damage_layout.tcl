@@ -8,7 +8,7 @@ proc swap {inst master} {
 }
 
 # A layout with one fault for one measurement: a slow cell in a receive or a transmit lane, a buffer at a transmit pin,
-# a weak first buffer in the core clock tree, or no memories.
+# a weak first buffer in the core clock tree, or decap cells in place of fill.
 switch $::env(DAMAGE) {
     lane {
         swap [[block] findInst rxa_cad_3_delay_buffer] sky130_fd_sc_hd__dlygate4sd3_1
@@ -40,15 +40,12 @@ switch $::env(DAMAGE) {
         }
     }
     area {
+        # The 7,200 decap_8 cells add about 1.6 points, which a band of 40 to 52% would still pass.
+        set count 0
         foreach inst [[block] getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                $inst setDoNotTouch 0
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm getNet] ne "NULL"} {
-                        [$iterm getNet] setDoNotTouch 0
-                    }
-                }
-                odb::dbInst_destroy $inst
+            if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__fill_8" && $count < 7200} {
+                swap $inst sky130_fd_sc_hd__decap_8
+                incr count
             }
         }
     }

@@ -21,7 +21,7 @@ foreach inst [[block] getInsts] {
 }
 set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
 set utilization [expr {100.0 * $used / $core_area}]
-lassign $utilization_range low high
+lassign $utilization_band low high
 puts [format "core %.0f um2: cells %.0f, taps %.0f, macros %.0f, fill %.0f um2" $core_area \
     [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] [dict get $areas fill]]
 set ok [expr {$utilization >= $low && $utilization <= $high}]

@@ -154,3 +154,6 @@ set reset_group_reach 400.0
 # reports
 set report_path_count 10
 set congestion_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+
+# The final layout is held to a point either side of the specification's 46% utilization.
+set utilization_band {45.0 47.0}
