@@ -325,7 +325,7 @@ Checked and not a fault: each lane's pin carries the rise register while tx_clk 
 Review of the CRC force ECO
 ---------------------------
 
-Release 1.3 adds the CrcForce bits as a functional ECO on release 1.2's layout (Block plan, CRC force ECO). The plan of the change was reviewed before the ECO flow was written (E1 to E7). Once it ran, one reviewer read the specification's new section, the RTL patch, the ECO scripts, the sign-off configuration and the built ECO layout against the requirements, worked the set and clear sequences through the patched RTL cycle by cycle, traced the netlist edit gate by gate, and compared the start and ECO layouts net by net with scripts of their own (C1 to C6).
+Release 1.3 adds the CrcForce bits as a functional ECO on release 1.2's layout (Block plan, CRC force ECO). The plan of the change was reviewed before the ECO flow was written (E1 to E7). Once it ran, one reviewer read the specification's new section, the RTL patch, the ECO scripts, the sign-off configuration and the built ECO layout against the requirements, worked the set and clear sequences through the patched RTL cycle by cycle, traced the netlist edit gate by gate, and compared the start and ECO layouts net by net with scripts of their own (F1 to F6).
 
 .. list-table::
    :header-rows: 1
@@ -371,38 +371,90 @@ Release 1.3 adds the CrcForce bits as a functional ECO on release 1.2's layout (
      - minor
      - CI applies the patch and runs the ECO configuration's lock, design and bench checks.
      - ``make ci``
-   * - C1
+   * - F1
      - ``make signoff`` named four targets that had no rule (the equivalence proof of the final netlist, the transmit compare, the ECO's equivalence proof and the ECO bench), so it could not pass, and the compare had never been seen to fail.
      - serious
      - The targets are written, and the compare fails on four damaged copies of the start layout.
      - ``make signoff``, ``make eco-compare-fault``
-   * - C2
+   * - F2
      - The placement blockages took only met1 shapes whose centre lay within 40 um of a new cell, so side B's stomp or2 and a repair buffer were legalized under long released met1 wires of other nets.
      - minor
      - A shape is blocked when any part of it lies within reach, and the stage fails when a new cell lies under another net's met1. Both cells moved clear.
      - ECO edit stage
-   * - C3
+   * - F3
      - The specification said that exactly one CRC dword sent after a write of 0 is stomped by the bit. A CRC dword chosen in the cycle of the write is stomped, and so is the first one chosen after it, so two can leave the block after the write.
      - minor
      - The account at the pins is restated from the cycle rules: at most one such dword after the write's TDONE.
      - ECO bench, ``+test=crc_force``
-   * - C4
+   * - F4
      - The window compare read the checks as printed to the picosecond, so a true move of up to about 0.0059 ns passed.
      - minor
      - The compare takes each check's change from the arrivals at full precision.
      - ``make eco-window-fault`` (a 0.0051 ns move fails)
-   * - C5
+   * - F5
      - The edit took the side input of the write enable's nand2 as the offset decode without showing that it decodes all six offset bits; a legal structure that decodes only some of them would make reads of other offsets return CrcForce.
      - minor
      - The edit evaluates each decode through the cells' functions for all 64 offsets and stops unless it selects exactly 8'h44 or 8'h48.
      - ``make eco-edit-fault``
-   * - C6
+   * - F6
      - The integration notes did not yet warn about writes of all ones, CI had no ECO step, and the patch had no model or bench hunks.
      - minor
      - E6 and E7 as above; the model and bench hunks are in the patch.
      - as E6 and E7
 
 Checked and not a fault: the cycle rules of the specification against the patched RTL for set, clear, link down and up, tx_rst_n, a receiver reset, core_rst_n and a receive error's stomp in the same cycle; the netlist edit gate by gate against the patched RTL; the new registers on core_clk leaves with no gate between them and the root; chain 2 two flops longer in the intended order, with shift hold at ff as at the start; every unchanged net's wiring and every released cell's place equal to release 1.2's; the window's arrivals equal to the start's at ss, tt and ff.
+
+Review of the spare cells
+-------------------------
+
+Release 1.4 adds spare cells to release 1.3's layout as one more ECO, so that a later functional change can be made in the metal layers alone. One reviewer read the requirements, the plan of the change, the released floorplan, clock tree and ECO scripts, the run record Release 1.3, the sign-off command's notes on its frozen, structure and timing checks, and the cell library's LEF and Liberty data. The spares ECO has not been built yet, so the last column names the check that is planned for each finding, and none of these checks has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Groups spread by placed cell area put one in side A's link region, where ``rx_phy`` and ``tx_phy`` take 300 by 160 um at the south-west corner. The nearest core_clk leaf there clocks ``u_tx_link_a.tx_word`` and tx_phase, and its met1 wiring already runs under the tx_clk90 run. The ECO routes every changed net again from scratch, so this leaf would be rewired within 10 um of the run. The transmit compare then fails, and the new coupling under the run moves the window by about 0.005 ns for every 5 fF, against about 0.02 ns of margin.
+     - serious
+     - No group is placed in either link region, and a spare register takes only a leaf whose released wiring stays at least 10 um from every transmit structure. The placement script checks both.
+     - transmit compare and window compare of the spares layout against release 1.3
+   * - S2
+     - The nearest core_clk leaf may be a gated leaf or a clock gate's tap net. About 7,000 of the core's registers are behind gates, most of them in the middle column, where most groups go. Release 1.3's change mapped onto a spare register on a gated leaf of ``local_port`` loses the write while the gate is closed. On a tap net the spare register is clocked at about 2.0 ns against about 3.2 ns for the gated registers, which misses hold by 0.4 to 0.8 ns on a short path into them.
+     - serious
+     - Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins. The ECO's report lists the leaf of every spare register.
+     - the ECO's report, clock tree measurement on the spares layout
+   * - S3
+     - A group has 24 inputs tied low and 1 tied high, and two conb_1 cells with at most 12 inputs each tie only 24.
+     - minor
+     - Each conb_1 takes at most 13 inputs.
+     - spare list
+   * - S4
+     - The group's 42.3 um is the sum of its cell widths, but the placement pads each conb_1 by one site on either side for a well rule.
+     - minor
+     - A group takes 44.2 um of row, and the group script applies the padding.
+     - DRC of the spares layout
+   * - S5
+     - A circle of 150 um covers at most a square of 212 um, so 48 groups over the 2.98 mm² outside the macros cannot bring every logic cell within 150 um of a group. The best spread gives about 176 um, and the middle of the vertical channels about 200 um.
+     - minor
+     - The plan states a reach of about 200 um.
+     - spare list
+   * - S6
+     - The goal held cells added to exactly 672, which leaves no room for the antenna diodes that routing may add on the 48 rewired clock leaves.
+     - minor
+     - Diodes are named spare_diode_*, and the goal allows 12 cells more.
+     - sign-off goals and frozen check of the spares configuration
+   * - S7
+     - The requirements ask that every cell serve the function, and the spares serve none in release 1.4.
+     - minor
+     - The plan and the integration notes give the reason, changes in the metal layers alone after tape-out, and the count of about 1.5% of the placed cells.
+     - Block plan, Integration notes
+
+Checked and not a fault: the counts of cells and area, the pins that the plan names for a group's cells and the constant output of every tied value, the timing checks of a register with D, SCD, SCE and RESET_B tied (check_setup stays clean), the absence of any clock-domain crossing through the spares, and the fit of release 1.3's change in the two groups nearest ``config_regs`` with one buffer along each force net.
 
 Findings of the testbench
 -------------------------
