@@ -6,7 +6,82 @@ The design
 
 Frombork-HTT is the HyperTransport tunnel of an embedded I/O hub, built on sky130 with the sky130_fd_sc_hd cells as one flat level, ``frombork_htt``. It terminates two 8-bit source-synchronous links at 400 MT/s, side A towards the CPU on the west edge and side B towards the downstream chain on the east edge, and it has a 64-bit local port to the hub on the north edge. A 100 MHz core stores each received packet in eight 256 x 32 SRAMs, forwards it to the other side at one dword per core cycle, hands packets for the hub to the local port, inserts the hub's own packets and answers configuration requests for its capability registers. The behaviour at the ports and registers is given in the Interface specification. This plan gives the clocking, the budgets, the floorplan and the power grid that implement it.
 
-The figures in this document are derived by calculation from the PDK's Liberty and LEF data and from the assumptions stated beside it. No layout has been built and no timing run has been made yet. Sign-off timing of the routed block and the per-lane skew report will replace these figures. Figures that rest on the typical-only SRAM view, and the power figures, are estimates and are marked so.
+The budgets and estimates in this document were derived by calculation from the PDK's Liberty and LEF data and from the assumptions stated beside them, before the first layout was built, and they remain the derivation of the design. Figures that rest on the typical-only SRAM view, and the power figures, are estimates and are marked so. The layout has since been built, and releases 1.2 and 1.3 are signed off. The table below sets the main measured figures beside the plan's estimates and targets, each with the run that measured it, named by its run record. Release 1.3 is release 1.2's layout with the ten cells of the CRC force ECO, and its window checks and worst slacks in both modes equal release 1.2's on the same extraction (run record Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 32 18
+
+   * - figure
+     - plan
+     - measured
+     - run
+   * - cells after synthesis
+     - about 38,000
+     - 40,092
+     - Release 1.2
+   * - placed cells
+     - not estimated
+     - 45,969, and 45,979 with the CRC force ECO
+     - Release 1.2, Release 1.3
+   * - placed cell area, without fill, taps and macros
+     - about 0.55 mm²
+     - 0.518 mm²
+     - Release 1.2
+   * - core
+     - 4.5 mm², about 3,150 by 1,430 um
+     - 3,150.08 by 1,430.72 um, 4.507 mm²
+     - Release 1.2
+   * - utilization
+     - 46%
+     - 46.4%
+     - Release 1.2, ``make reports``
+   * - forwarding latency, empty buffers
+     - 150 ns (15 cycles) at worst
+     - 136.9 ns at most in the workload run
+     - Release 1.2, sign-off's recorded figures
+   * - link_pct
+     - at most 97.42, goal 97.0
+     - 97.41
+     - Release 1.2, sign-off's recorded figures
+   * - transmit window at ss, worst check
+     - at least 0.03 ns on the flow's timing
+     - 0.035 ns on the flow's timing with the cuts' resistance, +0.020 ns setup and +0.024 ns hold in sign-off
+     - Release 1.3, Release 1.2
+   * - transmit branch delay L at ss, without derates
+     - at most 1.4 ns
+     - 1.305 to 1.363 ns
+     - Release 1.2
+   * - spread of a side's transmit transitions at ss
+     - at most 0.05 ns
+     - 0.023 ns (A), 0.026 ns (B)
+     - Release 1.2
+   * - setup slack at ss elsewhere (func)
+     - about 5 ns on the forwarding path, 2.85 ns on the SRAM read (estimate)
+     - at least 0.257 ns at every endpoint other than the transmit pins, with these two paths not read out alone
+     - Release 1.2
+   * - receive lanes, clock minus data at ss
+     - built for 0 to +0.1 ns, accepted from -0.20 to +0.25 ns
+     - +0.029 to +0.065 ns
+     - Release 1.2, ``make reports``
+   * - core_clk insertion and skew at ss
+     - at most 3.5 ns and 0.6 ns
+     - 3.221 ns and 0.528 ns
+     - Release 1.2, ``make reports``
+   * - tx_clk branch to the ``tx_phy`` registers at ss
+     - 1.2 to 1.9 ns
+     - 1.7 to 2.1 ns
+     - Release 1.2, ``make reports``
+   * - power
+     - 114 mW, of which 64 mW in the SRAMs (estimate)
+     - 169.7 mW, of which 94.9 mW in the SRAMs (estimate, typical-only SRAM view)
+     - Release 1.2, and Release 1.3 for the total
+   * - static drop per rail
+     - 24 mV (1.3%), 30 mV (1.7%) with the maximum LEF (estimate)
+     - 17.9 mV (0.99%) on VDD, 18.9 mV (1.05%) on VSS
+     - Release 1.2
+
+The power estimate was 56 mW low. Sign-off puts 94.9 mW in the SRAMs, against 64 mW (8 mW each) in the estimate, and 74.8 mW in the cells, against 50 mW. The tx_clk branch to the ``tx_phy`` registers runs past the 1.9 ns of the clock targets, and its registers still settle ahead of their select edges in sign-off at ss (Transfer from core_clk to tx_clk).
 
 Units
 -----
@@ -717,6 +792,8 @@ The block's power is estimated from its cell count and activity at 100 MHz and 1
    * - block (estimate)
      -
      - 114
+
+Sign-off's power figure for the layout stands beside this estimate in The design.
 
 Each met5 strap of one supply carries the current of a 100 um wide band, along the full 3,150 um width. The sheet resistance of met5 is 0.0285 ohm/sq in the nominal technology LEF and 0.0358 ohm/sq in the maximum one. One strap therefore has 0.0285 × 3,150 / 3.2 = 28.1 ohm end to end (35.2 ohm at maximum). A strap fed from both ends with its current spread along it drops I × R / 8 at its middle.
 
