@@ -1,5 +1,8 @@
 source flow/backend_load.tcl
 source flow/eco/settings.tcl
+if {[info exists ::env(ECO_SETTINGS_EXTRA)]} {
+    source $::env(ECO_SETTINGS_EXTRA)
+}
 
 # Released wiring runs over free sites, where its metal would shut a new cell's pins in. Placement blockages
 # over every met1 shape of other nets that comes within the reach of a given place keep new cells off it. The

@@ -106,20 +106,47 @@ dict for {number header} $headers {
     lappend chain_summary [llength $flops]
 }
 close $chain_report
-set scan_flops [llength [lmap inst [[block] getInsts] {expr {[$inst findITerm SCD] ne "NULL" ? $inst : [continue]}}]]
-if {$scan_flops != [dict size $seen]} {
-    lappend failures "[expr {$scan_flops - [dict size $seen]}] scan flops on no chain"
+# Scan flops named in the off-chain list stay off the chains and are listed by name; any other scan flop on no
+# chain is a fault.
+set off_chain {}
+set unchained {}
+foreach inst [[block] getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $seen [$inst getName]]} continue
+    if {[info exists eco_off_chain] && [llength [lmap pattern $eco_off_chain {
+        expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]] > 0} {
+        lappend off_chain [$inst getName]
+    } else {
+        lappend unchained [$inst getName]
+    }
+}
+set scan_flops [expr {[dict size $seen] + [llength $off_chain] + [llength $unchained]}]
+if {[llength $unchained] != 0} {
+    lappend failures "[llength $unchained] scan flops on no chain: [lrange $unchained 0 4]"
+}
+if {[info exists eco_off_chain]} {
+    set file [open $build_dir/scan_off_chain.txt.tmp w]
+    puts $file "# scan flops off the chains: spare registers, which join a chain only when a change uses them"
+    foreach name [lsort $off_chain] {
+        puts $file "  $name"
+    }
+    close $file
 }
 
 set summary [open $report_dir/eco_final.txt w]
 puts $summary "antenna violations $antenna_count, routing rule violations $drc_lines, unplaced $unplaced, name clashes $clashes"
 puts $summary "scan chains [dict size $headers], flops [join $chain_summary { }], scan flops $scan_flops"
+if {[info exists eco_off_chain]} {
+    puts $summary "scan flops off the chains [llength $off_chain], listed in scan_off_chain.txt"
+}
 close $summary
 if {[llength $failures] > 0} {
     error "eco final: [join $failures {, }]"
 }
 
 file rename -force $build_dir/scan_chains.txt.tmp $build_dir/scan_chains.txt
+if {[info exists eco_off_chain]} {
+    file rename -force $build_dir/scan_off_chain.txt.tmp $build_dir/scan_off_chain.txt
+}
 write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final.pg.v
 write_stage final

@@ -145,6 +145,7 @@ proc route_open_nets {} {
         -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 }
 route_open_nets
+set diode_count 0
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set antenna_count [check_antennas -report_file $report_dir/eco_route_antennas.rpt]
     puts $summary "antenna round $round: $antenna_count violations"
@@ -152,6 +153,11 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set before [lmap inst [[block] getInsts] {$inst getName}]
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     set diodes [lmap inst [[block] getInsts] {expr {[$inst getName] in $before ? [continue] : $inst}}]
+    if {[info exists eco_diode_prefix]} {
+        foreach diode $diodes {
+            $diode rename $eco_diode_prefix[incr diode_count]
+        }
+    }
     puts $summary "antenna round $round: [llength $diodes] cells added"
     legalize_new $diodes
     route_open_nets
