@@ -3,7 +3,7 @@ EQUIV_BUILD ?= build/equiv
 EQUIV_FINAL_BUILD ?= build/equiv_final
 ECO_EQUIV_BUILD ?= build/eco_equiv
 
-.PHONY: equiv equiv-final eco-equiv equiv-final-fault eco-equiv-fault
+.PHONY: equiv equiv-final eco-equiv equiv-final-fault eco-equiv-fault spares-equiv
 
 equiv: netlist
 	tclsh tools/equiv.tcl -work $(EQUIV_BUILD) -netlist $(FLOW_BUILD)/8_place_detail.v -hints $(FLOW_BUILD)/stages \
@@ -41,3 +41,9 @@ equiv-final-fault: eco
 
 eco-equiv-fault: eco-patch
 	$(call equiv_fault,$(ECO_EQUIV_BUILD)_fault,$(ECO_EQUIV_NETLIST),u_config_regs.crc_force[0],$(ECO_EQUIV_RTL))
+
+# the spares layout's final netlist against the CRC force ECO's patched RTL, which the spares leave as it is
+SPARES_EQUIV_BUILD ?= build/eco/spares_equiv
+spares-equiv: spares-layout
+	tclsh tools/equiv.tcl -work $(SPARES_EQUIV_BUILD) -netlist $(SPARES_BUILD)/final.v -hints none -wall 1200 \
+		-- $(ECO_EQUIV_RTL)

@@ -4,6 +4,7 @@ SCAN_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 SCAN_NETLIST := $(FLOW_BUILD)/8_place_detail.v
 SCAN_CHAINS := $(FLOW_BUILD)/scan_chains.txt
+SCAN_OFF_CHAIN :=
 
 scan_poppy = poppy sim --cache $(SCAN_BUILD)/cache --threads 8 --build-threads 8 --timescale 1ns/1ps \
 	-DFUNCTIONAL '-DUNIT_DELAY=\#0' -nospecify +incdir+$(SCAN_BUILD) --top scan_shift_tb \
@@ -25,6 +26,7 @@ $(SCAN_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.v: $(SCAN_SRAM)
 
 scan-sim: netlist $(SCAN_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 	tclsh tests/scan/chain_lengths.tcl $(SCAN_CHAINS) $(SCAN_BUILD)/scan_chains.svh
+	@test -z "$(SCAN_OFF_CHAIN)" || { echo "scan-sim: scan flops off the chains, by the layout's list:"; cat $(SCAN_OFF_CHAIN); }
 	@status=0; $(scan_poppy) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv > $(SCAN_BUILD)/shift.log 2>&1 \
 		|| status=$$?; $(call scan_verdict,$(SCAN_BUILD)/shift.log)
 
