@@ -488,6 +488,8 @@ The bit acts through the same pending stomp as a receive error (see Receive erro
 
 At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one chosen after it, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
 
+W can be dated at the pins against the local port. A write whose dwords have all arrived while the packet to the hub ahead of it in its side's stream waits for loc_out_ready, in an otherwise idle tunnel, is performed a fixed number of cycles after the last beat of that packet is accepted, whatever value it writes.
+
 Local port
 ----------
 
