@@ -149,7 +149,7 @@ diff -ruN a/model/htt_model.sv b/model/htt_model.sv
 diff -ruN a/tb/htt_bench.sv b/tb/htt_bench.sv
 --- a/tb/htt_bench.sv
 +++ b/tb/htt_bench.sv
-@@ -770,6 +770,16 @@
+@@ -770,6 +770,22 @@
      bit window_fill[int];
      bit window_explained[int];
  
@@ -163,10 +163,25 @@ diff -ruN a/tb/htt_bench.sv b/tb/htt_bench.sv
 +    int crc_dwords;
 +    int crc_errors_seen;
 +
++    // the last CRC dwords at the pins and the end of the last packet sent, for the cycle rule of CrcForce
++    realtime crc_times[$];
++    bit crc_stomps[$];
++    packet ended_packet;
++    realtime ended_at;
++
      function new(int side, realtime phase);
        this.side = side;
        this.phase = phase;
-@@ -832,6 +842,8 @@
+@@ -799,6 +815,8 @@
+       window_crc.delete();
+       window_fill.delete();
+       window_explained.delete();
++      crc_times.delete();
++      crc_stomps.delete();
+     endfunction
+ 
+     // link down as seen or caused by this partner
+@@ -832,6 +850,8 @@
        if (link_is_up || !up())
          return;
        link_is_up = 1;
@@ -175,7 +190,16 @@ diff -ruN a/tb/htt_bench.sv b/tb/htt_bench.sv
        if (verbose)
          note($sformatf("side %s link up", side_name(side)));
        for (int c = 0; c < 3; c++) begin
-@@ -1148,21 +1160,86 @@
+@@ -968,6 +988,8 @@
+       end
+       if (send_index == sending.total_dwords()) begin
+         board.packet_end(sending_origin, now + 4 * BYTE_TIME);
++        ended_packet = sending;
++        ended_at = now + 4 * BYTE_TIME;
+         sending = null;
+         sending_origin = null;
+       end
+@@ -1148,21 +1170,92 @@
  
      function void crc_checked(rx_event_e event_kind);
        int window = rx.checked_window;
@@ -183,6 +207,12 @@ diff -ruN a/tb/htt_bench.sv b/tb/htt_bench.sv
 +      crc_dwords++;
 +      if (event_kind != RX_CRC_GOOD)
 +        crc_errors_seen++;
++      crc_times.push_back(now);
++      crc_stomps.push_back(event_kind == RX_CRC_STOMPED);
++      if (crc_times.size() > 8) begin
++        crc_times.pop_front();
++        crc_stomps.pop_front();
++      end
        if (event_kind == RX_CRC_BAD) begin
          fail($sformatf("side %s sent a wrong CRC for window %0d", side_name(side), window));
          return;
@@ -262,6 +292,27 @@ diff -ruN a/tb/htt_bench.sv b/tb/htt_bench.sv
      function void judge_window(int window);
        if (!window_crc.exists(window))
          return;
+@@ -1261,6 +1354,7 @@
+     bit hold[3];
+     int held[3];
+     int ready_percent;
++    realtime last_end_taken;
+     bit responder;
+     bit spurious_credits;
+     packet receiving;
+@@ -1438,8 +1532,11 @@
+       // stable until accepted
+       if (last_valid && !last_ready && !cred_init && (!out_valid || beat != last_beat))
+         fail("loc_out beat changed before it was accepted");
+-      if (out_valid && out_ready && !cred_init)
++      if (out_valid && out_ready && !cred_init) begin
+         take_beat();
++        if (out_eop)
++          last_end_taken = now_ns;
++      end
+       last_valid = out_valid;
+       last_beat = beat;
+       last_ready = out_ready;
 diff -ruN a/tb/frombork_htt_tb.sv b/tb/frombork_htt_tb.sv
 --- a/tb/frombork_htt_tb.sv
 +++ b/tb/frombork_htt_tb.sv
@@ -292,7 +343,7 @@ diff -ruN a/tb/frombork_htt_tb.sv b/tb/frombork_htt_tb.sv
      wait_quiet();
      foreach (offsets[i])
        void'(cfg_read(SIDE_A, offsets[i]));
-@@ -1484,21 +1488,197 @@
+@@ -1484,21 +1488,355 @@
      endcase
    endtask
  
@@ -412,6 +463,162 @@ diff -ruN a/tb/frombork_htt_tb.sv b/tb/frombork_htt_tb.sv
 +    wait_quiet();
 +  endtask
 +
++  // A write of CrcForce into the idle tunnel behind a hub packet that loc_out_ready holds back, so that the write is
++  // performed a fixed number of cycles after the hub takes that packet's last beat (Interface specification, CRC
++  // force). The hub takes it about `lead` cycles before a CRC dword of the side leaves. Returns the whole cycles from
++  // the last beat to the first CRC dword after it at the transmit pins, and whether that dword and the next were
++  // stomped.
++  task automatic force_timed_write(int side, bit value, int lead, output int distance, output bit stomped[2]);
++    int upstream = board.cfg.upstream();
++    realtime window = (CRC_WINDOW + 1) * period_ns;
++    longint period_ps = longint'(period_ns * 1000.0);
++    realtime due;
++    realtime released;
++    packet p;
++    int first;
++    int waited;
++    distance = -1;
++    stomped = '{0, 0};
++
++    // the hub packet first, then the write behind it
++    hub.ready_percent = 0;
++    cycles(2);
++    void'(cfg_write(upstream, 8'h10, 32'h0, 1, 1, 5'(board.cfg.base_unitid + 1)));
++    p = write_crc_force(side, value);
++    while (partners[upstream].ended_packet != p && waited < 200) begin
++      cycles(1);
++      waited++;
++    end
++    if (partners[upstream].ended_packet != p) begin
++      fail($sformatf("partner %s did not send %s", side_name(upstream), p.describe()));
++      hub.ready_percent = 100;
++      return;
++    end
++
++    // the write's dwords reach the local port while the hub packet waits
++    cycles(40);
++
++    // release in the middle of a cycle, so that loc_out_ready rises at the next edge
++    wait_crc_dwords(side, 1);
++    due = partners[side].crc_times[$] + window;
++    while (due - lead * period_ns < $realtime + period_ns)
++      due += window;
++    #(due - lead * period_ns - $realtime);
++    cycles(1);
++    #(period_ns / 2);
++    released = $realtime;
++    hub.ready_percent = 100;
++    for (waited = 0; waited < 20 && hub.last_end_taken < released; waited++)
++      cycles(1);
++    if (hub.last_end_taken < released) begin
++      fail("the hub packet ahead of a write of CrcForce did not leave on loc_out");
++      return;
++    end
++
++    // the first two CRC dwords after the last beat
++    for (waited = 0; waited < 3 * (CRC_WINDOW + 1); waited++) begin
++      first = -1;
++      foreach (partners[side].crc_times[i])
++        if (first < 0 && partners[side].crc_times[i] > hub.last_end_taken)
++          first = i;
++      if (first >= 0 && first + 1 < partners[side].crc_times.size())
++        break;
++      cycles(1);
++    end
++    if (first < 0 || first + 1 >= partners[side].crc_times.size()) begin
++      fail($sformatf("side %s sent fewer than two CRC dwords after a write of CrcForce", side_name(side)));
++      return;
++    end
++    distance = int'((longint'(partners[side].crc_times[first] * 1000.0) - longint'(hub.last_end_taken * 1000.0))
++                    / period_ps);
++    stomped[0] = partners[side].crc_stomps[first];
++    stomped[1] = partners[side].crc_stomps[first + 1];
++    wait_answered(p);
++    cycles(8);
++  endtask
++
++  function automatic string cycle_name(int offset);
++    if (offset == 0)
++      return "W";
++    return $sformatf("W %s %0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
++  endfunction
++
++  // The cycle rule of CrcForce, seen at the pins. Each write is performed a fixed number of cycles after the hub takes
++  // the last beat of the packet ahead of it, so writes of 1 date W against that beat: the shortest distance at which
++  // they stomp the CRC dword is that of a dword chosen in W + 2, and the longest at which they do not, W + 1. Writes
++  // of 0 are then placed with a CRC dword chosen in W and in W + 1, and the rule gives whether the next is stomped too.
++  task automatic force_cycle_rule(int side);
++    int longest_good = -1;
++    int shortest_stomped = 1000;
++    int shift;
++    int lead;
++    int wanted;
++    int distance;
++    int offset;
++    bit stomped[2];
++    bit value;
++    bit dated;
++    bit at_w;
++    bit after_w;
++    int clear_distances[$];
++    bit clear_next[$];
++    for (int trial = 0; trial < 40 && !(dated && at_w && after_w); trial++) begin
++      value = trial % 2 == 0;
++      dated = shortest_stomped - longest_good == 1;
++
++      // writes of 1 bisect between 2 and 100 cycles, then confirm both sides of the step
++      if (value && shortest_stomped == 1000)
++        wanted = 100;
++      else if (value && longest_good < 0)
++        wanted = 2;
++      else if (value && !dated)
++        wanted = (longest_good + shortest_stomped) / 2;
++      else if (value)
++        wanted = trial % 4 == 0 ? shortest_stomped : longest_good;
++      else if (!dated)
++        wanted = 100;
++      else
++        wanted = shortest_stomped - (at_w ? 1 : 2);
++      lead = wanted - shift;
++      force_timed_write(side, value, lead, distance, stomped);
++      if (distance < 0)
++        return;
++      shift = distance - lead;
++
++      if (value && stomped[0] && distance < shortest_stomped)
++        shortest_stomped = distance;
++      if (value && !stomped[0] && distance > longest_good)
++        longest_good = distance;
++      if (longest_good >= shortest_stomped) begin
++        fail($sformatf("side %s: writes of 1 to CrcForce stomped the CRC dword %0d cycles after the beat, not %0d",
++                       side_name(side), shortest_stomped, longest_good));
++        return;
++      end
++      if (!value) begin
++        clear_distances.push_back(distance);
++        clear_next.push_back(stomped[1]);
++        at_w |= dated && distance == shortest_stomped - 2;
++        after_w |= dated && distance == shortest_stomped - 1;
++      end
++    end
++    if (!(dated && at_w && after_w)) begin
++      fail($sformatf("side %s: the writes of CrcForce did not reach a CRC dword chosen in W and one in W + 1",
++                     side_name(side)));
++      return;
++    end
++    note($sformatf("side %s: CRC dwords %0d cycles after the hub's last beat are chosen in W, %0d writes of 0 checked",
++                   side_name(side), shortest_stomped - 2, clear_distances.size()));
++
++    // a CRC dword chosen in W or earlier leaves the stomp armed for the next one
++    foreach (clear_distances[i]) begin
++      offset = clear_distances[i] - shortest_stomped + 2;
++      if (clear_next[i] != (offset <= 0))
++        fail($sformatf("side %s: after a write of 0 to CrcForce with a CRC dword chosen in cycle %s, %s",
++                       side_name(side), cycle_name(offset),
++                       clear_next[i] ? "the next CRC dword was stomped too" : "the next CRC dword was good"));
++    end
++  endtask
++
 +  // a CRC error received on the side sets its CrcErr bit, and the far side stomps its next CRC dword
 +  task automatic receive_crc_error(int side);
 +    partners[side].inject_crc = 1;
@@ -455,6 +662,8 @@ diff -ruN a/tb/frombork_htt_tb.sv b/tb/frombork_htt_tb.sv
 +      force_in_traffic(sides[0], sides[1]);
 +    for (int side = 0; side < 2; side++)
 +      force_clear_exact(side);
++    for (int side = 0; side < 2; side++)
++      force_cycle_rule(side);
 +    for (int side = 0; side < 2; side++)
 +      force_beside_status(side);
 +  endtask
@@ -504,7 +713,7 @@ diff -ruN a/tb/frombork_htt_tb.sv b/tb/frombork_htt_tb.sv
        "workload": test_workload();
        "ordering": test_ordering();
        "config": test_config();
-@@ -1513,8 +1693,21 @@
+@@ -1513,8 +1851,21 @@
        "model_m1": test_model(1);
        "model_m2": test_model(2);
        "model_m3": test_model(3);
@@ -527,7 +736,7 @@ diff -ruN a/tb/frombork_htt_tb.sv b/tb/frombork_htt_tb.sv
      traffic = 0;
      filling = 0;
      wait_quiet(8000, 0);
-@@ -1523,6 +1716,32 @@
+@@ -1523,6 +1874,32 @@
        partners[s].judge_all_windows();
        if (partners[s].stomp_tokens > 0)
          fail($sformatf("side %s never sent an expected stomped CRC", side_name(s)));
