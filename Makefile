@@ -21,7 +21,7 @@ include flow/eco_crc_force.mk
 include flow/eco_spares.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
-	model bench netlist ci ci-function ci-eco-function layout-picture clean-flow
+	model bench netlist ci ci-function ci-eco-function ci-spares-design layout-picture clean-flow
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -101,13 +101,17 @@ ci-flow: place check-floorplan check-floorplan-fault early
 # checks of a landing: bench and mutants by the sign-off command on the released RTL and on the ECO's patched
 # copy, then the flow through placement, its netlist proved against the RTL, and the placed design held to the
 # floorplan and scan targets
-CI_STEPS := ci-function ci-eco-function ci-flow equiv
+CI_STEPS := ci-function ci-eco-function ci-spares-design ci-flow equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 
 ci-eco-function: eco-patch
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8
+
+# The spares configuration shares the CRC force ECO's design and bench, which the step above runs.
+ci-spares-design: eco-patch
+	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design --out build/ci/spares_design -j 8
 
 ci: tools-present
 	@passed=0; failed=0; \

@@ -248,9 +248,10 @@ handoff-readback-fault: handoff-readback
 		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1
 	grep '^FAIL transmit pins' $(READBACK)/fault_written.log
 
-# Release 1.2's layout and the CRC force ECO on it, each with its sign-off configuration; the project's own
-# checks run on the ECO layout, which is the one handed off, and the equivalence proofs on both.
-signoff: gds views eco-gds eco-views
+# Release 1.2's layout, the CRC force ECO on it and the spare cells on that, each with its sign-off
+# configuration; the project's own checks run on the CRC force and spares layouts, the spares layout's hand-off
+# set is release 1.4's, and the equivalence proofs run on all three.
+signoff: gds views eco-gds eco-views spares-gds spares-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-timing || status=1; \
@@ -259,6 +260,12 @@ signoff: gds views eco-gds eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(ECO_MAKE) signoff-timing || status=1; \
 	for step in eco-timing eco-compare eco-equiv eco-reports eco-scan-sim eco-bench-sim eco-handoff-readback; do \
+		$(MAKE) --no-print-directory $$step || { status=1; echo "$$step: FAIL"; }; \
+	done; \
+	signoff run $(SPARES_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(SPARES_MAKE) signoff-timing || status=1; \
+	for step in spares-timing spares-compare spares-equiv spares-check spares-reports spares-scan-sim spares-gate-sim \
+		spares-handoff-readback; do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "$$step: FAIL"; }; \
 	done; \
 	exit $$status

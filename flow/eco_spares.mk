@@ -10,7 +10,7 @@ spares_layout_run = env FLOW_BUILD=$(SPARES_BUILD) ECO_SETTINGS_EXTRA=$(SPARES_S
 SPARES_INPUTS = flow/eco/eco_load.tcl flow/eco/settings.tcl $(SPARES_SETTINGS) $(BACKEND_SETTINGS)
 SPARES_LEF = --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF)
 
-.PHONY: spares-start spares-plan spares-layout spares-timing spares-compare spares-layout-present spares-gds \
+.PHONY: spares-start spares-leaves spares-plan spares-layout spares-timing spares-compare spares-layout-present spares-gds \
 	spares-views spares-reports spares-handoff spares-handoff-readback spares-scan-sim spares-layout-picture \
 	spares-plan-picture
 
@@ -19,24 +19,34 @@ spares-start: eco-layout
 	@ln -sfn ../../flow/views $(SPARES_BUILD)/views
 	@ln -sfn ../crc_force/final.odb $(SPARES_BUILD)/start.odb
 
+# ungated core_clk leaves of the start, which the spare registers may take
+spares-leaves: spares-start
+	@$(SPARES_STAGE) spares_leaves --out $(SPARES_BUILD)/spares_leaves.txt \
+		--in flow/eco/spares_leaves.tcl $(SPARES_INPUTS) $(CONSTRAINTS) $(ECO_BUILD)/final.odb \
+		-- env ECO_START=start $(spares_layout_run) flow/eco/spares_leaves.tcl
+	@head -1 $(SPARES_BUILD)/spares_leaves.txt
+
 # Group places: 48 groups, each cell of the released layout within about 200 um of one, on free sites of three
 # rows within 60 um, clear of the transmit structures by the transmit compare's 10 um, of the memories by
-# their 5 um halo and of the receive capture columns by 10 um.
-spares-plan: spares-start
+# their 5 um halo and of the receive capture columns by 10 um, each register with the nearest of 40 leaves
+# whose driver lies within 300 um and that it reaches clear of the transmit structures.
+spares-plan: spares-leaves
 	@$(SPARES_STAGE) spares_plan --out $(SPARES_BUILD)/spares_plan.tcl $(SPARES_BUILD)/spares_transmit_near.txt \
 		$(SPARES_BUILD)/reports/spares_plan.txt \
-		--in flow/eco/spares_plan.py flow/compare_transmit.py $(START_DEF) $(SRAM_LEF) \
+		--in flow/eco/spares_plan.py flow/compare_transmit.py $(START_DEF) $(SRAM_LEF) $(SPARES_BUILD)/spares_leaves.txt \
 		-- sh -c 'mkdir -p $(SPARES_BUILD)/reports && python3 flow/eco/spares_plan.py --start $(START_DEF) $(SPARES_LEF) \
 		--groups 48 --bin 200 240 --reach 200 --window 60 --rounds 30 --choices 40 \
 		--transmit-distance 10 --macro-halo 5 --capture-margin 10 \
+		--leaves $(SPARES_BUILD)/spares_leaves.txt --leaf-choices 40 --leaf-reach 300 \
 		--plan $(SPARES_BUILD)/spares_plan.tcl --near $(SPARES_BUILD)/spares_transmit_near.txt \
 		--report $(SPARES_BUILD)/reports/spares_plan.txt'
+	@head -4 $(SPARES_BUILD)/reports/spares_plan.txt
 
 spares-layout: spares-plan
 	@$(SPARES_STAGE) eco_1_edit --out $(SPARES_BUILD)/eco_1_edit.odb $(SPARES_BUILD)/eco_1_edit.def \
 		$(SPARES_BUILD)/eco_changed_nets.txt $(SPARES_BUILD)/reports/eco_1_edit.txt \
 		--in flow/eco/spares_edit.tcl $(SPARES_INPUTS) $(CONSTRAINTS) $(ECO_BUILD)/final.odb \
-		$(SPARES_BUILD)/spares_plan.tcl $(SPARES_BUILD)/spares_transmit_near.txt \
+		$(SPARES_BUILD)/spares_plan.tcl \
 		-- env ECO_START=start $(spares_layout_run) flow/eco/spares_edit.tcl
 	@grep -v '^group ' $(SPARES_BUILD)/reports/eco_1_edit.txt
 	@$(SPARES_STAGE) eco_2_route --out $(SPARES_BUILD)/eco_2_route.def $(SPARES_BUILD)/reports/eco_2_route.txt \

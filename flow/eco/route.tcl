@@ -95,7 +95,7 @@ puts $summary "held $held_nets nets with $held_shapes shapes, to route [llength 
 
 # transmit neighbourhood
 # New wires keep a clearance from the wiring of every net of the transmit structures, on its layer and on the
-# routing layers next to it.
+# routing layers within the reach that the settings give, and from the transmit cells where the settings ask.
 set transmit_nets {}
 foreach inst [[block] getInsts] {
     if {![regexp {^(tx_clk(90)?_[ab]_|u_tx_phy_[ab]\.(g_out|u_clk_out))} [$inst getName]]} continue
@@ -117,13 +117,24 @@ dict for {name net} $transmit_nets {
         foreach box [$wire getWires] {
             if {[$box isVia]} continue
             set index [lsearch -exact [lmap layer $layers {$layer getName}] [[$box getTechLayer] getName]]
-            foreach offset {-1 0 1} {
+            for {set offset -$eco_transmit_layer_reach} {$offset <= $eco_transmit_layer_reach} {incr offset} {
                 set layer [lindex $layers [expr {$index + $offset}]]
                 if {$index + $offset < 0 || $layer eq ""} continue
                 odb::dbObstruction_create [block] $layer [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
                     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]
                 incr obstructions
             }
+        }
+    }
+}
+if {$eco_transmit_cell_clearance ne ""} {
+    set reach [dbu $eco_transmit_cell_clearance]
+    foreach inst [transmit_cells] {
+        set box [$inst getBBox]
+        foreach layer $layers {
+            odb::dbObstruction_create [block] $layer [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+            incr obstructions
         }
     }
 }

@@ -11,6 +11,8 @@ set eco_wiring_reach 40.0
 # route
 # New wires keep this far from the transmit runs' wiring, on its layer and the layers next to it.
 set eco_transmit_clearance 1.5
+set eco_transmit_layer_reach 1
+set eco_transmit_cell_clearance {}
 
 # extraction
 # The technology LEF gives the cut layers no resistance, and the flow's extraction then takes the vias as

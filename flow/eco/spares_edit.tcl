@@ -90,71 +90,19 @@ dict for {group cells} $spare_plan {
 global_connect
 
 # clock leaves
-# A spare register takes the nearest leaf of the core_clk tree that is driven by a buffer, lies behind no
-# clock gate, drives no gate and clocks registers, the exclusion that the tree script applies to the memories'
-# clock pins. A leaf whose released wiring comes near a transmit structure is left out, since its new wiring
-# is routed from scratch.
-set near_transmit {}
-set file [open $build_dir/spares_transmit_near.txt]
-foreach name [split [string trim [read $file]] \n] {
-    dict set near_transmit $name 1
-}
-close $file
-set behind_gates {}
-foreach inst [[block] getInsts] {
-    if {![cell_is is_clock_gate $inst]} continue
-    lassign [loads_through_buffers [output_of $inst]] loads buffers
-    dict set behind_gates [[output_of $inst] getName] 1
-    foreach buffer $buffers {
-        dict set behind_gates [[output_of $buffer] getName] 1
-    }
-}
-set leaves {}
-set left_out {gated 0 gate_driver 0 transmit 0}
-foreach net [[block] getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![cell_is is_buffer [$driver getInst]]} continue
-    set sinks 0
-    set gate_loads 0
-    foreach iterm [net_loads $net] {
-        if {[cell_is is_clock_gate [$iterm getInst]]} {
-            incr gate_loads
-        } elseif {[cell_is is_sequential [$iterm getInst]]} {
-            incr sinks
-        }
-    }
-    if {$sinks == 0 && $gate_loads == 0} continue
-    set clocks [lmap clock [get_property [sta_pin $driver] clocks] {get_full_name $clock}]
-    if {"core_clk" ni $clocks} continue
-    if {[dict exists $behind_gates [$net getName]]} {
-        dict incr left_out gated
-    } elseif {$gate_loads > 0} {
-        dict incr left_out gate_driver
-    } elseif {[dict exists $near_transmit [$net getName]]} {
-        dict incr left_out transmit
-    } else {
-        lappend leaves [list $net {*}[inst_center [$driver getInst]]]
-    }
-}
-puts $summary "core_clk leaves [llength $leaves], left out: [dict get $left_out gated] behind a gate,\
-    [dict get $left_out gate_driver] driving a gate, [dict get $left_out transmit] near a transmit structure"
-if {[llength $leaves] == 0} {
-    error "no core_clk leaf qualifies"
-}
+# Each spare register takes the leaf that the plan chose for it, which must still be a net driven by a buffer.
 set leaf_of {}
-foreach register $registers {
-    lassign [inst_center $register] x y
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-            set best [list $net $distance]
-        }
+dict for {group leaf} $spare_leaves {
+    set register [[block] findInst spare_${group}_reg]
+    set net [[block] findNet [lindex $leaf 0]]
+    if {$net eq "NULL" || [net_driver $net] eq "" || ![cell_is is_buffer [[net_driver $net] getInst]]} {
+        error "the planned leaf [lindex $leaf 0] of spare_${group}_reg is not a buffered net"
     }
-    lassign $best net distance
     connect [master_pin $register CLK] $net
-    dict set leaf_of [$register getName] [list [$net getName] $distance]
+    dict set leaf_of [$register getName] $leaf
+}
+if {[dict size $leaf_of] != [llength $registers]} {
+    error "[llength $registers] spare registers, [dict size $leaf_of] planned leaves"
 }
 
 # report

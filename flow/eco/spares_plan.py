@@ -4,8 +4,8 @@
 The groups go first where a logic cell is still farther than the reach from every group, then by the placed
 standard-cell area of each bin. Each group takes free sites of three adjacent rows, off the link regions, the
 memories and their halo, the transmit structures, the receive capture columns and the met1 wiring of other
-nets. Writes the plan as Tcl for the edit stage, the clock nets whose released wiring comes near a transmit
-structure, and a report.
+nets, and its register a clock leaf that it reaches clear of the transmit structures. Writes the plan as Tcl
+for the edit stage, the clock nets whose released wiring comes near a transmit structure, and a report.
 """
 
 import argparse
@@ -129,6 +129,9 @@ def main():
     parser.add_argument("--transmit-distance", type=float, required=True)
     parser.add_argument("--macro-halo", type=float, required=True)
     parser.add_argument("--capture-margin", type=float, required=True)
+    parser.add_argument("--leaves", required=True)
+    parser.add_argument("--leaf-choices", type=int, required=True)
+    parser.add_argument("--leaf-reach", type=float, required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--near", required=True)
     parser.add_argument("--report", required=True)
@@ -156,6 +159,14 @@ def main():
     if len(rows) < 3 or len(regions) != 2:
         sys.exit(f"spares plan: {len(rows)} rows and {len(regions)} link regions in {arguments.start}")
     grid = Rows(rows, site)
+
+    # Each link region reaches out to the die's nearer side edge, over the strip where the link pins' capture
+    # flops and output cells stand.
+    die_left = min(row[0] for row in rows)
+    die_right = max(row[0] + row[3] * site for row in rows)
+    regions = [(name, die_left if left - die_left < die_right - right else left, bottom,
+                die_right if left - die_left >= die_right - right else right, top)
+               for name, left, bottom, right, top in regions]
 
     def size(master):
         width, height = masters[master]["size"]
@@ -313,8 +324,39 @@ def main():
         area[key] = area.get(key, 0.0) + cell_area
         members.setdefault(key, []).append(index)
 
-    # free places of a whole group, on a grid of ten sites
+    # A group's register takes the nearest qualifying clock leaf, by its driver, to which one of the two
+    # L-shaped paths stays clear of the transmit structures by the compare's reach, since its new wire is
+    # routed clear of them. A place whose register finds none among the nearest leaves, or none within the
+    # leaf reach, is passed over, so that no spare register hangs on a long clock stub.
+    leaves = []
+    with open(arguments.leaves) as text:
+        for line in text:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, x, y = line.split()
+            if name not in near:
+                leaves.append((name, dbu(float(x)), dbu(float(y))))
+    if not leaves:
+        sys.exit(f"spares plan: no clock leaf in {arguments.leaves} clear of the transmit structures")
+
+    def clear(left, bottom, right, top):
+        return transmit.nearest((int(left), int(bottom), int(right), int(top), "path"), reach) is None
+
+    def leaf_for(x, y):
+        ranked = sorted(leaves, key=lambda leaf: abs(leaf[1] - x) + abs(leaf[2] - y))
+        for name, leaf_x, leaf_y in ranked[:arguments.leaf_choices]:
+            if abs(leaf_x - x) + abs(leaf_y - y) > dbu(arguments.leaf_reach):
+                break
+            left, right = min(x, leaf_x), max(x, leaf_x)
+            bottom, top = min(y, leaf_y), max(y, leaf_y)
+            if (clear(left, y, right, y) and clear(leaf_x, bottom, leaf_x, top)) or \
+                    (clear(x, bottom, x, top) and clear(left, leaf_y, right, leaf_y)):
+                return name, (abs(leaf_x - x) + abs(leaf_y - y)) / units
+        return None
+
+    # free places of a whole group, on a grid of ten sites, whose register reaches a leaf
     anchors = []
+    unreached = 0
     step = 10 * site
     for index in range(len(grid.rows) - 2):
         origin = grid.rows[index][0]
@@ -323,7 +365,11 @@ def main():
             while left + window <= end:
                 cells = pack(index, left)
                 if cells:
-                    anchors.append((center(cells), index, left))
+                    role, master, row, x, width, pad = cells[0]
+                    if leaf_for(x + width / 2, grid.rows[row][1] + grid.height / 2):
+                        anchors.append((center(cells), index, left))
+                    else:
+                        unreached += 1
                 left += step
     if not anchors:
         sys.exit("spares plan: no free place for a group")
@@ -352,81 +398,125 @@ def main():
     def nearest_anchor(x, y):
         return anchors[next(near_anchors(x, y))][0]
 
-    # Group centres for reach: the logic cells, gathered on a 10 um grid, are split among the groups so that the
-    # farthest cell from its group's centre is as near as it can be made, each centre on a free place. The
-    # start takes each next centre at the place nearest the cell farthest from those before; each round then
-    # moves every centre to the place, among those nearest the middle of its cells' extent, whose farthest cell is
-    # nearest.
+    # Group centres for reach, each on a free place. A cell counts as served when a group lies within the reach,
+    # or no farther than the nearest free place where no place lies within the reach. The logic cells are
+    # gathered on a 10 um grid. The start takes the place nearest the area centre, and each next centre the
+    # place nearest the cell least served; each round then moves every centre to the place, among those
+    # nearest the middle of its cells' extent, that serves its cells best.
     tiles = {}
     for x, y, cell_area in logic:
         key = (int(x // dbu(10.0)), int(y // dbu(10.0)))
         tiles[key] = tiles.get(key, 0.0) + cell_area
-    points = [((i + 0.5) * dbu(10.0), (j + 0.5) * dbu(10.0)) for i, j in sorted(tiles)]
+    keys = sorted(tiles)
+    points = [((i + 0.5) * dbu(10.0), (j + 0.5) * dbu(10.0)) for i, j in keys]
+    reach_limit = dbu(arguments.reach)
+    bound = []
+    for x, y in points:
+        place = nearest_anchor(x, y)
+        bound.append(max(reach_limit, math.hypot(x - place[0], y - place[1])))
     total = sum(tiles.values())
-    first = nearest_anchor(sum(x * tiles[k] for k, (x, _) in zip(sorted(tiles), points)) / total,
-                           sum(y * tiles[k] for k, (_, y) in zip(sorted(tiles), points)) / total)
+    first = nearest_anchor(sum(x * tiles[k] for k, (x, _) in zip(keys, points)) / total,
+                           sum(y * tiles[k] for k, (_, y) in zip(keys, points)) / total)
     centres = [first]
-    distance = [math.hypot(x - first[0], y - first[1]) for x, y in points]
+    excess = [math.hypot(x - first[0], y - first[1]) - b for (x, y), b in zip(points, bound)]
+    settled = set()
     while len(centres) < arguments.groups:
-        farthest = max(range(len(points)), key=lambda i: distance[i])
+        open_points = [i for i in range(len(points)) if i not in settled]
+        farthest = max(open_points, key=lambda i: excess[i])
+        if excess[farthest] <= 0:
+            break
         centre = nearest_anchor(*points[farthest])
+        if centre in centres:
+            settled.add(farthest)
+            continue
         centres.append(centre)
-        distance = [min(d, math.hypot(x - centre[0], y - centre[1])) for d, (x, y) in zip(distance, points)]
+        excess = [min(e, math.hypot(x - centre[0], y - centre[1]) - b)
+                  for e, (x, y), b in zip(excess, points, bound)]
 
     def assign(centres):
         owners = []
         worst = 0.0
-        for x, y in points:
+        spill = 0.0
+        for (x, y), b in zip(points, bound):
             best = min(range(len(centres)), key=lambda c: (centres[c][0] - x) ** 2 + (centres[c][1] - y) ** 2)
             owners.append(best)
-            worst = max(worst, math.hypot(centres[best][0] - x, centres[best][1] - y))
-        return owners, worst
+            over = math.hypot(centres[best][0] - x, centres[best][1] - y) - b
+            worst = max(worst, over)
+            spill += max(0.0, over)
+        return owners, (worst, spill)
 
-    owners, worst = assign(centres)
-    best_centres, best_worst = list(centres), worst
+    owners, score = assign(centres)
+    best_centres, best_score = list(centres), score
     for _ in range(arguments.rounds):
         members = [[] for _ in centres]
-        for point, owner in zip(points, owners):
-            members[owner].append(point)
+        for point, b, owner in zip(points, bound, owners):
+            members[owner].append((*point, b))
         moved = []
         for centre, cluster in zip(centres, members):
             if not cluster:
                 moved.append(centre)
                 continue
-            middle_x = (min(x for x, _ in cluster) + max(x for x, _ in cluster)) / 2
-            middle_y = (min(y for _, y in cluster) + max(y for _, y in cluster)) / 2
+            middle_x = (min(x for x, _, _ in cluster) + max(x for x, _, _ in cluster)) / 2
+            middle_y = (min(y for _, y, _ in cluster) + max(y for _, y, _ in cluster)) / 2
             choices = [centre]
             for number in near_anchors(middle_x, middle_y):
                 choices.append(anchors[number][0])
                 if len(choices) > arguments.choices:
                     break
-            moved.append(min(choices, key=lambda c: max(math.hypot(x - c[0], y - c[1]) for x, y in cluster)))
+            moved.append(min(choices, key=lambda c: max(math.hypot(x - c[0], y - c[1]) - b for x, y, b in cluster)))
         centres = moved
-        owners, worst = assign(centres)
-        if worst < best_worst:
-            best_centres, best_worst = list(centres), worst
+        owners, score = assign(centres)
+        if score < best_score:
+            best_centres, best_score = list(centres), score
+    reach_groups = len(best_centres)
+
+    # The groups left go by cell area: each to the bin with the most placed standard-cell area for each group
+    # that it would hold, at the free place nearest the cell of that bin farthest from every group.
+    centres = list(best_centres)
+    members = {}
+    for index, (x, y) in enumerate(points):
+        members.setdefault(bin_of(x, y), []).append(index)
+    while len(centres) < arguments.groups:
+        counts = {}
+        for centre in centres:
+            counts[bin_of(*centre)] = counts.get(bin_of(*centre), 0) + 1
+        key = max(sorted(members), key=lambda item: sum(tiles[keys[i]] for i in members[item]) / (counts.get(item, 0) + 1))
+        farthest = max(members[key], key=lambda i: min(math.hypot(points[i][0] - c[0], points[i][1] - c[1])
+                                                         for c in centres))
+        for number in near_anchors(*points[farthest]):
+            if anchors[number][0] not in centres:
+                centres.append(anchors[number][0])
+                break
+    best_centres = centres
 
     # Each group takes the free place of its centre, or the nearest one still free, in the order of the cell
     # area around the centres, so that the densest parts choose first.
     owners, _ = assign(best_centres)
     weight = [0.0] * len(best_centres)
-    for key, owner in zip(sorted(tiles), owners):
+    for key, owner in zip(keys, owners):
         weight[owner] += tiles[key]
     groups = []
+    passed_over = 0
     for index in sorted(range(len(best_centres)), key=lambda c: (-weight[c], best_centres[c])):
         target = best_centres[index]
         cells = None
         for number in near_anchors(*target):
             _, row, left = anchors[number]
             cells = pack(row, left)
-            if cells:
+            if not cells:
+                continue
+            role, master, row, x, width, pad = cells[0]
+            leaf = leaf_for(x + width / 2, grid.rows[row][1] + grid.height / 2)
+            if leaf:
                 break
+            passed_over += 1
+            cells = None
         if cells is None:
             sys.exit("spares plan: no free place left for a group")
         for role, master, row, x, width, pad in cells:
             grid.take(row, x - pad, x + width + pad)
         groups.append({"target": target, "center": center(cells), "cells": cells, "area": weight[index],
-                       "bin": bin_of(*center(cells))})
+                       "bin": bin_of(*center(cells)), "leaf": leaf})
     groups.sort(key=lambda group: (group["center"][1], group["center"][0]))
     nearest = [min(math.hypot(x - group["center"][0], y - group["center"][1]) for group in groups)
                for x, y, _ in logic]
@@ -445,13 +535,23 @@ def main():
                            f"{grid.rows[row][2]}\n")
             plan.write("    }\n")
         plan.write("}\n")
+        plan.write("set spare_leaves {\n")
+        for number, group in enumerate(groups):
+            plan.write(f"    {number:02d} {{{group['leaf'][0]} {group['leaf'][1]:.1f}}}\n")
+        plan.write("}\n")
     with open(arguments.near + ".tmp", "w") as near_file:
         near_file.write("".join(f"{name}\n" for name in sorted(near)))
 
     with open(arguments.report + ".tmp", "w") as report:
         report.write(f"bins {columns} by {bands} of {bin_width / units:.1f} by {bin_height / units:.1f} um, "
                      f"{len(logic)} logic cells outside the link regions, {met1_shapes} met1 shapes of other nets blocked\n")
-        report.write(f"largest distance from a logic cell to a group centre {best_worst / units:.1f} um planned, "
+        report.write(f"largest distance from a logic cell to the nearest free place {max(bound) / units:.1f} um, "
+                     f"groups for reach {reach_groups}, for cell area {len(groups) - reach_groups}, largest distance "
+                     f"of a cell beyond the reach or its nearest free place {best_score[0] / units:.1f} um planned\n")
+        beyond = sum(math.hypot(x - nearest_anchor(x, y)[0], y - nearest_anchor(x, y)[1]) > reach_limit
+                     for x, y, _ in logic)
+        report.write(f"logic cells with no free place within {arguments.reach:g} um {beyond}\n")
+        report.write(f"largest distance from a logic cell to a group centre "
                      f"{max(nearest) / units:.1f} um placed, cells beyond {arguments.reach:g} um "
                      f"{sum(d > reach_limit for d in nearest)}\n")
         report.write(f"link region cells {len(link_cells)}, largest distance to a group centre "
@@ -462,12 +562,15 @@ def main():
         for band in reversed(range(bands)):
             report.write("groups by bin  " + " ".join(f"{counts.get((column, band), 0):2d}"
                                                       for column in range(columns)) + "\n")
-        report.write(f"clock nets within {arguments.transmit_distance:g} um of a transmit structure {len(near)}\n")
+        report.write(f"clock nets within {arguments.transmit_distance:g} um of a transmit structure {len(near)}, "
+                     f"qualifying leaves clear of them {len(leaves)}, free places {len(anchors)}, "
+                     f"free places without a leaf {unreached}, taken places whose register lost its leaf {passed_over}\n")
         for number, group in enumerate(groups):
             x, y = group["center"]
             shift = math.hypot(x - group["target"][0], y - group["target"][1])
             report.write(f"group {number:02d} at ({x / units:.1f}, {y / units:.1f}), {shift / units:.1f} um from its "
-                         f"centre, bin {group['bin'][0]},{group['bin'][1]}, cell area {group['area'] / units / units:.0f} um2\n")
+                         f"centre, bin {group['bin'][0]},{group['bin'][1]}, cell area {group['area'] / units / units:.0f} um2, "
+                         f"leaf {group['leaf'][0]} {group['leaf'][1]:.1f} um\n")
     for path in (arguments.plan, arguments.near, arguments.report):
         os.replace(path + ".tmp", path)
     print(open(arguments.report).read().split("group 00")[0], end="")

@@ -3,6 +3,12 @@
 set eco_start_chains build/eco/crc_force/scan_chains.txt
 
 # route
+# Rerouted clock leaves and new tie nets keep the transmit compare's reach from every transmit wire and cell,
+# on every routing layer.
+set eco_transmit_clearance 10.0
+set eco_transmit_layer_reach 3
+set eco_transmit_cell_clearance 10.0
+
 # Antenna diodes on the changed nets are named as spares.
 set eco_diode_prefix spare_diode_
 
