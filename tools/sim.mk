@@ -87,3 +87,17 @@ eco-bench-sim: eco-patch
 eco-crc-sim:
 	@$(eco_sim) $(addprefix bench-sim-,$(ECO_CRC_RUNS))
 	@test "$$(cat $(foreach name,$(ECO_CRC_RUNS),$(ECO_SIM_BUILD)/$(name).result) | grep -cx pass)" -eq $(words $(ECO_CRC_RUNS))
+
+# The spares layout's netlist with the CRC force ECO's bench: the four-state run from X and the CRC force
+# runs, in the simulator at the gate level.
+SPARES_SIM_BUILD ?= build/eco/spares_tb
+SPARES_SIM_NETLIST ?= build/eco/spares/final.v
+SPARES_GATE_RUNS := $(ECO_CRC_RUNS)
+spares_sim = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(SPARES_SIM_BUILD) SIM_RTL=$(SPARES_SIM_NETLIST) \
+	SIM_BENCH="$(addprefix $(ECO_SIM_SRC)/,$(SIM_BENCH))" SIM_RUNS="$(ECO_SIM_RUNS)" \
+	SIM_XCHECK_RUN="$(SIM_XCHECK_RUN) +then=crc_force_resets"
+.PHONY: spares-gate-sim
+spares-gate-sim: eco-patch spares-layout
+	@$(spares_sim) bench-xcheck $(addprefix bench-sim-,$(SPARES_GATE_RUNS))
+	@test "$$(cat $(foreach name,xcheck $(SPARES_GATE_RUNS),$(SPARES_SIM_BUILD)/$(name).result) | grep -cx pass)" \
+		-eq $(words xcheck $(SPARES_GATE_RUNS))
