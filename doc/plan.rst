@@ -890,3 +890,57 @@ Timing and checks
 ~~~~~~~~~~~~~~~~~
 
 The start and the ECO layout are timed on the router's extraction, with the cuts' resistance set as in sign-off's extraction (Transmit timing, Output cell), at ss, tt and ff, each corner in a session of its own, in both modes. About 5 fF on a forwarded clock run moves the window by 0.005 ns, so each of the window's four checks per side must stay within 0.005 ns of the start's at every corner. A compare of the transmit structures' cells and wiring between the two layouts fails on any difference.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to release 1.3's layout, which is the layout that the hub tapes out, so that a later functional change can be made in metal alone. Such a change keeps the cells, the fill and every layer up to li1, and changes only the wiring on met1 to met4 and its vias. The spares serve no function of release 1.4. There are 672 of them in 48 groups, about 5,800 um², or 1.5% of the 45,979 placed cells, and they raise the utilization from 46.4% to about 46.5%. They are added as one more ECO on the CRC force ECO's final layout, with the same rules, so that every released cell and wire stays in place and make still builds releases 1.2 and 1.3 and signs them off. The RTL is the CRC force ECO's patched copy, unchanged.
+
+Group
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - inputs
+     - use
+   * - 1 sdfrtp_1
+     - D, SCD and SCE low, RESET_B high
+     - a register of the design's own type
+   * - 2 nand2_2, 2 nor2_2, 2 inv_2
+     - low
+     - small functions
+   * - 1 mux2_2, 1 a21oi_2, 1 o21ai_2
+     - low
+     - selects and and-or terms, as in the register write paths
+   * - 2 buf_4
+     - low
+     - repair of a long new net
+   * - 2 conb_1
+     -
+     - ties, 24 low inputs and one high, at most 13 on each
+
+The cells of a group measure 42.3 um. The placement keeps a free site on each side of a conb_1 for the npc.2 rule beside some cells, so a group takes 44.2 um of row, in three adjacent rows within 60 um: the register and the multiplexer in the lowest, the first tie with the nand, nor and inverter cells in the next, and the second tie with the and-or cells and buffers in the top one. The first tie holds the register's four inputs, the multiplexer and the nand and nor gates of the first pair, twelve low inputs and RESET_B. The second holds the other twelve. Outputs are left open. Cells and tie nets are named ``spare_NN_*`` for group NN, and antenna diodes that the route adds on a changed net ``spare_diode_*``.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each spare register is clocked by a core_clk leaf, so that a change that uses it touches no clock net, and it is constrained and timed like any other register. Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins: a buffer drives the leaf, it lies behind no clock gate and it drives none. A register on a gated leaf would miss writes while its gate is closed, and one on a gate's tap net would clock about 1.2 ns early against the gated registers, a hold fault for any short path into them. Of 347 such leaves in release 1.3's layout, the 11 whose released wiring comes within 10 um of a transmit structure are left out, because the ECO routes a changed leaf again from scratch. A register takes the nearest remaining leaf, by its driver, to which one of the two L-shaped paths stays 10 um clear of every transmit cell and wire, and only a leaf whose driver lies within 300 um, so that no spare register hangs on a long stub. The spare registers stay off the scan chains until a change uses one. The ECO's final stage lists them by name as off the chains, the scan shift run prints that list, and any other scan flop off a chain stops the stage.
+
+Places
+~~~~~~
+
+A group goes only on sites that hold fill in release 1.3's layout and lie under no met1 wire of another net, outside the link regions (which are taken to reach the die's side edge, over the strip where the link pins' capture flops and output cells stand), off the memories and their 5 um halo, 10 um clear of every transmit cell and wire (the transmit compare's reach) and 10 um clear of the receive capture columns. Those rules leave no place in most of the middle channel between the memory rows, where the released met1 wiring covers nearly all free sites, nor in the south band along the forwarded clock runs, from which no qualifying leaf can be reached clear of the runs.
+
+The groups are spread so that every logic cell has a group within 200 um, or where no free place lies within 200 um of a cell, a group as near as the nearest free place. The logic cells are gathered on a 10 um grid. The first group takes the free place nearest the centre of the placed cell area, and each next one the free place nearest the cell least served. Thirty rounds then move each group, among the 40 free places nearest the middle of its cells' extent, to the one that serves them best. Any group left after that would go by placed cell area over bins of about 200 by 240 um, but the reach takes all 48. Groups choose their places in the order of the cell area that they serve, so the densest parts choose first.
+
+.. image:: spares.svg
+   :width: 100%
+
+The picture (generated by ``flow/eco/spares_picture.py`` from the spares layout) shows the 48 group places in red, each with its 200 um reach, over the outline, the memories and the link regions. Release 1.3's change, mapped onto spares, would take the two groups nearest config_regs in the middle column for its registers and gates, and one buffer of a group along each force net.
+
+Route, timing and checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 144 tie nets and the changed clock leaves are routed in a session in which every other routed net is held as special wiring, as in the CRC force ECO, and spliced back. Obstructions keep the new wiring 10 um from every transmit cell and wire on every routing layer, which is the transmit compare's reach. Fill then closes the rows. The window compare (each of the window's 24 checks at ss, tt and ff within 0.005 ns of release 1.3's) and the transmit compare (no difference, and no new or rerouted wiring within 10 um) run against release 1.3's layout. The project's spare check reads the final layout and holds every group to these rules: each input tied as planned, no output loaded, each register on a qualifying leaf, and each place clear of the exclusions. It writes the spare list, which joins the hand-off set.

@@ -12,7 +12,7 @@ SPARES_LEF = --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_L
 
 .PHONY: spares-start spares-leaves spares-plan spares-layout spares-timing spares-compare spares-layout-present spares-gds \
 	spares-views spares-reports spares-handoff spares-handoff-readback spares-scan-sim spares-layout-picture \
-	spares-plan-picture
+	spares-plan-picture spares-chain-fault spares-reports-fault
 
 spares-start: eco-layout
 	@mkdir -p $(SPARES_BUILD)
@@ -126,3 +126,17 @@ spares-scan-sim: spares-layout
 # group places
 spares-layout-picture: spares-layout
 	env PICTURE_DEF=$(SPARES_BUILD)/final.def PICTURE_IMAGE=doc/layout.png PICTURE_RESOLUTION=5 $(openroad_run) flow/picture.tcl
+spares-plan-picture: spares-layout
+	python3 flow/eco/spares_picture.py --def $(SPARES_BUILD)/final.def $(SPARES_LEF) --reach 200 --out doc/spares.svg
+
+# The final stage must stop on the spares layout when the spare registers are not named as off the chains.
+SPARES_FAULT := $(SPARES_BUILD)/fault
+spares-chain-fault: spares-layout
+	@mkdir -p $(SPARES_FAULT)/reports
+	@ln -sfn ../../../flow/views $(SPARES_FAULT)/views
+	cp $(SPARES_BUILD)/eco_3_splice.def $(SPARES_FAULT)/
+	grep -v '^set eco_off_chain' $(SPARES_SETTINGS) > $(SPARES_FAULT)/settings.tcl
+	! env FLOW_BUILD=$(SPARES_FAULT) ECO_SETTINGS_EXTRA=$(SPARES_FAULT)/settings.tcl $(layout_run) flow/eco/final.tcl \
+		> $(SPARES_FAULT)/final.log 2>&1
+	grep -E 'eco final: 48 scan flops on no chain: spare_' $(SPARES_FAULT)/final.log
+	rm -f $(SPARES_FAULT)/eco_3_splice.def

@@ -122,7 +122,7 @@ The flow's set-up does leave out the cuts' resistance: the technology LEF gives 
 Review
 ------
 
-The plan's review (Design review, E1 to E7) shaped the flow before it was written. The review of the built ECO (C1 to C6) found that ``make signoff`` named four targets that did not yet exist, two new cells legalized under long released met1 wires, the specification's account of a write of 0 at the pins, the window compare's rounding and the unproved offset decodes. Each was mended before this run.
+The plan's review (Design review, E1 to E7) shaped the flow before it was written. The review of the built ECO (F1 to F6) found that ``make signoff`` named four targets that did not yet exist, two new cells legalized under long released met1 wires, the specification's account of a write of 0 at the pins, the window compare's rounding and the unproved offset decodes. Each was mended before this run.
 
 Failed, left out or weak
 ------------------------

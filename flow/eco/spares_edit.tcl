@@ -87,6 +87,16 @@ dict for {group cells} $spare_plan {
     }
     lappend registers [[block] findInst spare_${group}_reg]
 }
+
+# supplies
+# The start was read back from DEF, which keeps no connection rules, so the power grid stage's rules are set
+# again for the new cells here and for the fill that the route adds.
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
 global_connect
 
 # clock leaves
