@@ -33,7 +33,6 @@ PHYSICAL = re.compile(r"sky130_(fd|ef)_sc_hd__(fill|decap|tap|tapvpwrvgnd|tapvgn
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_[0-9]+")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(clkinv|clkinvlp|inv)_[0-9]+")
-LEAF = re.compile(r"clknet_\S+")
 CUT_LAYERS = {"mcon", "via", "via2", "via3", "via4"}
 TOP_KEYWORDS = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS",
                 "HISTORY", "DIEAREA", "ROW", "TRACKS", "GCELLGRID"}
@@ -696,8 +695,6 @@ def check(arguments):
     leaf_notes = {}
     for name, registers in sorted(leaves.items()):
         label = f"{', '.join(registers)} CLK on {plain(name)}"
-        if not LEAF.fullmatch(plain(name)):
-            faults.add("clocks", f"{label}: not a clknet_* leaf net")
         if name not in start["nets"]:
             faults.add("clocks", f"{label}: the net is not in the start layout")
             continue

@@ -7,7 +7,7 @@ SPARES_FAULTS = $(SPARES_BUILD)/spares_faults
 
 .PHONY: spares-check spares-check-fault
 
-spares-check: memory-views
+spares-check: memory-views spares-layout
 	$(SPARES_CHECK_RUN) --layout $(SPARES_BUILD)/final.def --out $(SPARES_REPORTS)
 
 # The check must fail on copies of the spares layout with one spare input moved onto a live net, one spare
@@ -15,7 +15,7 @@ spares-check: memory-views
 # a local_port beat gate, one spare cell put under a released met1 wire, one released cell moved by a site,
 # and one component line that cannot be read, each for its own fault. The live nets are release 1.3's
 # enables of two beat gates.
-spares-check-fault: memory-views
+spares-check-fault: memory-views spares-layout
 	@mkdir -p $(SPARES_FAULTS)
 	sed -e 's/ ( spare_00_nand2_0 A )//' -e 's/^\(    - _03037_ \)/\1( spare_00_nand2_0 A ) /' \
 		$(SPARES_BUILD)/final.def > $(SPARES_FAULTS)/input_live.def
