@@ -151,6 +151,7 @@ handoff: gds views
 	cp $(B)/scan_chains.txt $(HANDOFF_SET)/frombork_htt_scan_chains.txt; \
 	cp $(HANDOFF).lef $(HANDOFF)_*.lib $(HANDOFF)_*.spef $(HANDOFF)_*.sdc $(HANDOFF_SET)/; \
 	cat $(foreach corner,$(CORNERS),$(B)/reports/lanes_$(corner).txt) > $(HANDOFF_SET)/frombork_htt_lanes.txt || status=1; \
+	$(if $(HANDOFF_SPARES),cp $(HANDOFF_SPARES) $(HANDOFF_SET)/frombork_htt_spares.txt || status=1;) \
 	python3 flow/handoff_manifest.py --dir $(HANDOFF_SET) --database $(B)/final.odb || status=1; \
 	exit $$status
 

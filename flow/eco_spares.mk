@@ -93,10 +93,11 @@ spares-compare: spares-layout
 	$(COMPARE_RUN) --start $(START_DEF) --eco $(SPARES_BUILD)/final.def --out $(SPARES_BUILD)/reports/compare_transmit.txt
 
 # The released targets for GDS, views, measurements and hand-off run on the spares layout with its build
-# folder, and start from that layout as built. Its hand-off set is release 1.4's.
+# folder, and start from that layout as built. Its hand-off set is release 1.4's, with the spare check's list.
 SPARES_HANDOFF := build/eco/spares_handoff
 SPARES_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(SPARES_BUILD) LAYOUT_READY=spares-layout-present \
-	HANDOFF_SET=$(SPARES_HANDOFF) SIGNOFF_DIR=build/signoff/frombork_htt_spares \
+	HANDOFF_SET=$(SPARES_HANDOFF) HANDOFF_SPARES=$(SPARES_BUILD)/reports/spares/spare_list.txt \
+	SIGNOFF_DIR=build/signoff/frombork_htt_spares \
 	SIGNOFF_TIMING=build/eco/spares_signoff_timing
 spares-layout-present:
 	@test -f $(B)/final.odb -a -f $(B)/final.def || { echo "no spares layout in $(B)"; exit 1; }
@@ -110,11 +111,8 @@ spares-reports: spares-layout
 spares-reports-fault: spares-layout
 	@$(SPARES_MAKE) reports-fault
 spares-handoff: spares-layout spares-check
-	@status=0; $(SPARES_MAKE) handoff || status=1; \
-	cp $(SPARES_BUILD)/reports/spares/spare_list.txt $(SPARES_HANDOFF)/frombork_htt_spares.txt || status=1; \
-	python3 flow/handoff_manifest.py --dir $(SPARES_HANDOFF) --database $(SPARES_BUILD)/final.odb || status=1; \
-	exit $$status
-spares-handoff-readback: spares-handoff
+	@$(SPARES_MAKE) handoff
+spares-handoff-readback: spares-layout spares-check
 	@$(SPARES_MAKE) handoff-readback
 
 # scan shift through every chain of the spares netlist, by its own chain list

@@ -21,6 +21,10 @@ CONTENTS = [
     ("frombork_htt_lanes.txt", "per-lane skew report at ss and ff"),
     ("frombork_htt_scan_chains.txt", "scan chains: ports, domain, length and the flops in shift order"),
 ]
+# in the sets of layouts with spare cells
+OPTIONAL = [
+    ("frombork_htt_spares.txt", "spare cells: group, cell, type, place, tie nets and clock leaf"),
+]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True)
@@ -45,7 +49,8 @@ lines = [
     f"{'file':34} {'bytes':>12}  {'sha256':16}  contents",
 ]
 missing = []
-for name, text in CONTENTS:
+present = [item for item in OPTIONAL if os.path.isfile(os.path.join(arguments.dir, item[0]))]
+for name, text in CONTENTS + present:
     path = os.path.join(arguments.dir, name)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         missing.append(name)
