@@ -407,7 +407,7 @@ Checked and not a fault: the cycle rules of the specification against the patche
 Review of the spare cells
 -------------------------
 
-Release 1.4 adds spare cells to release 1.3's layout as one more ECO, so that a later functional change can be made in the metal layers alone. One reviewer read the requirements, the plan of the change, the released floorplan, clock tree and ECO scripts, the run record Release 1.3, the sign-off command's notes on its frozen, structure and timing checks, and the cell library's LEF and Liberty data. The spares ECO has not been built yet, so the last column names the check that is planned for each finding, and none of these checks has run.
+Release 1.4 adds spare cells to release 1.3's layout as one more ECO, so that a later functional change can be made in the metal layers alone. One reviewer read the requirements, the plan of the change, the released floorplan, clock tree and ECO scripts, the run record Release 1.3, the sign-off command's notes on its frozen, structure and timing checks, and the cell library's LEF and Liberty data. The review came before the spares ECO was written. The last column gives the check that covers each finding and its result in release 1.4's run (run record Release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -421,33 +421,33 @@ Release 1.4 adds spare cells to release 1.3's layout as one more ECO, so that a 
    * - S1
      - Groups spread by placed cell area put one in side A's link region, where ``rx_phy`` and ``tx_phy`` take 300 by 160 um at the south-west corner. The nearest core_clk leaf there clocks ``u_tx_link_a.tx_word`` and tx_phase, and its met1 wiring already runs under the tx_clk90 run. The ECO routes every changed net again from scratch, so this leaf would be rewired within 10 um of the run. The transmit compare then fails, and the new coupling under the run moves the window by about 0.005 ns for every 5 fF, against about 0.02 ns of margin.
      - serious
-     - No group is placed in either link region, and a spare register takes only a leaf whose released wiring stays at least 10 um from every transmit structure. The placement script checks both.
-     - transmit compare and window compare of the spares layout against release 1.3
+     - No group is placed in either link region, taken to reach the die's side edge, and a spare register takes only a leaf whose released wiring stays at least 10 um from every transmit structure and that it reaches clear of them. The route keeps 10 um from every transmit cell and wire on every layer.
+     - transmit compare (0 differences, no new or rerouted wiring within 10 um) and window compare (all 24 checks unchanged) against release 1.3; spare check
    * - S2
      - The nearest core_clk leaf may be a gated leaf or a clock gate's tap net. About 7,000 of the core's registers are behind gates, most of them in the middle column, where most groups go. Release 1.3's change mapped onto a spare register on a gated leaf of ``local_port`` loses the write while the gate is closed. On a tap net the spare register is clocked at about 2.0 ns against about 3.2 ns for the gated registers, which misses hold by 0.4 to 0.8 ns on a short path into them.
      - serious
      - Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins. The ECO's report lists the leaf of every spare register.
-     - the ECO's report, clock tree measurement on the spares layout
+     - spare check (48 registers on 39 ungated leaves, each traced to the core clock root through no gate), clock tree measurement on the spares layout (core_clk skew 0.529 ns at ss)
    * - S3
      - A group has 24 inputs tied low and 1 tied high, and two conb_1 cells with at most 12 inputs each tie only 24.
      - minor
      - Each conb_1 takes at most 13 inputs.
-     - spare list
+     - spare check (12 to 13 inputs a tie)
    * - S4
      - The group's 42.3 um is the sum of its cell widths, but the placement pads each conb_1 by one site on either side for a well rule.
      - minor
      - A group takes 44.2 um of row, and the group script applies the padding.
-     - DRC of the spares layout
+     - sign-off DRC of the spares layout (0 markers)
    * - S5
      - A circle of 150 um covers at most a square of 212 um, so 48 groups over the 2.98 mm² outside the macros cannot bring every logic cell within 150 um of a group. The best spread gives about 176 um, and the middle of the vertical channels about 200 um.
      - minor
-     - The plan states a reach of about 200 um.
-     - spare list
+     - The plan states a reach of 200 um, or the distance to the nearest free place where none lies nearer.
+     - spare check: 1,319 of 45,857 logic cells beyond 200 um, at most 442.8 um, where no free place clear of released met1 or of the transmit runs lies nearer (listed miss)
    * - S6
      - The goal held cells added to exactly 672, which leaves no room for the antenna diodes that routing may add on the 48 rewired clock leaves.
      - minor
      - Diodes are named spare_diode_*, and the goal allows 12 cells more.
-     - sign-off goals and frozen check of the spares configuration
+     - sign-off goals and frozen check of the spares configuration (672 cells added, no diode)
    * - S7
      - The requirements ask that every cell serve the function, and the spares serve none in release 1.4.
      - minor

@@ -31,3 +31,19 @@ frombork_htt_crc_force,setup_slack_ns,0.02036
 frombork_htt_crc_force,synth_cells,40047
 frombork_htt_crc_force,timed_endpoints,56401
 frombork_htt_crc_force,wire_length_um,2.90056e+06
+frombork_htt_spares,bench_latency_ns,136.9
+frombork_htt_spares,bench_link_pct,97.41
+frombork_htt_spares,cell_area_um2,523183
+frombork_htt_spares,core_area_um2,4.50688e+06
+frombork_htt_spares,die_area_um2,4.60483e+06
+frombork_htt_spares,excepted_endpoints,500
+frombork_htt_spares,exceptions,14
+frombork_htt_spares,hold_slack_ns,0.024336
+frombork_htt_spares,max_delays_ns,15
+frombork_htt_spares,multicycles,0
+frombork_htt_spares,period_ns,10
+frombork_htt_spares,power_mw,170.228
+frombork_htt_spares,setup_slack_ns,0.02036
+frombork_htt_spares,synth_cells,40047
+frombork_htt_spares,timed_endpoints,56401
+frombork_htt_spares,wire_length_um,2.90866e+06
