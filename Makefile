@@ -101,8 +101,8 @@ ci-flow: place check-floorplan check-floorplan-fault early
 
 # checks of a landing: bench and mutants by the sign-off command on the released RTL and on the ECO's patched
 # copy, then the flow through placement, its netlist proved against the RTL, and the placed design held to the
-# floorplan and scan targets
-CI_STEPS := ci-function ci-eco-function ci-spares-design ci-flow equiv
+# floorplan and scan targets; first the test of make signoff's verdict lines on made-up verdicts
+CI_STEPS := signoff-verdict-fault ci-function ci-eco-function ci-spares-design ci-flow equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8

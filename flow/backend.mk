@@ -7,7 +7,7 @@ PYTHON_EXE ?= python3
 # the target that makes the final layout, which an ECO's make replaces by a check that its layout is there
 LAYOUT_READY ?= eco
 
-.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff \
+.PHONY: cts route finish gds eco views lanes handoff handoff-readback handoff-readback-fault reports reports-fault signoff signoff-verdict-fault \
 	signoff-timing
 
 cts: place
@@ -249,21 +249,39 @@ handoff-readback-fault: handoff-readback
 		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1
 	grep '^FAIL transmit pins' $(READBACK)/fault_written.log
 
+# A configuration's run counts as passed only on its verdict line SIGNOFF PASS, since the sign-off command
+# exits 0 on an OPEN verdict. The run's output is kept in build/signoff_verdict_LEVEL.log.
+signoff_verdict = { tee build/signoff_verdict_$(1).log; grep -q '^SIGNOFF PASS $(1):' build/signoff_verdict_$(1).log; }
+
+# The verdict test must fail on an OPEN and on a FAIL verdict, and on output without a verdict line, and pass on
+# a PASS line of its own level.
+signoff-verdict-fault:
+	@mkdir -p build
+	! printf 'SIGNOFF OPEN fault_open: 28 passed; open: slack\n' | $(call signoff_verdict,fault_open)
+	! printf 'SIGNOFF FAIL fault_fail: 29 passed; failed: slack\n' | $(call signoff_verdict,fault_fail)
+	! printf 'PASS  lock         2 of 2 items passed\n' | $(call signoff_verdict,fault_none)
+	! printf 'SIGNOFF PASS frombork_htt: 29 passed\n' | $(call signoff_verdict,fault_other)
+	printf 'SIGNOFF PASS fault_pass: 29 passed\n' | $(call signoff_verdict,fault_pass)
+	@echo "signoff-verdict-fault: pass"
+
 # Release 1.2's layout, the CRC force ECO on it and the spare cells on that, each with its sign-off
 # configuration; the project's own checks run on the CRC force and spares layouts, the spares layout's hand-off
 # set is release 1.4's, and the equivalence proofs run on all three.
 signoff: gds views eco-gds eco-views spares-gds spares-views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	@mkdir -p build; status=0; \
+	{ signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) 2>&1 | $(call signoff_verdict,frombork_htt); } || \
+		{ status=1; echo "signoff: $(SIGNOFF_CONFIG) did not end in SIGNOFF PASS"; }; \
 	$(MAKE) --no-print-directory signoff-timing || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory bench-sim || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	{ signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) 2>&1 | $(call signoff_verdict,frombork_htt_crc_force); } || \
+		{ status=1; echo "signoff: $(ECO_SIGNOFF_CONFIG) did not end in SIGNOFF PASS"; }; \
 	$(ECO_MAKE) signoff-timing || status=1; \
 	for step in eco-timing eco-compare eco-equiv eco-reports eco-scan-sim eco-bench-sim eco-handoff-readback; do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "$$step: FAIL"; }; \
 	done; \
-	signoff run $(SPARES_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	{ signoff run $(SPARES_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) 2>&1 | $(call signoff_verdict,frombork_htt_spares); } || \
+		{ status=1; echo "signoff: $(SPARES_SIGNOFF_CONFIG) did not end in SIGNOFF PASS"; }; \
 	$(SPARES_MAKE) signoff-timing || status=1; \
 	for step in spares-timing spares-compare spares-equiv spares-check spares-reports spares-scan-sim spares-gate-sim \
 		spares-handoff-readback; do \

@@ -48,7 +48,7 @@ Release 1.3 (commit 39fde1a, [runs/release_1_3.rst](runs/release_1_3.rst)) added
 
 Setup and hold at one TXCLK launch edge share about 0.4 - 0.1 (Ld + Lc) ns at ss with 5% derate on the two branches, less the spread of the lanes' transitions. The flow's own timing, with the vias' resistance now set, keeps at least 0.035 ns on each check at ss, and sign-off 0.020 ns. The difference, up to 0.022 ns, is the capacitance that sign-off's extraction adds to side A's tx_clk90 run for the met1 wiring under it, which the router's extraction counts differently; the 0.03 ns margin of the Block plan covers it. It remains the weakest point of the block.
 
-Open and weak: the spare groups leave 1,319 of 45,857 logic cells (2.9%) more than 200 um from a group, up to 442.8 um, against the Block plan's "about 200 um". Those cells lie where no free site is clear of released met1 wiring (most of the middle channel between the memory rows), beside the link corners, or where no ungated leaf within 300 um is reached clear of the forwarded clock runs; the plan's section Spare cells gives the rules, and the spares are placed as planned all the same. Two spare registers take leaves that also clock local port registers at the pins, and their clock stubs move the timing view's latest local output clock to output from 5.169 to 5.283 ns at ss, within the port's budget; the leaf rule does not yet leave out the leaves of port registers. The mutant list of the CRC force logic now catches 14 of 14, with a bench check of the cycle rule at W, W + 1 and W + 2. A wrong gate ends the equivalence proofs with "no answer" after about 8 minutes rather than a trace. The sign-off command does not check metal density, the SRAMs are black boxes to its checks, and `make signoff` exits 0 on an OPEN verdict.
+Open and weak: the spare groups leave 1,319 of 45,857 logic cells (2.9%) more than 200 um from a group, up to 442.8 um, against the Block plan's "about 200 um". Those cells lie where no free site is clear of released met1 wiring (most of the middle channel between the memory rows), beside the link corners, or where no ungated leaf within 300 um is reached clear of the forwarded clock runs; the plan's section Spare cells gives the rules, and the spares are placed as planned all the same. Two spare registers take leaves that also clock local port registers at the pins, and their clock stubs move the timing view's latest local output clock to output from 5.169 to 5.283 ns at ss, within the port's budget; the leaf rule does not yet leave out the leaves of port registers. The mutant list of the CRC force logic now catches 14 of 14, with a bench check of the cycle rule at W, W + 1 and W + 2. A wrong gate ends the equivalence proofs with "no answer" after about 8 minutes rather than a trace. The sign-off command does not check metal density, and the SRAMs are black boxes to its checks.
 
 ## Documents
 
@@ -70,6 +70,6 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on the released sources and on the ECO's patched copy, the lock and design checks of the spares configuration, the flow through placement with the floorplan and scan check (and its failure on a damaged copy) and the early constraint check, and the equivalence proof of the placed netlist against the RTL, and ends with a line of passed and failed steps.
+It tests `make signoff`'s reading of verdict lines on made-up verdicts, runs the sign-off command's lock, design, bench, coverage and mutant checks on the released sources and on the ECO's patched copy, the lock and design checks of the spares configuration, the flow through placement with the floorplan and scan check (and its failure on a damaged copy) and the early constraint check, and the equivalence proof of the placed netlist against the RTL, and ends with a line of passed and failed steps.
 
-Other targets: `make place`, `make gds`, `make views` (hand-off views), `make handoff` (release 1.2's hand-off set in `build/handoff`), `make handoff-readback` (each view read back by the tool that takes it in), `make reports` (per-lane skew, clock trees, utilization, clock slew), `make scan-sim`, `make bench-sim` (every bench run, a four-state run from X and a run from a random start, in the simulator), `make model` (the protocol models, outside CI). The CRC force ECO has `make eco-layout` (the ECO from release 1.2's final layout), `make eco-timing`, `make eco-compare`, `make eco-equiv`, `make eco-bench-sim`, `make eco-scan-sim`, `make eco-reports`, `make eco-handoff` (release 1.3's hand-off set in `build/eco/handoff`) and `make eco-handoff-readback`, and fault targets that show each project check failing on a damaged input. The spares ECO has `make spares-layout` (from release 1.3's final layout), `make spares-timing`, `make spares-compare`, `make spares-check`, `make spares-equiv`, `make spares-gate-sim`, `make spares-scan-sim`, `make spares-reports`, `make spares-handoff` (release 1.4's hand-off set in `build/eco/spares_handoff`) and `make spares-handoff-readback`, with `make spares-check-fault` and `make spares-chain-fault`. `make signoff` rebuilds everything from the checkout, release 1.2's layout with the ECO rounds that correct the transmit window, the CRC force ECO on it and the spares ECO on that, and runs the sign-off command on all three configurations, the three equivalence proofs, and the project's own checks and the hand-off read-back on the CRC force and spares layouts. It exits 0 on an OPEN verdict, so only its verdict lines tell whether the block is signed off. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
+Other targets: `make place`, `make gds`, `make views` (hand-off views), `make handoff` (release 1.2's hand-off set in `build/handoff`), `make handoff-readback` (each view read back by the tool that takes it in), `make reports` (per-lane skew, clock trees, utilization, clock slew), `make scan-sim`, `make bench-sim` (every bench run, a four-state run from X and a run from a random start, in the simulator), `make model` (the protocol models, outside CI). The CRC force ECO has `make eco-layout` (the ECO from release 1.2's final layout), `make eco-timing`, `make eco-compare`, `make eco-equiv`, `make eco-bench-sim`, `make eco-scan-sim`, `make eco-reports`, `make eco-handoff` (release 1.3's hand-off set in `build/eco/handoff`) and `make eco-handoff-readback`, and fault targets that show each project check failing on a damaged input. The spares ECO has `make spares-layout` (from release 1.3's final layout), `make spares-timing`, `make spares-compare`, `make spares-check`, `make spares-equiv`, `make spares-gate-sim`, `make spares-scan-sim`, `make spares-reports`, `make spares-handoff` (release 1.4's hand-off set in `build/eco/spares_handoff`) and `make spares-handoff-readback`, with `make spares-check-fault` and `make spares-chain-fault`. `make signoff` rebuilds everything from the checkout, release 1.2's layout with the ECO rounds that correct the transmit window, the CRC force ECO on it and the spares ECO on that, and runs the sign-off command on all three configurations, the three equivalence proofs, and the project's own checks and the hand-off read-back on the CRC force and spares layouts. The sign-off command exits 0 on an OPEN verdict, so `make signoff` fails unless each configuration's run prints its SIGNOFF PASS line (the run's output stays in `build/signoff_verdict_LEVEL.log`); `make signoff-verdict-fault`, a CI step, shows that test failing on made-up OPEN and FAIL lines, on output without a verdict and on another level's PASS. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
