@@ -27,6 +27,7 @@ SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CAPTURE = re.compile(r"u_rx_phy_([ab])\.capture_(rise|fall)_reg\[[0-9]+\].*")
 CAPTURE_PER_SIDE = 18
 CORE_CLOCK_PORT = "core_clk"
+LOCAL_PORT = "loc_"
 CLOCK_RESET_UNIT = "u_clock_reset."
 FILL = re.compile(r"sky130_(fd|ef)_sc_hd__fill_[0-9]+")
 PHYSICAL = re.compile(r"sky130_(fd|ef)_sc_hd__(fill|decap|tap|tapvpwrvgnd|tapvgnd2?|diode|fakediode)_[0-9]+")
@@ -419,6 +420,48 @@ def trace_leaf(start, masters, name, root):
     return "no core clock root within 64 cells", cells, inversions
 
 
+# Local port registers, as the plan defines them: the registers, latches and memories that a local port input
+# reaches through logic alone, at any pin, and those that reach a local port output through logic alone.
+def local_port_registers(layout, masters):
+    inputs = sorted(name for name, pin in layout["pins"].items()
+                    if plain(name).startswith(LOCAL_PORT) and pin["direction"] == "INPUT")
+    outputs = sorted(name for name, pin in layout["pins"].items()
+                     if plain(name).startswith(LOCAL_PORT) and pin["direction"] == "OUTPUT")
+    if not inputs or not outputs:
+        raise ParseError(f"{layout['path']}: {len(inputs)} local port inputs and {len(outputs)} outputs")
+    registers = set()
+    seen = set()
+    queue = [layout["pins"][name]["net"] for name in inputs]
+    while queue:
+        net = queue.pop()
+        if net is None or net not in layout["nets"]:
+            continue
+        for instance, _ in net_loads(layout, masters, net):
+            if instance == "PIN" or instance in seen:
+                continue
+            seen.add(instance)
+            if is_stop(layout, masters, instance):
+                registers.add(instance)
+            else:
+                queue.extend(output_nets(layout, masters, instance))
+    forward = len(registers)
+    seen = set()
+    queue = [layout["pins"][name]["net"] for name in outputs]
+    while queue:
+        net = queue.pop()
+        if net is None or net not in layout["nets"]:
+            continue
+        instance, _ = driver(layout, masters, net)
+        if instance == "PIN" or instance in seen:
+            continue
+        seen.add(instance)
+        if is_stop(layout, masters, instance):
+            registers.add(instance)
+        else:
+            queue.extend(net for _, net in input_nets(layout, masters, instance))
+    return registers, forward, len(inputs), len(outputs)
+
+
 def transmit_grid(start, masters, selection, reach):
     grid = Grid(max(reach, start["units"]))
     for name in selection["nets"]:
@@ -673,6 +716,10 @@ def check(arguments):
     grid = transmit_grid(start, masters, selection, reach)
     notes.append(f"transmit structures of the start: {len(selection['instances'])} cells and "
                  f"{len(selection['nets'])} nets (the transmit compare's selection)")
+    port_registers, port_forward, port_inputs, port_outputs = local_port_registers(start, masters)
+    notes.append(f"local port registers of the start: {len(port_registers)} registers, latches and memories, "
+                 f"{port_forward} of them behind the {port_inputs} inputs and the rest ahead of the "
+                 f"{port_outputs} outputs, through logic alone")
     leaves = {}
     leaf_distance = None
     for group in range(GROUP_COUNT):
@@ -716,6 +763,10 @@ def check(arguments):
             faults.add("clocks", f"{label}: not a leaf, since it drives {plain(inner[0])} "
                                  f"({start['components'].get(inner[0], {}).get('master', 'a port')}) and "
                                  f"{len(inner) - 1} more loads other than registers and memories")
+        port = sorted(instance for instance, _ in net_loads(start, masters, name) if instance in port_registers)
+        if port:
+            faults.add("clocks", f"{label}: clocks the local port register {plain(port[0])} and {len(port) - 1} "
+                                 f"more")
         fault, cells, inversions = trace_leaf(start, masters, name, root["net"])
         if fault:
             faults.add("clocks", f"{label}: its input chain {fault}")
@@ -753,7 +804,8 @@ def check(arguments):
                              f"and checked")
     faults.note("clocks", f"{sum(len(r) for r in leaves.values())} spare registers on {len(leaves)} core_clk leaves, "
                           f"each buffer-driven, traced through buffers and inverters to {plain(root['net'])} without "
-                          f"a clock gate, driving no gate, released wiring at least {arguments.transmit_reach:g} um "
+                          f"a clock gate, driving no gate, clocking no local port register, released wiring at "
+                          f"least {arguments.transmit_reach:g} um "
                           f"from the transmit structures")
 
     # places

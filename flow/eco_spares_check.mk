@@ -12,7 +12,7 @@ spares-check: memory-views spares-layout
 
 # The check must fail on copies of the spares layout with one spare input moved onto a live net, one spare
 # output joined to a loaded net, group 02 shifted into link_a_region, group 03's register moved to a leaf behind
-# a local_port beat gate, one spare cell put under a released met1 wire, one released cell moved by a site,
+# a local_port beat gate, group 06's register moved to a leaf that clocks local port registers, one spare cell put under a released met1 wire, one released cell moved by a site,
 # and one component line that cannot be read, each for its own fault. The live nets are release 1.3's
 # enables of two beat gates.
 spares-check-fault: memory-views spares-layout
@@ -44,6 +44,12 @@ spares-check-fault: memory-views spares-layout
 	! $(SPARES_CHECK_RUN) --layout $(SPARES_FAULTS)/gated_leaf.def --out $(SPARES_FAULTS)/gated_leaf
 	grep -E '^FAIL spare clocks: spare_03_reg CLK on clknet_leaf_0__00524_: its input chain passes the clock gate .*sdlclkp' \
 		$(SPARES_FAULTS)/gated_leaf/check.txt
+	sed -e 's/ ( spare_06_reg CLK )//' -e 's/^\(    - clknet_leaf_14_core_clk_tap_middle4_2_net \)/\1( spare_06_reg CLK ) /' \
+		$(SPARES_BUILD)/final.def > $(SPARES_FAULTS)/port_leaf.def
+	grep -q '^    - clknet_leaf_14_core_clk_tap_middle4_2_net ( spare_06_reg CLK ) ' $(SPARES_FAULTS)/port_leaf.def
+	! $(SPARES_CHECK_RUN) --layout $(SPARES_FAULTS)/port_leaf.def --out $(SPARES_FAULTS)/port_leaf
+	grep -E '^FAIL spare clocks: spare_06_reg CLK on clknet_leaf_14_core_clk_tap_middle4_2_net: clocks the local port register ' \
+		$(SPARES_FAULTS)/port_leaf/check.txt
 	awk 'NR == FNR { if ($$1 == "NEW" && $$2 == "met1" && $$3 == "(" && $$9 == "*" && NF == 10 && $$8 - $$4 >= 20000) \
 			{ x = $$4 + 2000; y = $$5 - 1000; nextfile } next } \
 		$$1 == "-" && $$2 == "spare_04_inv_0" { for (i = 4; i < NF; i++) if ($$i == "(") break; \
