@@ -926,7 +926,7 @@ The cells of a group measure 42.3 um. The placement keeps a free site on each si
 Clock and scan
 ~~~~~~~~~~~~~~
 
-Each spare register is clocked by a core_clk leaf, so that a change that uses it touches no clock net, and it is constrained and timed like any other register. Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins: a buffer drives the leaf, it lies behind no clock gate and it drives none. A register on a gated leaf would miss writes while its gate is closed, and one on a gate's tap net would clock about 1.2 ns early against the gated registers, a hold fault for any short path into them. A leaf that clocks a local port register is left out too. Those are the registers, latches and memories that a local port input reaches through logic alone, and those that reach a local port output through logic alone (152 in release 1.3's layout, on 24 leaves). Their clock arrival sets the local port's timing against its budgets and in the hand-off timing view, and a spare register's clock stub would delay it: an earlier run of this ECO, before the rule, put two spare registers on such leaves and moved the view's latest local output by 0.114 ns at ss. Of the remaining 323 leaves in release 1.3's layout, the 11 whose released wiring comes within 10 um of a transmit structure are left out, because the ECO routes a changed leaf again from scratch. A register takes the nearest remaining leaf, by its driver, to which one of the two L-shaped paths stays 10 um clear of every transmit cell and wire, and only a leaf whose driver lies within 300 um, so that no spare register hangs on a long stub. The spare registers stay off the scan chains until a change uses one. The ECO's final stage lists them by name as off the chains, the scan shift run prints that list, and any other scan flop off a chain stops the stage.
+Each spare register is clocked by a core_clk leaf, so that a change that uses it touches no clock net, and it is constrained and timed like any other register. Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins: a buffer drives the leaf, it lies behind no clock gate and it drives none. A register on a gated leaf would miss writes while its gate is closed, and one on a gate's tap net would clock about 1.2 ns early against the gated registers, a hold fault for any short path into them. A leaf that clocks a local port register is left out too. Those are the registers, latches and memories that a local port input reaches through logic alone, and those that reach a local port output through logic alone (152 in release 1.3's layout, on 24 leaves). Their clock arrival sets the local port's timing against its budgets and in the hand-off timing view, and a spare register's clock stub would delay it: an earlier run of this ECO, before the rule, put two spare registers on such leaves and moved the view's latest local output by 0.114 ns at ss. Of the remaining 323 leaves in release 1.3's layout, the 11 whose released wiring comes within 10 um of a transmit structure are left out, because the ECO routes a changed leaf again from scratch. A register takes the nearest remaining leaf, by its driver, to which one of the two L-shaped paths stays 10 um clear of every transmit cell and wire, and only a leaf whose driver lies within 300 um, so that no spare register hangs on a long stub. Each stub also slows the leaf's clock edges, and sign-off holds every clock pin to 0.150 ns of slew at tt. A leaf therefore takes registers only while its worst clock pin slew at tt in release 1.3's layout, on the router's extraction, plus 0.15 ps for each um of driver-to-register distance of the registers that it takes stays within 0.140 ns. The rate is the largest seen on a plan without this rule, where stubs of up to 316 um added up to 45 ps (0.143 ps per um) and one leaf reached 0.155 ns in sign-off, which reads about 3 ps more than the router's extraction; the other 7 ps cover the spread of the rate, whose largest excess on the final plan was 4 ps (run record Release 1.4). The spare registers stay off the scan chains until a change uses one. The ECO's final stage lists them by name as off the chains, the scan shift run prints that list, and any other scan flop off a chain stops the stage.
 
 Places
 ~~~~~~

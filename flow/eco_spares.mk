@@ -12,7 +12,7 @@ SPARES_LEF = --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_L
 
 .PHONY: spares-start spares-leaves spares-plan spares-layout spares-timing spares-compare spares-layout-present spares-gds \
 	spares-views spares-reports spares-handoff spares-handoff-readback spares-scan-sim spares-layout-picture \
-	spares-plan-picture spares-chain-fault spares-reports-fault
+	spares-plan-picture spares-chain-fault spares-reports-fault spares-leaf-slew-fault
 
 spares-start: eco-layout
 	@mkdir -p $(SPARES_BUILD)
@@ -29,7 +29,11 @@ spares-leaves: spares-start
 # Group places: 48 groups, each cell of the released layout within about 200 um of one, on free sites of three
 # rows within 60 um, clear of the transmit structures by the transmit compare's 10 um, of the memories by
 # their 5 um halo and of the receive capture columns by 10 um, each register with the nearest of 40 leaves
-# whose driver lies within 300 um and that it reaches clear of the transmit structures.
+# whose driver lies within 300 um and that it reaches clear of the transmit structures. A leaf takes registers
+# while its worst clock pin slew at tt in the start plus 0.15 ps for each um of driver-to-register distance of
+# its spare registers stays within 0.140 ns: sign-off holds clock pin slew to 0.150 ns at tt, and on an earlier
+# plan without this rule stubs of up to 316 um added up to 45 ps (0.143 ps per um) on the router's extraction,
+# where sign-off's read 2.7 ps more.
 spares-plan: spares-leaves
 	@$(SPARES_STAGE) spares_plan --out $(SPARES_BUILD)/spares_plan.tcl $(SPARES_BUILD)/spares_transmit_near.txt \
 		$(SPARES_BUILD)/reports/spares_plan.txt \
@@ -38,6 +42,7 @@ spares-plan: spares-leaves
 		--groups 48 --bin 200 240 --reach 200 --window 60 --rounds 30 --choices 40 \
 		--transmit-distance 10 --macro-halo 5 --capture-margin 10 \
 		--leaves $(SPARES_BUILD)/spares_leaves.txt --leaf-choices 40 --leaf-reach 300 \
+		--leaf-slew-limit 0.140 --leaf-slew-rate 0.00015 \
 		--plan $(SPARES_BUILD)/spares_plan.tcl --near $(SPARES_BUILD)/spares_transmit_near.txt \
 		--report $(SPARES_BUILD)/reports/spares_plan.txt'
 	@head -4 $(SPARES_BUILD)/reports/spares_plan.txt
@@ -86,6 +91,23 @@ spares-timing: spares-layout
 	@cat $(SPARES_BUILD)/reports/final_timing_*.txt
 	@python3 flow/eco/window_compare.py --build $(SPARES_BUILD) --start start --eco final --corners $(WINDOW_CORNERS) \
 		--out $(SPARES_BUILD)/reports/window_compare.txt | tail -1
+	@$(SPARES_STAGE) final_leaf_slew --out $(SPARES_BUILD)/reports/spares_leaf_slew.txt \
+		--in flow/eco/spares_leaf_slew.tcl $(SPARES_INPUTS) $(CONSTRAINTS) $(SPARES_BUILD)/final.odb \
+		$(SPARES_BUILD)/final_tt.spef $(SPARES_BUILD)/spares_leaves.txt $(SPARES_BUILD)/spares_plan.tcl \
+		-- env LEAF_SLEW_LIMIT=$(LEAF_SLEW_LIMIT) LEAF_SLEW_RATE=0.00015 \
+		LEAF_SLEW_REPORT=$(SPARES_BUILD)/reports/spares_leaf_slew.txt $(spares_layout_run) flow/eco/spares_leaf_slew.tcl
+	@tail -1 $(SPARES_BUILD)/reports/spares_leaf_slew.txt
+
+# The leaves' slew is held to sign-off's 0.150 ns less the 0.003 ns that its extraction reads above the
+# router's. The stage must fail with a limit below the leaves' slew.
+LEAF_SLEW_LIMIT := 0.147
+spares-leaf-slew-fault: spares-timing
+	! env LEAF_SLEW_LIMIT=0.100 LEAF_SLEW_RATE=0.00015 LEAF_SLEW_REPORT=$(SPARES_BUILD)/leaf_slew_fault.txt \
+		FLOW_BUILD=$(SPARES_BUILD) \
+		ECO_SETTINGS_EXTRA=$(SPARES_SETTINGS) $(layout_run) flow/eco/spares_leaf_slew.tcl \
+		> $(SPARES_BUILD)/leaf_slew_fault.log 2>&1
+	grep '^FAIL leaf slew: ' $(SPARES_BUILD)/leaf_slew_fault.log | head -3
+	grep '^FAIL spare leaf slew: ' $(SPARES_BUILD)/leaf_slew_fault.log
 
 # transmit structures of the spares layout against release 1.3's
 spares-compare: spares-layout

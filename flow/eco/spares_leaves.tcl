@@ -1,6 +1,16 @@
 source flow/eco/eco_load.tcl
-read_corner_stage $::env(ECO_START) 1 [dict get $mode_sdc func] ss
+# The typical corner alone, on the router's extraction with the cuts' resistance, as the ECO's timing
+# stages take it: sign-off holds clock-pin slew to its limit at the typical corner, and each leaf's slew in the
+# start sets how much clock stub it can take.
+read_corner_stage $::env(ECO_START) 1 [dict get $mode_sdc func] tt
 set_thread_count $thread_count
+foreach {name resistance} $eco_via_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+}
+extract_parasitics -ext_model_file [dict get $corner_rules tt]
+write_spef $build_dir/spares_leaves_tt.spef.tmp
+read_spef $build_dir/spares_leaves_tt.spef.tmp
+file delete $build_dir/spares_leaves_tt.spef.tmp
 
 # clock leaves for the spare registers
 # A leaf qualifies when a buffer drives it, it lies behind no clock gate, drives no gate and clocks registers
@@ -117,17 +127,24 @@ foreach net [[block] getNets] {
     } elseif {$port_loads > 0} {
         dict incr left_out port
     } else {
-        lappend leaves [list [$net getName] {*}[inst_center [$driver getInst]]]
+        set slew 0.0
+        foreach iterm [net_loads $net] {
+            set pin [sta_pin $iterm]
+            if {[llength [get_property $pin clocks]] > 0} {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        lappend leaves [list [$net getName] {*}[inst_center [$driver getInst]] $slew]
     }
 }
 if {[llength $leaves] == 0} {
     error "no core_clk leaf qualifies"
 }
 set file [open $build_dir/spares_leaves.txt.tmp w]
-puts $file "# ungated core_clk leaves, net and driver place (um); left out [dict get $left_out gated] behind a gate,\
+puts $file "# ungated core_clk leaves, net, driver place (um) and worst clock pin slew at tt (ns); left out [dict get $left_out gated] behind a gate,\
     [dict get $left_out gate_driver] driving a gate and [dict get $left_out port] clocking local port registers"
 foreach leaf $leaves {
-    puts $file [format "%s %.3f %.3f" {*}$leaf]
+    puts $file [format "%s %.3f %.3f %.4f" {*}$leaf]
 }
 close $file
 file rename -force $build_dir/spares_leaves.txt.tmp $build_dir/spares_leaves.txt

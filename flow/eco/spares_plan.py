@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--leaves", required=True)
     parser.add_argument("--leaf-choices", type=int, required=True)
     parser.add_argument("--leaf-reach", type=float, required=True)
+    parser.add_argument("--leaf-slew-limit", type=float, required=True)
+    parser.add_argument("--leaf-slew-rate", type=float, required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--near", required=True)
     parser.add_argument("--report", required=True)
@@ -328,25 +330,36 @@ def main():
     # L-shaped paths stays clear of the transmit structures by the compare's reach, since its new wire is
     # routed clear of them. A place whose register finds none among the nearest leaves, or none within the
     # leaf reach, is passed over, so that no spare register hangs on a long clock stub.
+    # Each stub also slows the leaf's clock edges. A leaf takes registers only while its worst clock pin
+    # slew at tt in the start, plus the slew rate times the driver-to-register distance of each register
+    # that it takes, stays within the slew limit.
     leaves = []
+    leaf_slew = {}
     with open(arguments.leaves) as text:
         for line in text:
             if line.startswith("#") or not line.strip():
                 continue
-            name, x, y = line.split()
+            name, x, y, slew = line.split()
+            leaf_slew[name] = float(slew)
             if name not in near:
                 leaves.append((name, dbu(float(x)), dbu(float(y))))
     if not leaves:
         sys.exit(f"spares plan: no clock leaf in {arguments.leaves} clear of the transmit structures")
+    slew_limit = arguments.leaf_slew_limit
+    slew_rate = arguments.leaf_slew_rate / units
 
     def clear(left, bottom, right, top):
         return transmit.nearest((int(left), int(bottom), int(right), int(top), "path"), reach) is None
 
-    def leaf_for(x, y):
+    def leaf_for(x, y, stubs=None):
+        stubs = stubs or {}
         ranked = sorted(leaves, key=lambda leaf: abs(leaf[1] - x) + abs(leaf[2] - y))
         for name, leaf_x, leaf_y in ranked[:arguments.leaf_choices]:
             if abs(leaf_x - x) + abs(leaf_y - y) > dbu(arguments.leaf_reach):
                 break
+            length = abs(leaf_x - x) + abs(leaf_y - y) + stubs.get(name, 0)
+            if leaf_slew[name] + slew_rate * length > slew_limit:
+                continue
             left, right = min(x, leaf_x), max(x, leaf_x)
             bottom, top = min(y, leaf_y), max(y, leaf_y)
             if (clear(left, y, right, y) and clear(leaf_x, bottom, leaf_x, top)) or \
@@ -497,6 +510,7 @@ def main():
         weight[owner] += tiles[key]
     groups = []
     passed_over = 0
+    stubs = {}
     for index in sorted(range(len(best_centres)), key=lambda c: (-weight[c], best_centres[c])):
         target = best_centres[index]
         cells = None
@@ -506,8 +520,9 @@ def main():
             if not cells:
                 continue
             role, master, row, x, width, pad = cells[0]
-            leaf = leaf_for(x + width / 2, grid.rows[row][1] + grid.height / 2)
+            leaf = leaf_for(x + width / 2, grid.rows[row][1] + grid.height / 2, stubs)
             if leaf:
+                stubs[leaf[0]] = stubs.get(leaf[0], 0) + dbu(leaf[1])
                 break
             passed_over += 1
             cells = None
@@ -565,6 +580,11 @@ def main():
         report.write(f"clock nets within {arguments.transmit_distance:g} um of a transmit structure {len(near)}, "
                      f"qualifying leaves clear of them {len(leaves)}, free places {len(anchors)}, "
                      f"free places without a leaf {unreached}, taken places whose register lost its leaf {passed_over}\n")
+        estimated = {name: leaf_slew[name] + slew_rate * length for name, length in stubs.items()}
+        worst = max(sorted(estimated), key=lambda name: estimated[name])
+        report.write(f"leaves taken {len(stubs)}, worst clock pin slew at tt estimated with the stubs "
+                     f"{estimated[worst]:.4f} ns on {worst} ({leaf_slew[worst]:.4f} ns in the start, limit "
+                     f"{slew_limit:.4f} ns at {arguments.leaf_slew_rate:g} ns per um)\n")
         for number, group in enumerate(groups):
             x, y = group["center"]
             shift = math.hypot(x - group["target"][0], y - group["target"][1])
