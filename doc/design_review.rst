@@ -426,8 +426,8 @@ Release 1.4 adds spare cells to release 1.3's layout as one more ECO, so that a 
    * - S2
      - The nearest core_clk leaf may be a gated leaf or a clock gate's tap net. About 7,000 of the core's registers are behind gates, most of them in the middle column, where most groups go. Release 1.3's change mapped onto a spare register on a gated leaf of ``local_port`` loses the write while the gate is closed. On a tap net the spare register is clocked at about 2.0 ns against about 3.2 ns for the gated registers, which misses hold by 0.4 to 0.8 ns on a short path into them.
      - serious
-     - Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins. The ECO's report lists the leaf of every spare register.
-     - spare check (48 registers on 39 ungated leaves, each traced to the core clock root through no gate), clock tree measurement on the spares layout (core_clk skew 0.529 ns at ss)
+     - Only ungated leaves qualify, with the exclusion that the clock tree script applies to the memories' clock pins. The ECO's report lists the leaf of every spare register. After the first release run (commit c428000, run record Release 1.4), leaves that clock local port registers are left out too, and a leaf takes spare registers only within a clock slew budget at tt.
+     - spare check (48 registers on 46 ungated leaves, each traced to the core clock root through no gate and clocking no local port register), leaf slew stage (worst 0.1438 ns at tt), sign-off clocks check, clock tree measurement on the spares layout (core_clk skew 0.529 ns at ss)
    * - S3
      - A group has 24 inputs tied low and 1 tied high, and two conb_1 cells with at most 12 inputs each tie only 24.
      - minor
@@ -442,7 +442,7 @@ Release 1.4 adds spare cells to release 1.3's layout as one more ECO, so that a 
      - A circle of 150 um covers at most a square of 212 um, so 48 groups over the 2.98 mm² outside the macros cannot bring every logic cell within 150 um of a group. The best spread gives about 176 um, and the middle of the vertical channels about 200 um.
      - minor
      - The plan states a reach of 200 um, or the distance to the nearest free place where none lies nearer.
-     - spare check: 1,319 of 45,857 logic cells beyond 200 um, at most 442.8 um, where no free place clear of released met1 or of the transmit runs lies nearer (listed miss)
+     - spare check: 1,756 of 45,857 logic cells beyond 200 um, at most 470.7 um, where no free place clear of released met1 or of the transmit runs, with a leaf in reach and slew to spare, lies nearer (listed miss)
    * - S6
      - The goal held cells added to exactly 672, which leaves no room for the antenna diodes that routing may add on the 48 rewired clock leaves.
      - minor

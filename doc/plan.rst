@@ -933,7 +933,7 @@ Places
 
 A group goes only on sites that hold fill in release 1.3's layout and lie under no met1 wire of another net, outside the link regions (which are taken to reach the die's side edge, over the strip where the link pins' capture flops and output cells stand), off the memories and their 5 um halo, 10 um clear of every transmit cell and wire (the transmit compare's reach) and 10 um clear of the receive capture columns. Those rules leave no place in most of the middle channel between the memory rows, where the released met1 wiring covers nearly all free sites, nor in the south band along the forwarded clock runs, from which no qualifying leaf can be reached clear of the runs.
 
-The groups are spread so that every logic cell has a group within 200 um, or where no free place lies within 200 um of a cell, a group as near as the nearest free place. The logic cells are gathered on a 10 um grid. The first group takes the free place nearest the centre of the placed cell area, and each next one the free place nearest the cell least served. Thirty rounds then move each group, among the 40 free places nearest the middle of its cells' extent, to the one that serves them best. Any group left after that would go by placed cell area over bins of about 200 by 240 um, but the reach takes all 48. Groups choose their places in the order of the cell area that they serve, so the densest parts choose first. In release 1.4's run, 1,157 of the 44,231 logic cells outside the link corners had no free place within 200 um, and the spare check found 1,319 of all 45,857 logic cells more than 200 um from a group centre, at most 442.8 um, against the plan's 200 um. The groups stand 17 in the west column, 16 in the middle and 15 in the east, and 11 each in the south band and the middle channel.
+The groups are spread so that every logic cell has a group within 200 um, or where no free place lies within 200 um of a cell, a group as near as the nearest free place. The logic cells are gathered on a 10 um grid. The first group takes the free place nearest the centre of the placed cell area, and each next one the free place nearest the cell least served. Thirty rounds then move each group, among the 40 free places nearest the middle of its cells' extent, to the one that serves them best. Any group left after that would go by placed cell area over bins of about 200 by 240 um, but the reach takes all 48. Groups choose their places in the order of the cell area that they serve, so the densest parts choose first. In release 1.4's run, 1,388 of the 44,231 logic cells outside the link corners had no free place within 200 um from which a register reaches a leaf within its slew budget, and the spare check found 1,756 of all 45,857 logic cells more than 200 um from a group centre, at most 470.7 um, against the plan's 200 um. The groups stand 14 in the west column, 20 in the middle and 14 in the east, 10 in the south band and 11 in the middle channel.
 
 .. image:: spares.svg
    :width: 100%

@@ -150,8 +150,17 @@ Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% der
      - 
      - 0
      - 0.518
-   * - Release 1.4, spare cells on release 1.3's layout (record Release 1.4)
+   * - Release 1.4's first run, spare registers on two local port leaves, not handed off (record Release 1.4)
      - c428000
+     - ECO to GDS, full sign-off of the three configurations with --record and --release
+     - +0.020 (transmit pins)
+     - 0
+     - +0.024 (transmit pins)
+     - 
+     - 0
+     - 0.523
+   * - Release 1.4, spare cells on release 1.3's layout (record Release 1.4)
+     - 3db349a
      - ECO to GDS, full sign-off of the three configurations with --record and --release
      - +0.020 (transmit pins)
      - 0

@@ -42,8 +42,8 @@ frombork_htt_spares,hold_slack_ns,0.024336
 frombork_htt_spares,max_delays_ns,15
 frombork_htt_spares,multicycles,0
 frombork_htt_spares,period_ns,10
-frombork_htt_spares,power_mw,170.228
+frombork_htt_spares,power_mw,170.284
 frombork_htt_spares,setup_slack_ns,0.02036
 frombork_htt_spares,synth_cells,40047
 frombork_htt_spares,timed_endpoints,56401
-frombork_htt_spares,wire_length_um,2.90866e+06
+frombork_htt_spares,wire_length_um,2.90962e+06
