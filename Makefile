@@ -20,6 +20,7 @@ include tools/equiv.mk
 include flow/eco_crc_force.mk
 include flow/eco_spares.mk
 include flow/eco_spares_check.mk
+include flow/eco_crc_flood.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
 	model bench netlist ci ci-function ci-eco-function ci-spares-design layout-picture clean-flow
