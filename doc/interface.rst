@@ -202,7 +202,7 @@ Each transmitter has four states.
 
 The receiver of a side sees the partner's SYNC once it has received 16 consecutive SYNC bytes. It then waits for the first byte with CTL 0 and CAD 8'hFF. That byte is byte 0 of the ALIGN dword, and the dword boundary follows from its position. Any other byte (neither SYNC nor ALIGN) in between starts the search for SYNC again, so that a partner that is still up and sends NOPs without credits is not taken for one in SYNC. The receiver is up from the first dword after ALIGN.
 
-A side's link is up when its transmitter and its receiver are both in UP. A side's link goes down when any of these happens: its receiver's reset, tx_rst_n or core_rst_n is asserted, its receiver detects a protocol error, its receiver sees a DOWN dword or a dword with CTL 0 where a control dword is due (the partner has gone down), or its transmitter has been in UP for 255 cycles while its receiver was not. When the link goes down, the receiver returns to waiting for SYNC and the transmitter returns to DOWN, so that both partners train again. The DOWN dword has unequal CTL bits, so a receiver inside a data packet takes the first one as the end of the link and aborts the packet instead of storing it as data. The time-out ends the case of two partners of which one entered UP while the other restarted its training.
+A side's link is up when its transmitter and its receiver are both in UP. A side's link goes down when any of these happens: its receiver's reset, tx_rst_n or core_rst_n is asserted, its receiver detects a protocol error, its receiver finds a CRC error while the side's CrcFlood bit is set (from release 1.5), its receiver sees a DOWN dword or a dword with CTL 0 where a control dword is due (the partner has gone down), or its transmitter has been in UP for 255 cycles while its receiver was not. When the link goes down, the receiver returns to waiting for SYNC and the transmitter returns to DOWN, so that both partners train again. The DOWN dword has unequal CTL bits, so a receiver inside a data packet takes the first one as the end of the link and aborts the packet instead of storing it as data. The time-out ends the case of two partners of which one entered UP while the other restarted its training.
 
 The windows of the periodic CRC and the credit state (below) start again at each link up.
 
@@ -472,7 +472,7 @@ The entry, its data slot and the read port are then freed and the credits releas
 Receive errors
 ~~~~~~~~~~~~~~
 
-A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up.
+A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up, unless the side's CrcFlood bit is set (see CRC flood).
 
 CRC force
 ~~~~~~~~~
@@ -489,6 +489,22 @@ The bit acts through the same pending stomp as a receive error (see Receive erro
 At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one chosen after it, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
 
 W can be dated at the pins against the local port. A write whose dwords have all arrived while the packet to the hub ahead of it in its side's stream waits for loc_out_ready, in an otherwise idle tunnel, is performed a fixed number of cycles after the last beat of that packet is accepted, whatever value it writes.
+
+CRC flood
+~~~~~~~~~
+
+From release 1.5 (revision 1), the CrcFlood bit of a side's link register (bit 1 of 8'h44 for side A, of 8'h48 for side B) makes a CRC error fatal to the side's link. While the bit is 1, a CRC error that the side's receiver finds also takes the side's link down, as a protocol error does: a partly received packet is aborted, LinkFail is set, and both partners train again. CrcErr, the CRC error counter and the stomp of the far side's next CRC dword act as without the bit. While the bit is 0 nothing changes. The bit is cleared by core_rst_n alone, not by a link going down, tx_rst_n or a receiver reset. On revision 0 parts bit 1 reads 0 and ignores writes, so software reads the Revision ID before it sets the bit.
+
+Take R as the core cycle in which the receiver records a CRC error, which is the cycle after the one in which it takes the CRC dword. CrcErr and the counter read the error from cycle R + 1, with or without the bit. Take W as the core cycle in which config_regs performs a write to the register.
+
+- The bit as it stands in cycle R decides. A write performed in cycle W applies to errors recorded in cycle W + 1 or later, and an error recorded in cycle W or earlier is judged by the old value.
+- With the bit set, the link goes down in cycle R. No dword after the CRC dword is taken: a dword that the receiver would take in cycle R or later is dropped, and the packet in progress is aborted as at any link down. The dwords before the CRC dword, among them the first 16 of the next window, stay taken.
+- InitComplete reads 0 from cycle R + 1, and LinkFail reads 1 from cycle R + 2.
+- A write that leaves the bit as it is changes nothing.
+
+At the pins this means that a CRC error in a CRC dword that arrives at the receive pins after the TDONE of a non-posted write has left the transmit pins is judged by the written value. For a CRC dword that arrives earlier, either value may apply.
+
+A partner that stomps every CRC dword, because its CrcForce bit is set or because it stomps after its own receive errors, makes the receiver find an error at every window. With CrcFlood set, the link then goes down at the first CRC dword after every link up (the CRC of window 0, after the 16th dword of window 1) and trains again, for as long as the partner stomps.
 
 Local port
 ----------
@@ -541,7 +557,12 @@ The tunnel's own function (device BaseUnitID, function 0) answers type-0 configu
      - [31:8]
      - RO
      - 24'h068000
-     - class code (other bridge), revision 0
+     - class code (other bridge)
+   * - 8'h08
+     - [7:0]
+     - RO
+     - 8'h01
+     - Revision ID, 1 from release 1.5 (0 in earlier releases)
    * - 8'h34
      - [7:0]
      - RO
@@ -567,6 +588,11 @@ The tunnel's own function (device BaseUnitID, function 0) answers type-0 configu
      - RW
      - 0
      - UpstreamB, 1 makes side B the upstream side
+   * - 8'h44
+     - [1]
+     - RW
+     - 0
+     - CrcFlood A, from release 1.5: 1 takes side A's link down at a CRC error (see CRC flood)
    * - 8'h44
      - [3]
      - RW
