@@ -3,6 +3,8 @@ Runs
 
 Each row is a run that decided something. Slacks are at ss_100C_1v60 with 5% derates and the specification's uncertainties; hold is the worst of ss and ff. Areas are the placed cells without fill, taps or macros.
 
+The releases, with their commits and what each changed, are listed in `Releases <releases.rst>`_.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,0 +1,170 @@
+Make targets
+============
+
+The Makefile builds release 1.2's layout from the checkout, the CRC force ECO on its final database and the spares ECO on that, and checks, measures and hands off each layout. Every target reads committed files and the installed tools alone and writes under ``build/``, which may be a link to a cache folder. The design tools, and the steps that each of them runs, are listed in Tools.
+
+Checks of a landing
+-------------------
+
+``make ci`` is the test command, which CI runs through ``.ci/run``. It runs the steps below in this order, goes on after a failed step, and ends with a line of passed and failed steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - step
+     - what it runs
+   * - ``signoff-verdict-fault``
+     - the test of ``make signoff``'s reading of verdict lines, on made-up verdicts
+   * - ``ci-function``
+     - the sign-off command's lock, design, bench, coverage and mutant checks on the released sources
+   * - ``ci-eco-function``
+     - the same checks on the CRC force ECO's patched copy
+   * - ``ci-spares-design``
+     - the lock and design checks of the spares configuration, which shares the CRC force ECO's design and bench
+   * - ``ci-flow``
+     - the flow through placement (``make place``), the floorplan and scan check, its failure on a copy of the placed design with one memory turned upside down, and the early constraint check of the sign-off command on the placed design
+   * - ``equiv``
+     - the equivalence proof of the placed netlist against the RTL
+
+Sign-off
+--------
+
+``make signoff`` rebuilds everything from the checkout: release 1.2's layout with the ECO rounds that correct the transmit window, the CRC force ECO on it and the spares ECO on that. It runs the sign-off command on all three configurations, the three equivalence proofs, release 1.2's simulator runs, and the project's own checks and the hand-off read-back on the CRC force and spares layouts. ``SIGNOFF_ARGS`` passes options to the sign-off command, for example ``--record``.
+
+The sign-off command exits 0 on an OPEN verdict, so ``make signoff`` fails unless each configuration's run prints its SIGNOFF PASS line. The run's output stays in ``build/signoff_verdict_LEVEL.log``. ``make signoff-verdict-fault``, a CI step, shows that test failing on made-up OPEN and FAIL lines, on output without a verdict and on another level's PASS.
+
+Release 1.2's layout
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it does
+   * - ``place``
+     - the flow from synthesis through detailed placement, with the timing and congestion reports
+   * - ``gds``
+     - the final layout with the standard cells and the SRAMs merged in
+   * - ``views``
+     - the hand-off views
+   * - ``handoff``
+     - release 1.2's hand-off set in ``build/handoff``, failing afterwards when a lane misses its budget
+   * - ``handoff-readback``
+     - each view of the set read back by the kind of tool that takes it in
+   * - ``reports``
+     - per-lane skew, clock trees, utilization and clock slew
+   * - ``scan-sim``
+     - the scan shift bench through every chain
+   * - ``bench-sim``
+     - every bench run, a four-state run from X and a run from a random start, in the simulator
+   * - ``equiv-final``
+     - the equivalence proof of the final netlist against the RTL
+   * - ``model``
+     - the protocol models, outside CI
+
+CRC force ECO
+-------------
+
+The ECO runs from release 1.2's final layout on a copy of the sources with the patch in ``eco/crc_force`` applied (Block plan, CRC force ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it does
+   * - ``eco-layout``
+     - the ECO from release 1.2's final layout
+   * - ``eco-timing``
+     - the flow's timing of the start and the ECO layout at ss, tt and ff in both modes, with the window compare
+   * - ``eco-compare``
+     - the compare of the transmit structures between the start and the ECO layout
+   * - ``eco-equiv``
+     - the equivalence proof of the ECO's final netlist against the patched RTL
+   * - ``eco-bench-sim``
+     - the simulator runs of the patched copy
+   * - ``eco-mutants``
+     - changes of the new logic, each run through the CRC force runs of the patched copy
+   * - ``eco-scan-sim``
+     - scan shift through every chain of the ECO netlist, by its own chain list
+   * - ``eco-reports``
+     - the measurements of ``reports`` on the ECO layout
+   * - ``eco-handoff``
+     - release 1.3's hand-off set in ``build/eco/handoff``
+   * - ``eco-handoff-readback``
+     - the read-back of release 1.3's set
+
+Spares ECO
+----------
+
+The ECO runs from release 1.3's final layout, the CRC force ECO's, in the stages of ``flow/eco`` driven by ``flow/eco_spares.mk`` (Block plan, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it does
+   * - ``spares-layout``
+     - the ECO from release 1.3's final layout
+   * - ``spares-timing``
+     - the window, leaf slew and slack stages on the spares layout
+   * - ``spares-compare``
+     - the compare of the transmit structures against release 1.3's
+   * - ``spares-check``
+     - holds every group to the plan (ties, open outputs, qualifying leaves, and places clear of the link regions, the memories, the transmit structures, the capture columns and released met1) and writes the spare list, which joins the hand-off set
+   * - ``spares-equiv``
+     - the equivalence proof of the spares netlist against the CRC force ECO's patched RTL
+   * - ``spares-gate-sim``
+     - the four-state run and the CRC force runs on the spares netlist at the gate level
+   * - ``spares-scan-sim``
+     - scan shift through every chain of the spares netlist, by its own chain list
+   * - ``spares-reports``
+     - the measurements of ``reports`` on the spares layout
+   * - ``spares-handoff``
+     - release 1.4's hand-off set in ``build/eco/spares_handoff``, with the spare list
+   * - ``spares-handoff-readback``
+     - the read-back of release 1.4's set
+
+CRC flood ECO
+-------------
+
+The CRC flood change of release 1.5 has, so far, the patched copy of the sources (``flood-patch``, the CRC force patch and then the one in ``eco/crc_flood``) and its synthesis (``flood-synth``), whose netlist is the reference of the equivalence proof and is not used in the layout.
+
+Fault targets
+-------------
+
+Each of the project's checks is seen to fail on a damaged input by a target of its own. A fault target passes when every damaged input fails as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - damaged inputs
+   * - ``check-floorplan-fault``
+     - the placed design with one memory turned upside down
+   * - ``reports-fault``, ``eco-reports-fault``, ``spares-reports-fault``
+     - a damaged layout or a tighter constraint for each measurement, on each layout
+   * - ``handoff-readback-fault``
+     - an abstract with one pin on another layer, one with a pin moved inside the block, parasitics without one loaded net, timing views whose clock to output does not fall from ss to ff, an ss view whose arcs from tx_clk to side A's lanes are 0.05 ns faster, and the ss view without derates
+   * - ``scan-sim-fault``
+     - a netlist with scan_in[0] and scan_in[1] swapped and chain 11 one flop short
+   * - ``equiv-final-fault``, ``eco-equiv-fault``
+     - a netlist with one gate swapped
+   * - ``eco-compare-fault``
+     - one segment of side A's forwarded clock run moved by a met3 track, one pin inverter of another size, one output cell moved by a site, one more pin on a select net, and one wiring line that cannot be read
+   * - ``eco-window-fault``
+     - an ECO window whose side A lanes rise 0.0051 ns later at ss than the start's
+   * - ``eco-edit-fault``
+     - a start layout whose side A write enable decodes only part of its offset
+   * - ``spares-check-fault``
+     - a spare input on a live net, a spare output on a loaded net, a group in link_a_region, a spare register on a gated leaf and one on a leaf of local port registers, a spare cell under released met1, a released cell moved by a site, and a component line that cannot be read
+   * - ``spares-chain-fault``
+     - a spares layout whose spare registers are not named as off the chains
+   * - ``spares-leaf-slew-fault``
+     - a leaf slew limit below the spare leaves' slew
+   * - ``signoff-verdict-fault``
+     - OPEN and FAIL verdict lines, output without a verdict, and another level's PASS

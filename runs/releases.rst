@@ -1,0 +1,55 @@
+Releases
+========
+
+A release is a commit from which a fresh clone, with an empty build folder, was built and signed off by ``make signoff SIGNOFF_ARGS=--record``, and signed off again with ``--release`` on the same build. The run record of each release gives its sign-off lines, its figures and what failed or went unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 25 15
+
+   * - release
+     - commit
+     - change
+     - sign-off
+     - run record
+   * - 1.0
+     - 167f6a5
+     - the frozen RTL, with the transmit complement chains and the ECO rounds that set TXCLK's delay
+     - not signed off: the transmit window missed setup and hold at ss by 2 ps
+     - Release 1.0
+   * - 1.1
+     - 3fce785
+     - layout only: the transmit branches rebuilt without the shared port buffer, the trim pairs and the output buffers
+     - not signed off: the electrical check's buffer or pad at each switching port, on 20 transmit pins
+     - Release 1.1
+   * - 1.2
+     - 4e9b59b
+     - a clkinv_4 at each transmit pin, in the output cell and the layout
+     - signed off
+     - Release 1.2
+   * - 1.3
+     - 39fde1a
+     - the CrcForce bit of each link register, as a functional ECO on release 1.2's layout
+     - signed off, two configurations
+     - Release 1.3
+   * - 1.4
+     - 3db349a
+     - 672 spare cells on release 1.3's layout, for later changes in metal alone
+     - signed off, three configurations
+     - Release 1.4
+
+Release 1.4
+-----------
+
+Release 1.3's layout is the layout that the hub tapes out. Release 1.4 adds 672 spare cells to it, so that a later functional change can be made in metal alone: the cells, the fill and every layer up to li1 stay unchanged, and only met1 to met4 and their vias change. The spares were added as one more ECO on release 1.3's final database. The RTL, the ports, the pins, every released cell and every released wire but those of the 46 clock leaves that the spare registers join are unchanged, and ``make`` still builds releases 1.2 and 1.3 exactly.
+
+The spares are 48 groups of fourteen cells (a sdfrtp_1, two each of nand2_2, nor2_2, inv_2, buf_4 and conb_1, and a mux2_2, an a21oi_2 and an o21ai_2), about 5,800 um² and 1.5% of the placed cells, and they raise the utilization from 46.4% to 46.5%. They serve no function of release 1.4 (Block plan, Spare cells, with the picture of the group places). Every input is tied by the group's own conb_1 cells and every output is open. Each spare register is clocked by an ungated core_clk leaf within 300 um that clocks no local port register and has clock slew to spare for the stub, and stays off the scan chains.
+
+The sign-off configuration is ``frombork_htt_spares`` (``signoff/frombork_htt_spares.toml``). Its frozen start is release 1.3's final layout, of which it keeps the ports, pins, outline, placement, netlist and clock tree, and its goals bound the ECO's size. The ECO (``flow/eco``, driven by ``flow/eco_spares.mk``) adds 672 cells, removes, moves and resizes none, and reroutes 190 nets (144 tie nets and 46 clock leaves) with every other net's wiring held as released. The transmit structures are unchanged, with no new or rerouted wiring within 10 um, and the transmit window's 24 checks equal release 1.3's at ss, tt and ff on the same extraction. The spare check holds every group to the plan and writes the spare list, which joins release 1.4's hand-off set in ``build/eco/spares_handoff``.
+
+A first release run at commit c428000 also ended in SIGNOFF PASS for all three configurations, but two of its spare registers sat on leaves of local port registers and moved the local port's timing view. That layout is not handed off, and release 1.4 was made again from commit 3db349a (run record Release 1.4).
+
+Release 1.3
+-----------
+
+Release 1.3 added the CrcForce bit of each link register as a functional ECO on release 1.2's layout and was signed off for both configurations. Its record lists one surviving change of the new logic, 13 of 14 caught. From commit f6d503c the ECO's bench checks the cycle rule of CrcForce at W, W + 1 and W + 2, and ``make eco-mutants`` at that commit catches 14 of 14.

@@ -4,14 +4,7 @@ Frombork-HTT is the HyperTransport tunnel of an embedded I/O hub on sky130 (sky1
 
 ![layout](doc/layout.png)
 
-**Release 1.4** is commit 3db349a, and the block is **signed off**. It adds 672 spare cells to release 1.3's layout, the layout that the hub tapes out, so that a later functional change can be made in metal alone (cells, fill and every layer up to li1 unchanged, only met1 to met4 and their vias changed). The spares were added as one more ECO on release 1.3's final database: the RTL, the ports, the pins, every released cell and every released wire but those of the 46 clock leaves that the spare registers join are unchanged, and `make` still builds releases 1.2 and 1.3 exactly. A fresh clone of the commit with an empty build folder gave SIGNOFF PASS for all three configurations in one `make signoff SIGNOFF_ARGS=--record`, and again with `--release` on the same build, and every project check passed on the spares layout in the same `make signoff`. Every figure below comes from these runs ([runs/release_1_4.rst](runs/release_1_4.rst)) unless a row says otherwise. An earlier release run at commit c428000 also passed, but two of its spare registers sat on leaves of local port registers and moved the local port's timing view; that layout is not handed off. The picture is of the spares layout, which at this scale looks as release 1.3's.
-
-- 48 groups of fourteen cells (a sdfrtp_1, two each of nand2_2, nor2_2, inv_2, buf_4 and conb_1, and a mux2_2, an a21oi_2 and an o21ai_2), about 5,800 um², 1.5% of the placed cells; utilization 46.4% to 46.5%. They serve no function of release 1.4 ([doc/plan.rst](doc/plan.rst), Spare cells, with the picture of the group places).
-- Every input is tied by the group's own conb_1 cells, outputs are open, and each spare register is clocked by an ungated core_clk leaf within 300 um that clocks no local port register and has clock slew to spare for the stub, and stays off the scan chains. The sign-off configuration is [signoff/frombork_htt_spares.toml](signoff/frombork_htt_spares.toml), with a frozen start (release 1.3's final layout) keeping ports, pins, outline, placement, netlist and clock tree, and goals on the ECO's size.
-- The ECO ([flow/eco](flow/eco), [flow/eco_spares.mk](flow/eco_spares.mk)) adds 672 cells, removes, moves and resizes none, and reroutes 190 nets (144 tie nets, 46 clock leaves) with every other net's wiring held as released. The transmit structures are unchanged with no new or rerouted wiring within 10 um, and the transmit window's 24 checks equal release 1.3's at ss, tt and ff on the same extraction.
-- `make spares-check` holds every group to the plan (ties, open outputs, qualifying leaves, places clear of the link regions, memories, transmit structures, capture columns and released met1) and writes the spare list, which joins the hand-off set in `build/eco/spares_handoff`.
-
-Release 1.3 (commit 39fde1a, [runs/release_1_3.rst](runs/release_1_3.rst)) added the CrcForce bit as a functional ECO on release 1.2's layout and was signed off; release 1.2 (commit 4e9b59b) put a clkinv_4 at each transmit pin. Earlier releases are in [runs/index.rst](runs/index.rst).
+**Release 1.4** is commit 3db349a, and the block is **signed off**. It adds 672 spare cells to release 1.3's layout, which is the layout that the hub tapes out, so that a later functional change can be made in metal alone. A fresh clone of the commit with an empty build folder gave SIGNOFF PASS for all three configurations (release 1.2's layout, the CRC force layout and the spares layout) in one `make signoff SIGNOFF_ARGS=--record`, and again with `--release` on the same build, and every project check passed on the spares layout in the same `make signoff`. Every figure below comes from these runs ([runs/release_1_4.rst](runs/release_1_4.rst)) unless a row says otherwise. The picture is of the spares layout, which at this scale looks as release 1.3's. The earlier releases, and release 1.4's first run at commit c428000, which is not handed off, are listed in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
@@ -47,20 +40,27 @@ Release 1.3 (commit 39fde1a, [runs/release_1_3.rst](runs/release_1_3.rst)) added
 | spare groups | 48, each cell within about 200 um of one (Block plan) | 48, ties and leaves as planned; largest distance 470.7 um, 1,756 of 45,857 logic cells beyond 200 um | `make spares-check` | open: no free place clear of released met1, with a leaf in reach and slew to spare, within 200 um of those cells |
 | timing view no more optimistic than the netlist | 0.010 ns at every port group and corner | met | `make spares-handoff-readback` | closed |
 
-Setup and hold at one TXCLK launch edge share about 0.4 - 0.1 (Ld + Lc) ns at ss with 5% derate on the two branches, less the spread of the lanes' transitions. The flow's own timing, with the vias' resistance now set, keeps at least 0.035 ns on each check at ss, and sign-off 0.020 ns. The difference, up to 0.022 ns, is the capacitance that sign-off's extraction adds to side A's tx_clk90 run for the met1 wiring under it, which the router's extraction counts differently; the 0.03 ns margin of the Block plan covers it. It remains the weakest point of the block.
+## Open
 
-Open and weak: the spare groups leave 1,756 of 45,857 logic cells (3.8%) more than 200 um from a group, up to 470.7 um, against the Block plan's "about 200 um". Those cells lie where no free site is clear of released met1 wiring (most of the middle channel between the memory rows), beside the link corners, or where no ungated leaf within 300 um is reached clear of the forwarded clock runs with clock slew to spare for the stub; the plan's section Spare cells gives the rules, and the spares are placed as planned all the same. The leaf rules of release 1.4 (no leaf of a local port register, a slew budget at tt) cost reach against the first run at commit c428000 (1,319 cells beyond 200 um) and lengthen the median clock stub from 71 to 187.5 um. The slew budget is an estimate from driver distance, which the measured slew exceeded by up to 0.0040 ns. The mutant list of the CRC force logic catches 14 of 14, with a bench check of the cycle rule at W, W + 1 and W + 2. A wrong gate ends the equivalence proofs with "no answer" after about 8 minutes rather than a trace. The sign-off command does not check metal density, and the SRAMs are black boxes to its checks.
+- The spare groups leave 1,756 of 45,857 logic cells (3.8%) more than 200 um from a group, up to 470.7 um, against the Block plan's "about 200 um". Those cells lie where no free site is clear of released met1 wiring (most of the middle channel between the memory rows), beside the link corners, or where no ungated leaf within 300 um is reached clear of the forwarded clock runs with clock slew to spare for the stub. The spares are placed as planned all the same ([runs/release_1_4.rst](runs/release_1_4.rst) gives what the leaf rules cost).
+- The transmit window remains the weakest point of the block. Sign-off keeps at least 0.020 ns on each check at ss, and the flow's own timing at least 0.035 ns. The difference, up to 0.022 ns, is capacitance that sign-off's extraction adds to side A's tx_clk90 run for the met1 wiring under it, and the 0.03 ns margin of the Block plan covers it.
+- A wrong gate ends the equivalence proofs with "no answer" after about 8 minutes rather than a trace.
+- The sign-off command does not check metal density, and the SRAMs are black boxes to its checks.
+- Release 1.5 adds CrcFlood (bit 1 of 8'h44 and 8'h48) and Revision ID 8'h01 in metal alone, with release 1.4's spare cells (Interface specification, CRC flood). Its RTL patch and sign-off configuration are committed, and its layout is not yet built.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | [doc/interface.rst](doc/interface.rst) | Interface specification: ports, link layer, claiming, ordering, local port, registers, resets |
-| [doc/plan.rst](doc/plan.rst) | Block plan: clocks and modes, latency, budgets, floorplan, power grid, test |
+| [doc/plan.rst](doc/plan.rst) | Block plan: clocks and modes, latency, budgets, floorplan, power grid, test, ECOs |
 | [doc/units.rst](doc/units.rst) | Units and the signals between them |
+| [doc/protocol_models.rst](doc/protocol_models.rst) | Protocol models of the link's credit and ordering rules |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and covering runs |
 | [doc/integration.rst](doc/integration.rst) | Integration notes for the hub |
+| [doc/make_targets.rst](doc/make_targets.rst) | Make targets of the flow, the ECOs, the checks and the hand-off |
 | [runs/index.rst](runs/index.rst) | Table of runs and a record of each run that decided something |
+| [runs/releases.rst](runs/releases.rst) | Releases, their commits and what each changed |
 | [tools/README.rst](tools/README.rst) | The design tools, their versions and which runs each step |
 
 ## Building and testing
@@ -71,6 +71,6 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It tests `make signoff`'s reading of verdict lines on made-up verdicts, runs the sign-off command's lock, design, bench, coverage and mutant checks on the released sources and on the ECO's patched copy, the lock and design checks of the spares configuration, the flow through placement with the floorplan and scan check (and its failure on a damaged copy) and the early constraint check, and the equivalence proof of the placed netlist against the RTL, and ends with a line of passed and failed steps.
+It runs the checks of a landing, from the sign-off command's lock, design, bench, coverage and mutant checks to the flow through placement and the equivalence proof of its netlist, and ends with a line of passed and failed steps. [doc/make_targets.rst](doc/make_targets.rst) lists each step and the other targets.
 
-Other targets: `make place`, `make gds`, `make views` (hand-off views), `make handoff` (release 1.2's hand-off set in `build/handoff`), `make handoff-readback` (each view read back by the tool that takes it in), `make reports` (per-lane skew, clock trees, utilization, clock slew), `make scan-sim`, `make bench-sim` (every bench run, a four-state run from X and a run from a random start, in the simulator), `make model` (the protocol models, outside CI). The CRC force ECO has `make eco-layout` (the ECO from release 1.2's final layout), `make eco-timing`, `make eco-compare`, `make eco-equiv`, `make eco-bench-sim`, `make eco-scan-sim`, `make eco-reports`, `make eco-handoff` (release 1.3's hand-off set in `build/eco/handoff`) and `make eco-handoff-readback`, and fault targets that show each project check failing on a damaged input. The spares ECO has `make spares-layout` (from release 1.3's final layout), `make spares-timing`, `make spares-compare`, `make spares-check`, `make spares-equiv`, `make spares-gate-sim`, `make spares-scan-sim`, `make spares-reports`, `make spares-handoff` (release 1.4's hand-off set in `build/eco/spares_handoff`) and `make spares-handoff-readback`, with `make spares-check-fault`, `make spares-chain-fault` and `make spares-leaf-slew-fault`. `make signoff` rebuilds everything from the checkout, release 1.2's layout with the ECO rounds that correct the transmit window, the CRC force ECO on it and the spares ECO on that, and runs the sign-off command on all three configurations, the three equivalence proofs, and the project's own checks and the hand-off read-back on the CRC force and spares layouts. The sign-off command exits 0 on an OPEN verdict, so `make signoff` fails unless each configuration's run prints its SIGNOFF PASS line (the run's output stays in `build/signoff_verdict_LEVEL.log`); `make signoff-verdict-fault`, a CI step, shows that test failing on made-up OPEN and FAIL lines, on output without a verdict and on another level's PASS. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
+`make signoff` rebuilds every layout from the checkout, release 1.2's, the CRC force ECO on it and the spares ECO on that, runs the sign-off command on all three configurations with the project's own checks, and fails unless each configuration's run prints its SIGNOFF PASS line. `build/` may be a link to a cache folder; every result is rebuilt from committed files.
