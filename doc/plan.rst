@@ -944,3 +944,86 @@ Route, timing and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 144 tie nets and the changed clock leaves are routed in a session in which every other routed net is held as special wiring, as in the CRC force ECO, and spliced back. Obstructions keep the new wiring 10 um from every transmit cell and wire on every routing layer, which is the transmit compare's reach. Fill then closes the rows. The window compare (each of the window's 24 checks at ss, tt and ff within 0.005 ns of release 1.3's) and the transmit compare (no difference, and no new or rerouted wiring within 10 um) run against release 1.3's layout. The project's spare check reads the final layout and holds every group to these rules: each input tied as planned, no output loaded, each register on a qualifying leaf, and each place clear of the exclusions. It writes the spare list, which joins the hand-off set.
+
+
+CRC flood in metal alone
+------------------------
+
+Release 1.5 adds the CrcFlood bit of each link register and revision 1 (Interface specification, CRC flood) to release 1.4's layout, the layout that the hub tapes out, in metal alone. The change uses only the spare cells of release 1.4. The cells, the fill, every layer below li1, the li1 shapes as merged, and met5 with via4 stay as they are, and only mcon, met1 to met4 and via to via3 change. The outputs of sky130_fd_sc_hd cells are li1 pins, so each spare output that the change uses takes a new mcon, whose li1 enclosure must lie inside the pin's li1. The RTL change is a patch under ``eco/crc_flood``, which make applies after the CRC force patch to a copy of the sources under ``build/eco/crc_flood/src``. The ECO starts from release 1.4's final layout, so that make still builds releases 1.2, 1.3 and 1.4 and signs them off.
+
+Function
+~~~~~~~~
+
+Bit 1 of 8'h44 (side A) and of 8'h48 (side B) is CrcFlood, RW, reset 0, and cleared by core_rst_n alone, like CrcForce. While a side's bit is 1, a CRC error that the side's receiver finds also takes the side's link down, as a protocol error does. While it is 0 nothing changes. Every metal change of the part also moves its revision, so that software can tell the parts apart, and the Revision ID (8'h08, bits [7:0]) reads 8'h01 from release 1.5. The Interface specification gives the cycle rule, and the integration notes give the status clear that keeps bit 1 at 0.
+
+Logic
+~~~~~
+
+The flood term joins the receiver's link-down term (go_down in ``rx_link``), gated by the registered CRC error, so the new logic stays a few gates beside nets that the released netlist already has. Release 1.4's spares carry it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - new logic
+     - spare cells
+     - joins the released netlist at
+   * - CrcFlood registers
+     - 2 sdfrtp_1, each with the mux2_2 of its own group as write hold
+     - the link register's write enable, as for CrcForce, and data bit 1 of the request register; RESET_B on the reset net of the side's CrcForce register
+   * - read-back
+     - nand2_2, nor2_2 and inv_2 of the same groups
+     - the two offset decodes behind the write enables, and the read value of bit 1 ahead of the response register
+   * - flood term
+     - a nand2_2 and one or two more gates per side, in the group nearest the side's ``rx_link``
+     - the side's registered CRC error and go_down, ahead of the receiver's state registers
+   * - revision bit
+     - up to three gates where the netlist has a decode of 8'h08 alone, otherwise a decode of the six offset bits of about seven cells from a third group
+     - the offset decode of the class register and the read value of bit 0
+   * - long nets
+     - buf_4 of the groups along each route
+     - CrcFlood to each side's receiver, about 1.0 to 1.6 mm
+
+The edit finds each junction by its register names and the structure that synthesis left around it, as the CRC force ECO's edit does, and stops on anything else. A spare input that the edit uses leaves its tie net, and the unused inputs of a used cell stay tied. The synthesis of the patched copy is the reference of the equivalence proof, and its netlist is not used. The two registers keep their spare names, and the equivalence proofs map them to the RTL's registers.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare register keeps the core_clk leaf that release 1.4 gave it, so no clock net changes. Its RESET_B leaves the tie for the core reset net. Each register joins a core_clk chain of its own side after the nearest scan flop that is not the last of its chain, preferably one on its own leaf. SCE goes to the nearest branch of scan_en, SCD comes from that flop, and the old successor of that flop takes its SCD from the new register. The new function is then covered by scan, and the chains keep the side rule of the floorplan and scan check. The chain list is traced again in the ECO layout, and the list of spare registers off the chains loses the two.
+
+Route and timing
+~~~~~~~~~~~~~~~~
+
+The changed nets are routed in a session in which every other routed net is held as special wiring, as in the earlier ECOs, with the same 10 um obstructions around the transmit structures, and spliced back. No cell is added, so the antenna rules must be met by the route alone. The route stage of the earlier ECOs repairs antenna violations with diodes, which are cells. Here violations are repaired with jumpers at global route, and the stage stops instead of inserting a diode. A long net is repeated only with spare buf_4 cells.
+
+A spare register's clock stub is up to 300 um long (median 187.5 um, run record Release 1.4), so its clock arrives late against the ``config_regs`` registers that feed its write hold. The hold of the write path at ff is therefore checked first, and a miss is mended with a spare buffer in the path. The flow's timing runs at ss, tt and ff in both modes on the router's extraction, as for the earlier ECOs.
+
+Checks
+~~~~~~
+
+The ECO has its own sign-off configuration, ``frombork_htt_crc_flood``, with the same locked limits, and the copy with both patches as its design. Its frozen start is release 1.4's final DEF, of which it keeps the ports, pins, pin order, outline, placement, base layers and clock tree. Its layers entry holds met5 and via4 alone, since the new mcons carry li1 enclosures. Its goals hold cells added, removed, moved and resized at 0, and nets rerouted at a count set before the first route (at most 80). The project's own checks of the ECO layout are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - passes when
+   * - transmit compare and window compare, against release 1.4
+     - the transmit structures show no difference and no change within 10 um, and each of the window's 24 checks at ss, tt and ff stays within 0.005 ns
+   * - mask compare of the GDS
+     - every layer below li1, li1 drawing, via4 and met5, each named by layer and datatype and merged, is equal to release 1.4's by XOR. mcon (67/44) shares li1's layer number (67/20) and is left out. The compare must pass with the new mcons and be seen to fail once on a copy with an li1 edit.
+   * - spare check
+     - the used spares are listed by function, and the others are still tied, open and clocked as planned
+   * - equivalence proof
+     - the final netlist equals the patched RTL
+   * - ECO bench
+     - the cycle rule and the revision hold, a status clear with 32'hFFFFFFB5 leaves the link up at a CRC error and one with 32'hFFFFFFB7 takes it down, the bench's other clears keep bit 1 at 0, and every mutant of the new logic is caught
+   * - gate-level runs
+     - the CrcFlood runs and the four-state run pass on the ECO netlist
+   * - scan shift
+     - every chain of the ECO netlist shifts, by its traced chain list
+   * - measurements
+     - lanes, clock trees, utilization and IR drop meet their targets
+
+``make signoff`` builds all four layouts and signs off all four configurations. Release 1.5 is the ECO layout, and its hand-off set comes from it, with the spare list marking the cells now in use.
