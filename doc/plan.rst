@@ -959,30 +959,32 @@ Bit 1 of 8'h44 (side A) and of 8'h48 (side B) is CrcFlood, RW, reset 0, and clea
 Logic
 ~~~~~
 
-The flood term joins the receiver's link-down term (go_down in ``rx_link``), gated by the registered CRC error, so the new logic stays a few gates beside nets that the released netlist already has. Release 1.4's spares carry it.
+The flood term joins the receiver's link-down term (go_down in ``rx_link``), gated by the registered CRC error, so the new logic stays a few gates beside nets that the released netlist already has. In release 1.4's netlist go_down is not one net: synthesis joins its terms of the transmitter leaving UP and of rx_down in one and-or cell (an a21oi_4 on side A, an a21o_1 of the true sense on side B) whose output reaches exactly the 24 registers that go_down loads, and the flood term joins that output. The response register's bits 0 and 1 take an a21o whose third input is the read value already gated by the response strobe, and no net of the offset decode selects 8'h08 alone, so the revision bit takes a decode of the six offset bits. The edit found these junctions, and release 1.4's spares carry the new logic as below (28 cells in 10 groups).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 20 40 40
 
    * - new logic
      - spare cells
      - joins the released netlist at
    * - CrcFlood registers
-     - 2 sdfrtp_1, each with the mux2_2 of its own group as write hold
-     - the link register's write enable, as for CrcForce, and data bit 1 of the request register; RESET_B on the reset net of the side's CrcForce register
-   * - read-back
-     - nand2_2, nor2_2 and inv_2 of the same groups
-     - the two offset decodes behind the write enables, and the read value of bit 1 ahead of the response register
+     - sdfrtp_1 of groups 34 (side A) and 39 (side B), the two groups nearest ``config_regs``, each with its own group's mux2_2 as write hold
+     - the link register's write enable (the select of the CrcForce write), data bit 1 of the request register, and RESET_B on the reset net of the CrcForce registers
+   * - read-back of bit 1
+     - nand2_2 of each register's group (decode and CrcFlood), then a nand2_2, an a21oi_2 (with the response strobe) and an inv_2 of group 39
+     - the two offset decodes behind the write enables, the response strobe, and the strobed read value of bit 1 at the response register's a21o
    * - flood term
-     - a nand2_2 and one or two more gates per side, in the group nearest the side's ``rx_link``
-     - the side's registered CRC error and go_down, ahead of the receiver's state registers
+     - a21oi_2 and inv_2 of group 17 (side A) and of group 03 (side B), the groups nearest the junctions
+     - the link-down and-or cell's output, whose loads keep their net, and the side's registered CRC error
    * - revision bit
-     - up to three gates where the netlist has a decode of 8'h08 alone, otherwise a decode of the six offset bits of about seven cells from a third group
-     - the offset decode of the class register and the read value of bit 0
+     - two nor2_2, two nand2_2, an inv_2 and an o21ai_2 decode 8'h08 from the six offset bits and the response strobe, and an a21oi_2 and an inv_2 join it, all of group 22
+     - the offset register's outputs, the response strobe and the strobed read value of bit 0
    * - long nets
-     - buf_4 of the groups along each route
-     - CrcFlood to each side's receiver, about 1.0 to 1.6 mm
+     - buf_4 of groups 34, 24 and 26 (side A) and of groups 39, 19, 01 and 05 (side B), each within 600 um of the last
+     - CrcFlood to each side's receiver, about 1.2 mm (A) and 1.9 mm (B)
+
+The edit changes 64 nets (28 new, and 36 released nets whose pins change, among them 13 tie nets) and removes the two tie nets of the registers' RESET_B, which are left without loads, so the goal bounds nets rerouted at 66.
 
 The edit finds each junction by its register names and the structure that synthesis left around it, as the CRC force ECO's edit does, and stops on anything else. A spare input that the edit uses leaves its tie net, and the unused inputs of a used cell stay tied. The synthesis of the patched copy is the reference of the equivalence proof, and its netlist is not used. The two registers keep their spare names, and the equivalence proofs map them to the RTL's registers.
 
@@ -1001,7 +1003,7 @@ A spare register's clock stub is up to 300 um long (median 187.5 um, run record 
 Checks
 ~~~~~~
 
-The ECO has its own sign-off configuration, ``frombork_htt_crc_flood``, with the same locked limits, and the copy with both patches as its design. Its frozen start is release 1.4's final DEF, of which it keeps the ports, pins, pin order, outline, placement, base layers and clock tree. Its layers entry holds met5 and via4 alone, since the new mcons carry li1 enclosures. Its goals hold cells added, removed, moved and resized at 0, and nets rerouted at a count set before the first route (at most 80). The project's own checks of the ECO layout are these:
+The ECO has its own sign-off configuration, ``frombork_htt_crc_flood``, with the same locked limits, and the copy with both patches as its design. Its frozen start is release 1.4's final DEF, of which it keeps the ports, pins, pin order, outline, placement, base layers and clock tree. Its layers entry holds met5 and via4 alone, since the new mcons carry li1 enclosures. Its goals hold cells added, removed, moved and resized at 0, and nets rerouted at the edit's count of 66, set before the first route. The project's own checks of the ECO layout are these:
 
 .. list-table::
    :header-rows: 1

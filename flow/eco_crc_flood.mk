@@ -28,3 +28,69 @@ flood-synth: flood-patch memory-views
 		--in tools/synth.tcl $(SETTINGS):general,kit,memories,cells,synthesis $(CONSTRAINTS) $(FLOOD_SRC)/design.json \
 		$(FLOOD_RTL) $(B)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 		-- $(synth_run) $(FLOOD_BUILD) constraints/flow.sdc $(FLOOD_RTL)
+
+# ECO layout
+# Each stage runs with the ECO's build folder as the flow's; the start is release 1.4's final layout, read
+# through the link start.odb.
+FLOOD_SETTINGS := flow/eco/flood_settings.tcl
+FLOOD_STAGE = env FLOW_BUILD=$(FLOOD_BUILD) $(STAGE)
+flood_layout_run = env FLOW_BUILD=$(FLOOD_BUILD) ECO_SETTINGS_EXTRA=$(FLOOD_SETTINGS) $(layout_run)
+FLOOD_INPUTS = flow/eco/eco_load.tcl flow/eco/settings.tcl $(FLOOD_SETTINGS) $(BACKEND_SETTINGS)
+FLOOD_START_DEF := $(SPARES_BUILD)/final.def
+
+.PHONY: flood-start flood-edit flood-layout flood-timing flood-layout-present
+
+flood-start: spares-layout
+	@mkdir -p $(FLOOD_BUILD)
+	@ln -sfn ../../flow/views $(FLOOD_BUILD)/views
+	@ln -sfn ../spares/final.odb $(FLOOD_BUILD)/start.odb
+
+# The edit finds the junctions, wires the spare cells to them and counts the nets that change.
+flood-edit: flood-start flood-synth
+	@$(FLOOD_STAGE) eco_1_edit --out $(FLOOD_BUILD)/eco_1_edit.odb $(FLOOD_BUILD)/eco_1_edit.def \
+		$(FLOOD_BUILD)/eco_changed_nets.txt $(FLOOD_BUILD)/flood_used.txt $(FLOOD_BUILD)/reports/eco_1_edit.txt \
+		--in flow/eco/flood_edit.tcl $(FLOOD_INPUTS) $(CONSTRAINTS) $(SPARES_BUILD)/final.odb $(SPARES_BUILD)/scan_chains.txt \
+		-- env ECO_START=start $(flood_layout_run) flow/eco/flood_edit.tcl
+	@grep -v '^net ' $(FLOOD_BUILD)/reports/eco_1_edit.txt
+
+flood-layout: flood-edit
+	@$(FLOOD_STAGE) eco_2_route --out $(FLOOD_BUILD)/eco_2_route.def $(FLOOD_BUILD)/reports/eco_2_route.txt \
+		--in flow/eco/route.tcl $(FLOOD_INPUTS) $(CONSTRAINTS) $(FLOOD_BUILD)/eco_1_edit.odb \
+		$(FLOOD_BUILD)/eco_changed_nets.txt \
+		-- $(flood_layout_run) flow/eco/route.tcl
+	@cat $(FLOOD_BUILD)/reports/eco_2_route.txt
+	@$(FLOOD_STAGE) eco_3_splice --out $(FLOOD_BUILD)/eco_3_splice.def \
+		--in flow/eco/splice.py $(FLOOD_BUILD)/eco_1_edit.def $(FLOOD_BUILD)/eco_2_route.def \
+		$(FLOOD_BUILD)/eco_changed_nets.txt \
+		-- python3 flow/eco/splice.py --edited $(FLOOD_BUILD)/eco_1_edit.def --routed $(FLOOD_BUILD)/eco_2_route.def \
+		--changed $(FLOOD_BUILD)/eco_changed_nets.txt --out $(FLOOD_BUILD)/eco_3_splice.def
+	@$(FLOOD_STAGE) eco_final --out $(FLOOD_BUILD)/final.odb $(FLOOD_BUILD)/final.def $(FLOOD_BUILD)/final.v \
+		$(FLOOD_BUILD)/final.pg.v $(FLOOD_BUILD)/scan_chains.txt $(FLOOD_BUILD)/scan_off_chain.txt \
+		$(FLOOD_BUILD)/reports/eco_final.txt \
+		--in flow/eco/final.tcl $(FLOOD_INPUTS) $(FLOOD_BUILD)/eco_3_splice.def $(SPARES_BUILD)/scan_chains.txt \
+		-- $(flood_layout_run) flow/eco/final.tcl
+	@cat $(FLOOD_BUILD)/reports/eco_final.txt
+
+# The window of the start and of the ECO layout on the router's extraction with the vias' resistance, at each
+# corner in a session of its own, and the slack of both modes on the same parasitics.
+define flood_window
+	$(foreach corner,$(WINDOW_CORNERS),@$(FLOOD_STAGE) $(1)_window_$(corner) \
+		--out $(FLOOD_BUILD)/$(1)_window_$(corner).tcl $(FLOOD_BUILD)/$(1)_$(corner).spef \
+		--in flow/eco/window.tcl $(FLOOD_INPUTS) $(CONSTRAINTS) $(FLOOD_BUILD)/$(1).odb \
+		-- env WINDOW_LAYOUT=$(1) WINDOW_CORNER=$(corner) $(flood_layout_run) flow/eco/window.tcl
+	)
+	$(foreach corner,$(WINDOW_CORNERS),$(foreach mode,$(ECO_TIMING_MODES),@$(FLOOD_STAGE) $(1)_timing_$(mode)_$(corner) \
+		--out $(FLOOD_BUILD)/reports/$(1)_timing_$(mode)_$(corner).txt \
+		--in flow/eco/timing.tcl $(FLOOD_INPUTS) $(CONSTRAINTS) $(FLOOD_BUILD)/$(1).odb $(FLOOD_BUILD)/$(1)_$(corner).spef \
+		-- env TIMING_LAYOUT=$(1) TIMING_MODE=$(mode) TIMING_CORNER=$(corner) $(flood_layout_run) flow/eco/timing.tcl
+	))
+endef
+flood-timing: flood-layout
+	$(call flood_window,start)
+	$(call flood_window,final)
+	@cat $(FLOOD_BUILD)/reports/final_timing_*.txt
+	@python3 flow/eco/window_compare.py --build $(FLOOD_BUILD) --start start --eco final --corners $(WINDOW_CORNERS) \
+		--out $(FLOOD_BUILD)/reports/window_compare.txt | tail -1
+
+flood-layout-present:
+	@test -f $(B)/final.odb -a -f $(B)/final.def || { echo "no CRC flood layout in $(B)"; exit 1; }

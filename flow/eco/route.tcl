@@ -147,6 +147,16 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 global_route -verbose
 
+# A change in metal alone repairs antennas by jumpers on the global routes, and may add no cell.
+set cell_count [llength [[block] getInsts]]
+if {[info exists eco_antenna_jumpers_only]} {
+    repair_antennas $antenna_diode -jumper_only -ratio_margin $antenna_margin
+    if {[llength [[block] getInsts]] != $cell_count} {
+        error "antenna repair by jumpers added [expr {[llength [[block] getInsts]] - $cell_count}] cells"
+    }
+    puts $summary "antenna repair at global route by jumpers"
+}
+
 # detailed route
 # Antennas are judged on the routed wires. Each round's diodes find places like the ECO's other new cells,
 # and the touched nets are routed again.
@@ -161,6 +171,10 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set antenna_count [check_antennas -report_file $report_dir/eco_route_antennas.rpt]
     puts $summary "antenna round $round: $antenna_count violations"
     if {$antenna_count == 0} break
+    if {[info exists eco_antenna_jumpers_only]} {
+        close $summary
+        error "$antenna_count antenna violations after the jumpers; the change is in metal alone, so the stage stops instead of inserting a diode"
+    }
     set before [lmap inst [[block] getInsts] {$inst getName}]
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     set diodes [lmap inst [[block] getInsts] {expr {[$inst getName] in $before ? [continue] : $inst}}]
