@@ -94,3 +94,42 @@ flood-timing: flood-layout
 
 flood-layout-present:
 	@test -f $(B)/final.odb -a -f $(B)/final.def || { echo "no CRC flood layout in $(B)"; exit 1; }
+
+# transmit structures of the ECO layout against release 1.4's
+.PHONY: flood-compare flood-gds flood-views flood-reports flood-reports-fault flood-handoff flood-handoff-readback \
+	flood-scan-sim flood-equiv flood-layout-picture
+
+flood-compare: memory-views flood-layout
+	@mkdir -p $(FLOOD_BUILD)/reports
+	$(COMPARE_RUN) --start $(FLOOD_START_DEF) --eco $(FLOOD_BUILD)/final.def --out $(FLOOD_BUILD)/reports/compare_transmit.txt
+
+# The released targets for GDS, views, measurements and hand-off run on the ECO layout with its build folder,
+# and start from that layout as built. Its hand-off set is release 1.5's, with the spare list that marks the
+# used cells.
+FLOOD_HANDOFF := build/eco/crc_flood_handoff
+FLOOD_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FLOOD_BUILD) LAYOUT_READY=flood-layout-present \
+	HANDOFF_SET=$(FLOOD_HANDOFF) HANDOFF_SPARES=$(FLOOD_BUILD)/reports/spares/spare_list.txt \
+	SIGNOFF_DIR=build/signoff/frombork_htt_crc_flood \
+	SIGNOFF_TIMING=build/eco/crc_flood_signoff_timing
+
+flood-gds: flood-layout
+	@$(FLOOD_MAKE) gds
+flood-views: flood-layout
+	@$(FLOOD_MAKE) views
+flood-reports: flood-layout
+	@$(FLOOD_MAKE) reports
+flood-reports-fault: flood-layout
+	@$(FLOOD_MAKE) reports-fault
+flood-handoff: flood-layout flood-check
+	@$(FLOOD_MAKE) handoff
+flood-handoff-readback: flood-layout flood-check
+	@$(FLOOD_MAKE) handoff-readback
+
+# scan shift through every chain of the ECO netlist, by its own chain list
+flood-scan-sim: flood-layout
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOOD_BUILD)/final.v SCAN_CHAINS=$(FLOOD_BUILD)/scan_chains.txt \
+		SCAN_OFF_CHAIN=$(FLOOD_BUILD)/scan_off_chain.txt SCAN_BUILD=build/eco/crc_flood_scan
+
+# the README's picture, of the ECO layout, which release 1.5 hands off
+flood-layout-picture: flood-layout
+	env PICTURE_DEF=$(FLOOD_BUILD)/final.def PICTURE_IMAGE=doc/layout.png PICTURE_RESOLUTION=5 $(openroad_run) flow/picture.tcl
