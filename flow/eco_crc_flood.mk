@@ -133,3 +133,17 @@ flood-scan-sim: flood-layout
 # the README's picture, of the ECO layout, which release 1.5 hands off
 flood-layout-picture: flood-layout
 	env PICTURE_DEF=$(FLOOD_BUILD)/final.def PICTURE_IMAGE=doc/layout.png PICTURE_RESOLUTION=5 $(openroad_run) flow/picture.tcl
+
+# worst setup and hold of the new logic's paths at each corner and mode, on the router's extraction
+define flood_paths
+	$(foreach corner,$(WINDOW_CORNERS),$(foreach mode,$(ECO_TIMING_MODES),@$(FLOOD_STAGE) flood_paths_$(mode)_$(corner) \
+		--out $(FLOOD_BUILD)/reports/flood_paths_$(mode)_$(corner).txt \
+		--in flow/eco/flood_paths.tcl $(FLOOD_INPUTS) $(CONSTRAINTS) $(FLOOD_BUILD)/final.odb $(FLOOD_BUILD)/final_$(corner).spef \
+		$(FLOOD_BUILD)/flood_used.txt \
+		-- env PATHS_MODE=$(mode) PATHS_CORNER=$(corner) $(flood_layout_run) flow/eco/flood_paths.tcl
+	))
+endef
+.PHONY: flood-paths
+flood-paths: flood-timing
+	$(call flood_paths)
+	@python3 flow/eco/flood_paths_summary.py $(FLOOD_BUILD)/reports/flood_paths_*.txt
