@@ -47,3 +47,12 @@ SPARES_EQUIV_BUILD ?= build/eco/spares_equiv
 spares-equiv: spares-layout
 	tclsh tools/equiv.tcl -work $(SPARES_EQUIV_BUILD) -netlist $(SPARES_BUILD)/final.v -hints none -wall 1200 \
 		-- $(ECO_EQUIV_RTL)
+
+# The CRC flood ECO's netlist against its patched copy. Two of the spare registers stand for CrcFlood A and B;
+# with registers free (mode replace) the proof pairs them with the RTL's registers by function, not by name.
+FLOOD_EQUIV_BUILD ?= build/eco/crc_flood_equiv
+FLOOD_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOOD_SRC)/design.json"))["files"]))')
+.PHONY: flood-equiv
+flood-equiv: flood-patch flood-layout
+	tclsh tools/equiv.tcl -work $(FLOOD_EQUIV_BUILD) -netlist $(FLOOD_BUILD)/final.v -hints none -wall 1200 \
+		-- $(FLOOD_EQUIV_RTL)
