@@ -147,3 +147,29 @@ endef
 flood-paths: flood-timing
 	$(call flood_paths)
 	@python3 flow/eco/flood_paths_summary.py $(FLOOD_BUILD)/reports/flood_paths_*.txt
+
+# The edit must stop on a start layout whose side A link-down cell takes tx_up_q in place of rx_down. The
+# damaged start and the failing edit stay in a folder of their own.
+FLOOD_FAULT = $(FLOOD_BUILD)/fault
+.PHONY: flood-edit-fault flood-paths-fault
+flood-edit-fault: flood-start
+	@mkdir -p $(FLOOD_FAULT)/reports
+	@ln -sfn ../../../flow/views $(FLOOD_FAULT)/views
+	env FLOW_BUILD=$(FLOOD_FAULT) ECO_START=../start ECO_SETTINGS_EXTRA=$(FLOOD_SETTINGS) $(layout_run) \
+		flow/eco/flood_damage_start.tcl \
+		> $(FLOOD_FAULT)/damage_start.log 2>&1
+	! env FLOW_BUILD=$(FLOOD_FAULT) ECO_START=damaged_start ECO_SETTINGS_EXTRA=$(FLOOD_SETTINGS) $(layout_run) \
+		flow/eco/flood_edit.tcl > $(FLOOD_FAULT)/edit.log 2>&1
+	grep -E "side 0: \S+ is not the link-down term of tx_up_q, tx_up and " $(FLOOD_FAULT)/edit.log
+
+# The summary must fail on a copy of the ff report with one hold slack made negative, and on one with a line
+# that it cannot read.
+flood-paths-fault: flood-paths
+	@mkdir -p $(FLOOD_FAULT)
+	sed '2s/hold \+[0-9.]\+$$/hold  -0.010/' $(FLOOD_BUILD)/reports/flood_paths_func_ff.txt > $(FLOOD_FAULT)/flood_paths_func_ff.txt
+	! python3 flow/eco/flood_paths_summary.py $(FLOOD_BUILD)/reports/flood_paths_func_ss.txt $(FLOOD_FAULT)/flood_paths_func_ff.txt \
+		> $(FLOOD_FAULT)/paths_negative.log
+	grep 'worst hold -0.010 ns at ff' $(FLOOD_FAULT)/paths_negative.log
+	sed '3s/setup/set up/' $(FLOOD_BUILD)/reports/flood_paths_func_ss.txt > $(FLOOD_FAULT)/flood_paths_func_ss.txt
+	! python3 flow/eco/flood_paths_summary.py $(FLOOD_FAULT)/flood_paths_func_ss.txt > $(FLOOD_FAULT)/paths_unread.log 2>&1
+	grep 'cannot parse' $(FLOOD_FAULT)/paths_unread.log
