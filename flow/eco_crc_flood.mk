@@ -173,3 +173,9 @@ flood-paths-fault: flood-paths
 	sed '3s/setup/set up/' $(FLOOD_BUILD)/reports/flood_paths_func_ss.txt > $(FLOOD_FAULT)/flood_paths_func_ss.txt
 	! python3 flow/eco/flood_paths_summary.py $(FLOOD_FAULT)/flood_paths_func_ss.txt > $(FLOOD_FAULT)/paths_unread.log 2>&1
 	grep 'cannot parse' $(FLOOD_FAULT)/paths_unread.log
+
+# the plan's picture of the used spare groups and the new nets' wiring
+.PHONY: flood-plan-picture
+flood-plan-picture: flood-layout
+	python3 flow/eco/flood_picture.py --def $(FLOOD_BUILD)/final.def $(SPARES_LEF) --used $(FLOOD_BUILD)/flood_used.txt \
+		--nets $(FLOOD_BUILD)/eco_changed_nets.txt --out doc/crc_flood.svg
