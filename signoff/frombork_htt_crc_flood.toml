@@ -21,8 +21,8 @@ start = "build/eco/spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["met5", "via4"]
 
-# Size of the ECO: no cell added, removed, moved or resized. The edit changes 64 nets (28 new, 36 whose pins
-# change, 13 of them tie nets) and removes the two tie nets left without loads, counted before the first route.
+# Size of the ECO: no cell added, removed, moved or resized. The edit changes 54 nets (24 new, 30 whose pins
+# change, 11 of them tie nets) and removes the two tie nets left without loads, counted before the route.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -41,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 66
+max = 56
 
 # The hub feeds the met5 straps only at their ends on the east and west edges.
 [power]

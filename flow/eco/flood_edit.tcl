@@ -131,7 +131,9 @@ foreach side {0 1} {
 
 # read values of bits 0 and 1
 # Each response register bit takes an a21o whose and pair holds its own output and the inverse of the response
-# strobe, and whose third input is the read value already gated by the strobe. A term joins that input.
+# strobe, and whose third input is the read value already gated by the strobe. A term gated by the strobe joins
+# the a21o's output, which has the drive for the wire to a spare group; the strobed read value comes from an
+# a31oi_1, whose wire to the nearest groups already breaks the capacitance limit at ss.
 set read_cell {}
 set strobe ""
 foreach bit {0 1} {
@@ -156,17 +158,20 @@ foreach bit {0 1} {
     if {[lsearch -exact [lmap iterm [$gate getITerms] {$iterm getNet}] $strobe_inverse] < 0} {
         error "the read value of bit $bit is not gated by the response strobe"
     }
-    dict set read_cell $bit [list $cell $value]
-    puts $summary "read-back of bit $bit: cell [$cell getName], strobed read value [$value getName], strobe [$strobe getName]"
+    if {[llength [net_loads [pin_net $response D]]] != 1} {
+        error "the next value of response bit $bit has other loads"
+    }
+    dict set read_cell $bit [list $cell [pin_net $response D]]
+    puts $summary "read-back of bit $bit: cell [$cell getName], next value [[pin_net $response D] getName], strobe [$strobe getName]"
 }
 
 # class decode
-# A net that selects 8'h08 alone serves the revision bit; the offset registers' fan-out within three cells
-# is searched for one, of either sense.
-set class_decode ""
+# A net that selects 8'h08 alone serves the revision bit, or else two nets whose and selects it alone. The
+# offset registers' fan-out within four cells is searched for them; both senses serve a single net, and a pair
+# is taken in the true sense, the most selective first.
 set candidates {}
 set nets $offset_nets
-for {set level 0} {$level < 3} {incr level} {
+for {set level 0} {$level < 4} {incr level} {
     set next {}
     foreach net $nets {
         foreach iterm [net_loads $net] {
@@ -179,19 +184,36 @@ for {set level 0} {$level < 3} {incr level} {
     }
     set nets $next
 }
+set class_decode ""
+set selections {}
 foreach net [dict values $candidates] {
     if {[catch {offsets_selected $net} selected]} continue
     if {$selected eq {8'h08}} {
-        set class_decode [list $net 1]
+        set class_decode [list $net]
         break
     }
     if {[llength $selected] == 63 && {8'h08} ni $selected} {
-        set class_decode [list $net 0]
+        set class_decode [list $net inverted]
         break
     }
+    if {{8'h08} in $selected} {
+        lappend selections [list [llength $selected] [$net getName] $net $selected]
+    }
 }
-puts $summary [expr {$class_decode eq "" ? "class decode: none of [dict size $candidates] nets within three cells of the offset selects 8'h08 alone" \
-    : "class decode: [[lindex $class_decode 0] getName] ([expr {[lindex $class_decode 1] ? "selects" : "leaves out"}] 8'h08 alone)"}]
+if {$class_decode eq ""} {
+    set selections [lsort -index 1 [lsort -integer -index 0 $selections]]
+    foreach first $selections {
+        foreach second $selections {
+            if {[lindex $first 1] eq [lindex $second 1]} continue
+            set both [lmap offset [lindex $first 3] {expr {$offset in [lindex $second 3] ? $offset : [continue]}}]
+            if {$both eq {8'h08} && $class_decode eq ""} {
+                set class_decode [list [lindex $first 2] [lindex $second 2]]
+            }
+        }
+    }
+}
+puts $summary [expr {$class_decode eq "" ? "class decode: none of [dict size $candidates] nets within four cells of the offset, alone or in pairs, selects 8'h08 alone" \
+    : "class decode: [join [lmap net [lrange $class_decode 0 1] {expr {$net eq "inverted" ? "inverted" : [$net getName]}}] { and }]"}]
 
 # link-down junctions
 # In each receiver, synthesis joins the link-down terms of the transmitter leaving UP (tx_up_q and not tx_up)
@@ -382,83 +404,101 @@ foreach side {0 1} letter {a b} {
         $side $group {*}[dict get $groups $group] [distance [dict get $groups $group] $config_place]]
 }
 
-# read-back of bit 1
-# The bit reads (decode A and CrcFlood A) or (decode B and CrcFlood B), gated by the response strobe and
-# joined to the strobed read value of bit 1, in the register group nearer the response register.
-lassign [dict get $read_cell 1] cell value
-set place [inst_center $cell]
-set group [expr {[distance [dict get $groups $first] $place] <= [distance [dict get $groups $second] $place] ? $first : $second}]
-set either [spare $group nand2_1 "read-back of bit 1, either side"]
-set gated [spare $group a21oi "read-back of bit 1, strobe"]
-set joined [spare $group inv_0 "read-back of bit 1, join"]
+# read-back of bit 1 and revision bit
+# Each joins its response register's next value: the a21o's output moves to a new net, and an a21oi of the
+# strobe, the term and that net, with an inv, drives the register's D. Bit 1 reads (decode A and CrcFlood A)
+# or (decode B and CrcFlood B). Bit 0 reads 1 at 8'h08. With a decode of 8'h08 in the netlist the revision
+# takes the register group nearer its nets and bit 1 the other; without one a third group decodes the six
+# offset bits.
+proc join_next_value {group bit term_net function} {
+    global read_cell strobe
+    lassign [dict get $read_cell $bit] cell next
+    set gated [spare $group a21oi "$function, strobe"]
+    set joined [spare $group inv_0 "$function, join"]
+    set hold [new_net eco_read_${bit}_hold]
+    set gated_net [new_net eco_read_${bit}_gated]
+    move_output $cell $hold
+    use_input $gated A1 $strobe
+    use_input $gated A2 $term_net
+    use_input $gated B1 $hold
+    use_output $gated Y $gated_net
+    use_input $joined A $gated_net
+    use_output $joined Y $next
+}
+set decode_place ""
+if {[llength $class_decode] == 2 && [lindex $class_decode 1] ne "inverted"} {
+    set decode_place [lmap net $class_decode {inst_center [driver_cell $net]}]
+    set near_first [expr {[distance [dict get $groups $first] [lindex $decode_place 0]] + [distance [dict get $groups $first] [lindex $decode_place 1]]}]
+    set near_second [expr {[distance [dict get $groups $second] [lindex $decode_place 0]] + [distance [dict get $groups $second] [lindex $decode_place 1]]}]
+    set revision_group [expr {$near_first <= $near_second ? $first : $second}]
+    set read_group [expr {$revision_group eq $first ? $second : $first}]
+} else {
+    set place [inst_center [lindex [dict get $read_cell 1] 0]]
+    set read_group [expr {[distance [dict get $groups $first] $place] <= [distance [dict get $groups $second] $place] ? $first : $second}]
+    set revision_group ""
+}
+
+set either [spare $read_group nand2_1 "read-back of bit 1, either side"]
 set either_net [new_net eco_crc_flood_read_either]
-set gated_net [new_net eco_crc_flood_read_gated]
-set joined_net [new_net eco_crc_flood_read_value]
 use_input $either A [dict get $read_term 0]
 use_input $either B [dict get $read_term 1]
 use_output $either Y $either_net
-use_input $gated A1 $strobe
-use_input $gated A2 $either_net
-use_input $gated B1 $value
-use_output $gated Y $gated_net
-use_input $joined A $gated_net
-use_output $joined Y $joined_net
-connect [master_pin $cell B1] $joined_net
-puts $summary "read-back of bit 1: group $group, joins [$value getName] at [$cell getName]/B1"
+join_next_value $read_group 1 $either_net "read-back of bit 1"
+puts $summary "read-back of bit 1: group $read_group, joins the next value of response bit 1"
 
-# revision bit
-# Bit 0 reads 1 at 8'h08, gated by the response strobe and joined to the strobed read value of bit 0. Without
-# a decode of 8'h08 alone, a third group decodes the six offset bits.
-lassign [dict get $read_cell 0] cell value
-set group [nearest_group [inst_center $cell] $used_groups]
-lappend used_groups $group
-set gated [spare $group a21oi "revision bit, strobe"]
-set joined [spare $group inv_0 "revision bit, join"]
-set gated_net [new_net eco_revision_gated]
-set joined_net [new_net eco_revision_value]
-if {$class_decode ne "" && [lindex $class_decode 1]} {
+if {$revision_group eq ""} {
+    set revision_group [nearest_group [inst_center [lindex [dict get $read_cell 0] 0]] $used_groups]
+    lappend used_groups $revision_group
+}
+set group $revision_group
+if {[llength $class_decode] == 1} {
     set selected [lindex $class_decode 0]
 } else {
     set selected [new_net eco_revision_select]
-    if {$class_decode ne ""} {
-        set sense [spare $group inv_1 "revision bit, decode sense"]
-        use_input $sense A [lindex $class_decode 0]
-        use_output $sense Y $selected
-    } else {
-        lassign $offset_nets bit0 bit1 bit2 bit3 bit4 bit5
-        set high_zero [new_net eco_revision_high_zero]
-        set middle_zero [new_net eco_revision_middle_zero]
-        set upper [new_net eco_revision_upper_n]
-        set bit0_n [new_net eco_revision_bit0_n]
-        set lower [new_net eco_revision_lower_n]
-        set cells [list \
-            nor2_0 "revision decode, bits 5 and 4" [list A $bit5 B $bit4] [list Y $high_zero] \
-            nor2_1 "revision decode, bits 3 and 2" [list A $bit3 B $bit2] [list Y $middle_zero] \
-            nand2_0 "revision decode, bits 5 to 2" [list A $high_zero B $middle_zero] [list Y $upper] \
-            inv_1 "revision decode, bit 0" [list A $bit0] [list Y $bit0_n] \
-            nand2_1 "revision decode, bits 1 and 0" [list A $bit0_n B $bit1] [list Y $lower] \
-            o21ai "revision decode, strobe" [list A1 $upper A2 $lower B1 $strobe] [list Y $selected]]
-        foreach {kind function inputs outputs} $cells {
-            set inst [spare $group $kind $function]
-            foreach {pin net} $inputs {
-                use_input $inst $pin $net
-            }
-            foreach {pin net} $outputs {
-                use_output $inst $pin $net
-            }
+}
+if {[llength $class_decode] == 1} {
+    # the net itself
+} elseif {[lindex $class_decode 1] eq "inverted"} {
+    set sense [spare $group inv_1 "revision bit, decode sense"]
+    use_input $sense A [lindex $class_decode 0]
+    use_output $sense Y $selected
+} elseif {$class_decode ne ""} {
+    set both [new_net eco_revision_select_n]
+    set pair [spare $group nand2_1 "revision decode, both nets"]
+    set sense [spare $group inv_1 "revision decode, sense"]
+    use_input $pair A [lindex $class_decode 0]
+    use_input $pair B [lindex $class_decode 1]
+    use_output $pair Y $both
+    use_input $sense A $both
+    use_output $sense Y $selected
+} else {
+    lassign $offset_nets bit0 bit1 bit2 bit3 bit4 bit5
+    set high_zero [new_net eco_revision_high_zero]
+    set middle_zero [new_net eco_revision_middle_zero]
+    set upper [new_net eco_revision_upper_n]
+    set bit0_n [new_net eco_revision_bit0_n]
+    set lower [new_net eco_revision_lower_n]
+    # The o21ai gives the inverse of (strobe and not 8'h08); gated by the strobe once more it gives the strobe
+    # and 8'h08.
+    set cells [list \
+        nor2_0 "revision decode, bits 5 and 4" [list A $bit5 B $bit4] [list Y $high_zero] \
+        nor2_1 "revision decode, bits 3 and 2" [list A $bit3 B $bit2] [list Y $middle_zero] \
+        nand2_0 "revision decode, bits 5 to 2" [list A $high_zero B $middle_zero] [list Y $upper] \
+        inv_1 "revision decode, bit 0" [list A $bit0] [list Y $bit0_n] \
+        nand2_1 "revision decode, bits 1 and 0" [list A $bit0_n B $bit1] [list Y $lower] \
+        o21ai "revision decode, strobe" [list A1 $upper A2 $lower B1 $strobe] [list Y $selected]]
+    foreach {kind function inputs outputs} $cells {
+        set inst [spare $group $kind $function]
+        foreach {pin net} $inputs {
+            use_input $inst $pin $net
+        }
+        foreach {pin net} $outputs {
+            use_output $inst $pin $net
         }
     }
 }
-# With the six-bit decode, the o21ai output is the inverse of (strobe and not 8'h08); gated by the strobe once
-# more it gives the strobe and 8'h08.
-use_input $gated A1 $strobe
-use_input $gated A2 $selected
-use_input $gated B1 $value
-use_output $gated Y $gated_net
-use_input $joined A $gated_net
-use_output $joined Y $joined_net
-connect [master_pin $cell B1] $joined_net
-puts $summary "revision bit: group $group, [expr {$class_decode eq "" ? "six-bit decode" : "decode [[lindex $class_decode 0] getName]"}], joins [$value getName] at [$cell getName]/B1"
+join_next_value $group 0 $selected "revision bit"
+puts $summary "revision bit: group $group, [expr {$class_decode eq "" ? "six-bit decode" : "decode [join [lmap net $class_decode {expr {$net eq "inverted" ? "inverted" : [$net getName]}}] { and }]"}], joins the next value of response bit 0"
 
 # flood terms
 # The link-down term gains CrcFlood and the registered CRC error, by an a21oi and an inv of the group nearest
