@@ -42,6 +42,7 @@ TOP_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REG
                 "SCANCHAINS", "GROUPS", "BEGINEXT"}
 ITEMS = (("cells", "spare cells"), ("ties", "spare ties"), ("clocks", "spare clocks"), ("places", "spare places"),
          ("released", "released cells"))
+USED_ITEM = ("used", "used spares")
 
 
 def um(value, units):
@@ -317,9 +318,9 @@ class Metal:
 
 
 class Faults:
-    def __init__(self):
-        self.lines = {key: [] for key, _ in ITEMS}
-        self.notes = {key: [] for key, _ in ITEMS}
+    def __init__(self, items):
+        self.lines = {key: [] for key, _ in items}
+        self.notes = {key: [] for key, _ in items}
 
     def add(self, item, text):
         self.lines[item].append(text)
@@ -487,12 +488,15 @@ def main():
     parser.add_argument("--cluster", type=float, default=60.0)
     parser.add_argument("--transmit-reach", type=float, default=10.0)
     parser.add_argument("--capture-margin", type=float, default=10.0)
+    parser.add_argument("--used", help="the used spare cells of a change in metal alone (cell, type and function, "
+                                       "tab-separated); the start is then the spares layout that the change is on")
     arguments = parser.parse_args()
+    items = ITEMS + ((USED_ITEM,) if arguments.used else ())
 
     began = time.time()
     try:
         os.makedirs(arguments.out, exist_ok=True)
-        result = check(arguments)
+        result = check(arguments, items)
     except (ParseError, OSError, ValueError, KeyError, IndexError) as error:
         line = f"FAIL spare cell check: {error}"
         if not isinstance(error, (ParseError, OSError)):
@@ -507,7 +511,7 @@ def main():
     faults, notes, summary, listing = result
     lines = []
     failed = []
-    for key, title in ITEMS:
+    for key, title in items:
         for text in faults.lines[key]:
             lines.append(f"FAIL {title}: {text}")
         if faults.lines[key]:
@@ -515,13 +519,13 @@ def main():
             lines.append(f"FAIL {title}: {len(faults.lines[key])} faults")
         else:
             lines.append(f"PASS {title}: {'; '.join(faults.notes[key])}")
-    count = sum(len(faults.lines[key]) for key, _ in ITEMS)
+    count = sum(len(faults.lines[key]) for key, _ in items)
     seconds = time.time() - began
     if failed:
-        verdict = f"FAIL spare cell check: {count} faults in {len(failed)} of {len(ITEMS)} items " \
-                  f"({', '.join(title for key, title in ITEMS if key in failed)}), {seconds:.0f} s"
+        verdict = f"FAIL spare cell check: {count} faults in {len(failed)} of {len(items)} items " \
+                  f"({', '.join(title for key, title in items if key in failed)}), {seconds:.0f} s"
     else:
-        verdict = f"PASS spare cell check: {len(ITEMS)} items, {seconds:.0f} s"
+        verdict = f"PASS spare cell check: {len(items)} items, {seconds:.0f} s"
     with open(os.path.join(arguments.out, "spare_list.txt"), "w") as out:
         out.write("\n".join(listing) + "\n")
     with open(os.path.join(arguments.out, "summary.txt"), "w") as out:
@@ -541,8 +545,8 @@ def main():
         sys.exit(1)
 
 
-def check(arguments):
-    faults = Faults()
+def check(arguments, items):
+    faults = Faults(items)
     notes = []
     summary = []
     masters = read_lef(arguments.lef)
@@ -558,15 +562,17 @@ def check(arguments):
         floors[key] = read_floor(path)
     start = load(arguments.start, masters)
     layout = load(arguments.layout, masters)
+    flood = arguments.used is not None
+    layout_name, heading = ("ECO layout", "ECO   ") if flood else ("spares layout", "spares")
     units = start["units"]
     if layout["units"] != units:
-        raise ParseError(f"units {units} in the start and {layout['units']} in the spares layout")
+        raise ParseError(f"units {units} in the start and {layout['units']} in the {layout_name}")
     notes.append(f"start  {arguments.start} (read in {start['seconds']:.1f} s)")
-    notes.append(f"spares {arguments.layout} (read in {layout['seconds']:.1f} s)")
+    notes.append(f"{heading} {arguments.layout} (read in {layout['seconds']:.1f} s)")
     floor = floors["layout"]
     for key, title in (("die", "die area"), ("rows", "rows")):
         if floors["start"][key] != floor[key]:
-            faults.add("places", f"the {title} of the spares layout differ from the start's")
+            faults.add("places", f"the {title} of the {layout_name} differ from the start's")
     for name in LINK_REGIONS:
         if name not in floor["regions"]:
             raise ParseError(f"{arguments.layout}: no region {name}")
@@ -582,6 +588,17 @@ def check(arguments):
         for role, master in GROUP_CELLS:
             expected[f"spare_{group:02d}_{role}"] = (f"{group:02d}", role, LIBRARY + master)
     tie_nets = {f"spare_{group:02d}_{suffix}" for group in range(GROUP_COUNT) for _, _, suffix in TIE_PINS}
+    used = {}
+    removed = set()
+    if flood:
+        held = [name for name in expected
+                if start["components"].get(name, {}).get("master") == expected[name][2]]
+        if len(held) != len(expected):
+            raise ParseError(f"{arguments.start} holds {len(held)} of the {len(expected)} planned spare cells, so it is "
+                             f"not the spares layout that a used list needs")
+        used = read_used(arguments.used, expected, faults)
+        notes.append(f"used   {arguments.used} ({len(used)} cells)")
+        removed = {name for name in tie_nets if name in start["nets"] and name not in nets}
     diodes = []
     for name, component in sorted(components.items()):
         if not plain(name).startswith("spare_"):
@@ -605,7 +622,7 @@ def check(arguments):
     for name in sorted(nets):
         if plain(name).startswith("spare_") and name not in tie_nets:
             faults.add("cells", f"net {plain(name)} is no planned tie net")
-    for name in sorted(tie_nets - set(nets)):
+    for name in sorted(tie_nets - set(nets) - removed):
         faults.add("cells", f"tie net {name} is missing")
     for name in layout["pins"]:
         if plain(name).startswith("spare_"):
@@ -628,8 +645,15 @@ def check(arguments):
 
     # ties and outputs
     tied_inputs = 0
+    used_inputs = 0
     conb_loads = []
     listing_ties = {}
+    for net in sorted(removed):
+        left = [f"{plain(instance)} {pin.split()[0]}" for instance, pin in sorted(start["nets"][net]["connections"])
+                if not instance.endswith(("_tie_0", "_tie_1")) and instance not in used]
+        if left:
+            faults.add("ties", f"tie net {net} is removed, while in the start it tied {left[0]} and {len(left) - 1} "
+                               f"more inputs of cells not in the used list")
     for group in range(GROUP_COUNT):
         prefix = f"spare_{group:02d}_"
         own = {prefix + role for role, _ in GROUP_CELLS}
@@ -639,7 +663,7 @@ def check(arguments):
             cell = prefix + tie
             if cell not in components:
                 continue
-            if spare_pins.get((cell, pin)) != [net]:
+            if spare_pins.get((cell, pin)) != [net] and not (net in removed and (cell, pin) not in spare_pins):
                 faults.add("ties", f"{cell} {pin} is on {', '.join(map(plain, spare_pins.get((cell, pin), []))) or 'no net'}, "
                                    f"not on {net}")
             if net not in nets:
@@ -656,6 +680,8 @@ def check(arguments):
                 else:
                     found.append((instance, terminal))
             loads[suffix] = found
+            if suffix in LOW_NETS and not found:
+                faults.add("ties", f"tie net {net} ties no input and is not removed")
         if (prefix + "tie_1", "HI") in spare_pins:
             faults.add("ties", f"{prefix}tie_1 HI is on {', '.join(map(plain, spare_pins[(prefix + 'tie_1', 'HI')]))}, "
                                f"not unconnected")
@@ -664,7 +690,8 @@ def check(arguments):
                 continue
             count = sum(len(loads.get(suffix, [])) for suffix in suffixes)
             conb_loads.append(count)
-            listing_ties[prefix + tie] = ", ".join(f"{suffix} {prefix}{suffix} ({len(loads.get(suffix, []))})"
+            listing_ties[prefix + tie] = ", ".join(f"{suffix} removed" if prefix + suffix in removed else
+                                                   f"{suffix} {prefix}{suffix} ({len(loads.get(suffix, []))})"
                                                    for suffix in suffixes)
             if count > CONB_LOAD_LIMIT:
                 faults.add("ties", f"{prefix}{tie} drives {count} inputs, more than {CONB_LOAD_LIMIT}")
@@ -683,11 +710,27 @@ def check(arguments):
                         continue
                     wanted = [prefix + "high"] if role == "reg" and pin == "RESET_B" else \
                         [prefix + suffix for suffix in LOW_NETS]
-                    if len(on) != 1 or on[0] not in wanted:
+                    before = start["terminal"].get((cell, pin)) if flood else None
+                    if cell in used:
+                        if on == [before]:
+                            tied_inputs += 1
+                        elif len(on) == 1 and driven(layout, masters, on[0], tie_nets):
+                            used_inputs += 1
+                        else:
+                            faults.add("ties", f"{cell} {pin} is on {', '.join(map(plain, on)) or 'no net'}, neither "
+                                               f"on {plain(before) if before else 'no net'} as in the start nor on a "
+                                               f"driven net other than a spare tie")
+                    elif len(on) != 1 or on[0] not in wanted:
                         faults.add("ties", f"{cell} {pin} is on {', '.join(map(plain, on)) or 'no net'}, not on "
                                            f"{' or '.join(wanted)}")
+                    elif flood and on != [before]:
+                        faults.add("ties", f"{cell} {pin} is on {plain(on[0])}, on {plain(before) if before else 'no net'} "
+                                           f"in the start")
                     else:
                         tied_inputs += 1
+                elif way == "OUTPUT" and cell in used:
+                    if not any(other_pins(nets, net, cell, pin) for net in on):
+                        faults.add("ties", f"{cell} {pin} drives no load, while the cell is in the used list")
                 elif way == "OUTPUT":
                     for net in on:
                         others = [(i, p.split()[0]) for i, p in nets[net]["connections"] if (i, p.split()[0]) != (cell, pin)]
@@ -697,11 +740,45 @@ def check(arguments):
     planned = GROUP_COUNT * sum(1 for role, master in GROUP_CELLS if not role.startswith("tie")
                                 for pin, way in masters[LIBRARY + master]["pins"].items()
                                 if way == "INPUT" and (role, pin) != ("reg", "CLK"))
-    if tied_inputs < planned:
-        faults.add("ties", f"{tied_inputs} of the {planned} spare inputs checked and tied as planned")
-    faults.note("ties", f"{tied_inputs} spare inputs tied as planned, conb_1 loads "
-                        f"{min(conb_loads) if conb_loads else 0} to {max(conb_loads) if conb_loads else 0} "
-                        f"(limit {CONB_LOAD_LIMIT}), no spare output loaded, tie nets load their own group alone")
+    loads_text = f"conb_1 loads {min(conb_loads) if conb_loads else 0} to {max(conb_loads) if conb_loads else 0} " \
+                 f"(limit {CONB_LOAD_LIMIT})"
+    if not flood:
+        if tied_inputs < planned:
+            faults.add("ties", f"{tied_inputs} of the {planned} spare inputs checked and tied as planned")
+        faults.note("ties", f"{tied_inputs} spare inputs tied as planned, {loads_text}, no spare output loaded, tie "
+                            f"nets load their own group alone")
+    else:
+        if tied_inputs + used_inputs < planned:
+            faults.add("ties", f"{tied_inputs} tied and {used_inputs} used of the {planned} spare inputs checked")
+        faults.note("ties", f"{tied_inputs} spare inputs on their tie nets of the start and {used_inputs} inputs of "
+                            f"the {len(used)} used cells on driven nets, {loads_text}, no output of an unused cell "
+                            f"loaded and every used cell's output loaded, {len(removed)} tie nets removed with no load "
+                            f"left ({', '.join(sorted(removed)) or 'none'}), tie nets load their own group alone")
+
+    # cells in use against the used list
+    in_use = {}
+    if flood:
+        for name in sorted(present):
+            if expected[name][1].startswith("tie"):
+                continue
+            reasons = []
+            for pin, way in sorted(masters[components[name]["master"]]["pins"].items()):
+                on = spare_pins.get((name, pin), [])
+                if way == "INPUT" and (expected[name][1], pin) != ("reg", "CLK"):
+                    if on != [start["terminal"].get((name, pin))]:
+                        reasons.append(f"{pin} on {', '.join(map(plain, on)) or 'no net'}")
+                elif way == "OUTPUT":
+                    reasons.extend(f"{pin} drives {plain(net)}" for net in on if other_pins(nets, net, name, pin))
+            if reasons:
+                in_use[name] = reasons
+        for name in sorted(set(in_use) - set(used)):
+            faults.add("used", f"{name} is used ({'; '.join(in_use[name])}) and not in the used list")
+        for name in sorted(set(used) - set(in_use)):
+            faults.add("used", f"{name} is in the used list and not used: every input on its tie net of the start "
+                               f"and no output driving a net")
+        faults.note("used", f"{len(used)} cells in the used list and {len(in_use)} spare cells in use in the "
+                            f"{layout_name} (an input off its net of the start or an output that drives a net), each "
+                            f"used cell listed once; listed by function in the summary")
 
     # clock leaves
     root = core_root(start, masters)
@@ -727,6 +804,10 @@ def check(arguments):
         if register not in components:
             continue
         on = spare_pins.get((register, "CLK"), [])
+        if flood and on != [start["terminal"].get((register, "CLK"))]:
+            before = start["terminal"].get((register, "CLK"))
+            faults.add("clocks", f"{register} CLK is on {', '.join(map(plain, on)) or 'no net'}, not on "
+                                 f"{plain(before) if before else 'no net'}, its leaf in the start")
         if len(on) != 1:
             faults.add("clocks", f"{register} CLK is on {', '.join(map(plain, on)) or 'no net'}, not on one clock leaf")
             continue
@@ -771,7 +852,7 @@ def check(arguments):
         if fault:
             faults.add("clocks", f"{label}: its input chain {fault}")
         leaf_notes[name] = f"{plain(name)} ({len(cells)} cells to the root, {inversions} inverting)"
-        for layout_here, where in ((start, "start"), (layout, "spares layout")):
+        for layout_here, where in ((start, "start"), (layout, layout_name)):
             gates = [instance for instance, _ in net_loads(layout_here, masters, name)
                      if instance != "PIN" and CLOCK_GATE.fullmatch(layout_here["components"][instance]["master"])]
             if gates:
@@ -806,7 +887,7 @@ def check(arguments):
                           f"each buffer-driven, traced through buffers and inverters to {plain(root['net'])} without "
                           f"a clock gate, driving no gate, clocking no local port register, released wiring at "
                           f"least {arguments.transmit_reach:g} um "
-                          f"from the transmit structures")
+                          f"from the transmit structures" + (", each on its leaf of the start" if flood else ""))
 
     # places
     rows = collections.defaultdict(list)
@@ -848,7 +929,7 @@ def check(arguments):
         group_box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes),
                      max(b[3] for b in boxes))
         group_boxes[group] = group_box
-        used = set()
+        rows_taken = set()
         for name in cells:
             component = components[name]
             x, y = component["location"]
@@ -861,7 +942,7 @@ def check(arguments):
                 faults.add("places", f"{name} is {component['orient']} on row {fits[0]['name']} "
                                      f"({fits[0]['orient']})")
             else:
-                used.add(row_index[y])
+                rows_taken.add(row_index[y])
             for region, region_boxes in regions.items():
                 for region_box in region_boxes:
                     if overlaps(box, region_box):
@@ -883,8 +964,9 @@ def check(arguments):
                 if overlaps(box, column):
                     faults.add("places", f"{name} at {point_text((x, y), units)} is in the receive capture column of "
                                          f"side {side}")
-        if used and (len(used) not in (2, 3) or max(used) - min(used) != len(used) - 1):
-            faults.add("places", f"group {group} takes the rows at y = {', '.join(um(row_heights[i], units) for i in sorted(used))} um, "
+        if rows_taken and (len(rows_taken) not in (2, 3) or max(rows_taken) - min(rows_taken) != len(rows_taken) - 1):
+            heights = ', '.join(um(row_heights[i], units) for i in sorted(rows_taken))
+            faults.add("places", f"group {group} takes the rows at y = {heights} um, "
                                  f"not two or three adjacent rows")
         width = group_box[2] - group_box[0]
         if width > arguments.cluster * units:
@@ -913,8 +995,13 @@ def check(arguments):
     metal = Metal("met1", vias, widths, units)
     shapes = 0
     under = set()
+    skipped = 0
     for name, net in start["nets"].items():
         if any(attribute.split()[:2] in (["USE", "POWER"], ["USE", "GROUND"]) for attribute in net["attributes"]):
+            continue
+        # the start's own wiring to its spare cells reaches their pins
+        if flood and any(plain(instance).startswith("spare_") for instance, _ in net["connections"]):
+            skipped += 1
             continue
         for element in elements_of(start, name):
             for shape in metal.shapes(element):
@@ -932,11 +1019,12 @@ def check(arguments):
     faults.note("places", f"{len(group_boxes)} groups on two or three adjacent rows, each within "
                           f"{arguments.cluster:g} um in x, clear of {', '.join(LINK_REGIONS)}, {len(srams)} SRAMs with "
                           f"{halo_um:g} um halos, the transmit structures by {arguments.transmit_reach:g} um, both "
-                          f"receive capture columns, other cells and {shapes} released met1 shapes")
+                          f"receive capture columns, other cells and {shapes} released met1 shapes" +
+                          (f" (the start's {skipped} nets to spare cells left out)" if flood else ""))
 
     # released cells
     for name, before in start["components"].items():
-        if FILL.fullmatch(before["master"]):
+        if FILL.fullmatch(before["master"]) and not flood:
             continue
         after = components.get(name)
         if after is None:
@@ -946,31 +1034,37 @@ def check(arguments):
             if before[key] != after[key]:
                 values = [point_text(value, units) if key == "location" and value else value
                           for value in (before[key], after[key])]
-                faults.add("released", f"{plain(name)}: {key} {values[0]} in the start, {values[1]} in the spares "
-                                       f"layout")
+                faults.add("released", f"{plain(name)}: {key} {values[0]} in the start, {values[1]} in the "
+                                       f"{layout_name}")
                 break
     added = [name for name, component in components.items() if name not in start["components"]
-             and not plain(name).startswith("spare_") and not FILL.fullmatch(component["master"])]
+             and (flood or not plain(name).startswith("spare_") and not FILL.fullmatch(component["master"]))]
     for name in sorted(added):
-        faults.add("released", f"{plain(name)} ({components[name]['master']}) is new and neither a spare nor fill")
+        faults.add("released", f"{plain(name)} ({components[name]['master']}) is new" +
+                   ("" if flood else " and neither a spare nor fill"))
     fill_before = sum(1 for c in start["components"].values() if FILL.fullmatch(c["master"]))
     fill_after = sum(1 for c in components.values() if FILL.fullmatch(c["master"]))
-    faults.note("released", f"{len(start['components']) - fill_before} released cells besides fill kept with master, "
-                            f"place and orientation; fill cells {fill_before} in the start, {fill_after} in the spares "
-                            f"layout")
+    if flood:
+        faults.note("released", f"{len(start['components'])} cells of the start, {fill_before} fill cells and the "
+                                f"spares among them, kept with master, place and orientation; {len(components)} cells "
+                                f"in the {layout_name}, none added")
+    else:
+        faults.note("released", f"{len(start['components']) - fill_before} released cells besides fill kept with "
+                                f"master, place and orientation; fill cells {fill_before} in the start, {fill_after} in "
+                                f"the spares layout")
 
     # summary
     summary.append(f"start  {arguments.start}")
-    summary.append(f"spares {arguments.layout}")
+    summary.append(f"{heading} {arguments.layout}")
+    if flood:
+        summary.append(f"used   {arguments.used}")
     summary.append("")
     summary.extend(region_table(group_boxes, srams, floor["die"], units))
     summary.append("")
-    logic = [centre(cell_box(component, masters, units)) for component in start["components"].values()
-             if component["location"] is not None and not PHYSICAL.fullmatch(component["master"])
-             and component["master"] != SRAM]
     names = [name for name, component in start["components"].items()
              if component["location"] is not None and not PHYSICAL.fullmatch(component["master"])
-             and component["master"] != SRAM]
+             and component["master"] != SRAM and not plain(name).startswith("spare_")]
+    logic = [centre(cell_box(start["components"][name], masters, units)) for name in names]
     centres = [(group, centre(box)) for group, box in sorted(group_boxes.items())]
     worst = (0.0, None, None)
     beyond = 0
@@ -998,9 +1092,15 @@ def check(arguments):
                        f"({transmit_distance[1]}; searched up to 200 um)")
     summary.append(f"conb_1 loads: {min(conb_loads) if conb_loads else 0} to {max(conb_loads) if conb_loads else 0} "
                    f"inputs (limit {CONB_LOAD_LIMIT})")
+    if flood:
+        summary.append("")
+        summary.extend(used_table(used))
+        summary.append("")
+        summary.extend(left_table(present, in_use, expected))
 
     # spare list
-    listing = ["\t".join(("group", "cell", "type", "x_um", "y_um", "orientation", "tie_nets", "clock_leaf"))]
+    listing = ["\t".join(("group", "cell", "type", "x_um", "y_um", "orientation", "tie_nets", "clock_leaf") +
+                         (("function",) if flood else ()))]
     for name in sorted(present) + sorted(diodes):
         component = components[name]
         master = component["master"].replace(LIBRARY, "")
@@ -1012,15 +1112,80 @@ def check(arguments):
             else:
                 ties = ", ".join(f"{pin} {','.join(map(plain, spare_pins.get((name, pin), []))) or '-'}"
                                  for pin, way in sorted(masters[component["master"]]["pins"].items())
-                                 if way == "INPUT" and pin != "CLK")
+                                 if way == "INPUT" and pin != "CLK" and
+                                 (name not in used or spare_pins.get((name, pin), [None])[0] in tie_nets)) or "-"
             on = spare_pins.get((name, "CLK"), [])
             clock = leaf_notes.get(on[0], plain(on[0])) if expected[name][1] == "reg" and on else "-"
         else:
             group = "-"
             ties = "-"
             clock = ",".join(map(plain, diode_nets.get(name, []))) or "-"
-        listing.append("\t".join((group, name, master, um(x, units), um(y, units), component["orient"], ties, clock)))
+        row = (group, name, master, um(x, units), um(y, units), component["orient"], ties, clock)
+        listing.append("\t".join(row + ((used[name][1] if name in used else "-",) if flood else ())))
     return faults, notes, summary, listing
+
+
+def other_pins(nets, net, instance, pin):
+    return [(i, p.split()[0]) for i, p in nets[net]["connections"] if (i, p.split()[0]) != (instance, pin)]
+
+
+def driven(layout, masters, net, tie_nets):
+    if net not in layout["nets"] or net in tie_nets or plain(net).startswith("spare_"):
+        return False
+    try:
+        driver(layout, masters, net)
+    except ParseError:
+        return False
+    return True
+
+
+# the used list: cell, type and function on each line, tab-separated
+def read_used(path, expected, faults):
+    used = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or not all(field.strip() for field in fields):
+                raise ParseError(f"{path}:{number}: cannot parse {line.strip()[:80]}")
+            name, master, function = (field.strip() for field in fields)
+            if name in used:
+                faults.add("used", f"{name} is in the used list twice ({path}:{number})")
+            elif name not in expected or expected[name][1].startswith("tie"):
+                faults.add("used", f"{name} in the used list is no spare cell that a change can use")
+            else:
+                if LIBRARY + master != expected[name][2]:
+                    faults.add("used", f"{name} is a {master} in the used list, not a "
+                                       f"{expected[name][2].replace(LIBRARY, '')}")
+                used[name] = (master, function)
+    if not used:
+        raise ParseError(f"{path}: no used cell")
+    return used
+
+
+def used_table(used):
+    width = max(len(name) for name in used) + 2
+    lines = ["used spare cells by function (the used list):", f"{'cell':{width}}{'type':10}function"]
+    for name, (master, function) in sorted(used.items(), key=lambda item: (item[1][1], item[0])):
+        lines.append(f"{name:{width}}{master:10}{function}")
+    return lines
+
+
+def left_table(present, in_use, expected):
+    kinds = []
+    for role, master in GROUP_CELLS:
+        if not role.startswith("tie") and master not in kinds:
+            kinds.append(master)
+    placed = collections.Counter(expected[name][2].replace(LIBRARY, "") for name in present)
+    taken = collections.Counter(expected[name][2].replace(LIBRARY, "") for name in in_use)
+    lines = [f"spares left by type (cells of the {GROUP_COUNT} groups not in use; the conb_1 ties left out):",
+             f"{'type':10}{'placed':>8}{'used':>8}{'left':>8}"]
+    for kind in kinds:
+        lines.append(f"{kind:10}{placed[kind]:8d}{taken[kind]:8d}{placed[kind] - taken[kind]:8d}")
+    total = [sum(counter[kind] for kind in kinds) for counter in (placed, taken)]
+    lines.append(f"{'total':10}{total[0]:8d}{total[1]:8d}{total[0] - total[1]:8d}")
+    return lines
 
 
 def nearest_distance(grid, boxes, units, limit_um):
