@@ -69,3 +69,54 @@ spares-check-fault: memory-views spares-layout
 		> $(SPARES_FAULTS)/unreadable.log 2>&1
 	grep 'FAIL spare cell check: .*unreadable.def:[0-9]*: cannot parse' $(SPARES_FAULTS)/unreadable.log
 	rm -f $(SPARES_FAULTS)/*.def
+
+# The CRC flood layout against release 1.4's, with the edit's list of used spare cells. Its spare list marks
+# the used cells with their function and joins release 1.5's hand-off set.
+FLOOD_USED = $(FLOOD_BUILD)/flood_used.txt
+FLOOD_SPARES_REPORTS = $(FLOOD_BUILD)/reports/spares
+FLOOD_SPARES_FAULTS = $(FLOOD_BUILD)/spares_faults
+FLOOD_CHECK_RUN = python3 flow/check_spares.py --start $(FLOOD_START_DEF) \
+	--lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+
+.PHONY: flood-check flood-check-fault
+
+flood-check: memory-views flood-layout
+	$(FLOOD_CHECK_RUN) --used $(FLOOD_USED) --layout $(FLOOD_BUILD)/final.def --out $(FLOOD_SPARES_REPORTS)
+
+# The check must fail on copies of the flood layout with an input of a used cell taken off its net, group 34's
+# register moved to group 39's leaf, and an unused spare output joined to a loaded net, and on copies of the
+# used list without one used cell and with one unused cell. No used cell has an input left tied, so an unused
+# input moved onto a live net cannot be made here, and the check could not tell it from a use.
+flood-check-fault: memory-views flood-layout
+	@mkdir -p $(FLOOD_SPARES_FAULTS)
+	sed 's/ ( spare_22_nor2_1 B )//' $(FLOOD_BUILD)/final.def > $(FLOOD_SPARES_FAULTS)/input_open.def
+	! cmp -s $(FLOOD_BUILD)/final.def $(FLOOD_SPARES_FAULTS)/input_open.def
+	! $(FLOOD_CHECK_RUN) --used $(FLOOD_USED) --layout $(FLOOD_SPARES_FAULTS)/input_open.def \
+		--out $(FLOOD_SPARES_FAULTS)/input_open
+	grep -F 'FAIL spare ties: spare_22_nor2_1 B is on no net, neither on spare_22_low_1 as in the start nor on a driven net' \
+		$(FLOOD_SPARES_FAULTS)/input_open/check.txt
+	awk -F '\t' '$$1 != "spare_22_nor2_0"' $(FLOOD_USED) > $(FLOOD_SPARES_FAULTS)/unlisted.txt
+	! cmp -s $(FLOOD_USED) $(FLOOD_SPARES_FAULTS)/unlisted.txt
+	! $(FLOOD_CHECK_RUN) --used $(FLOOD_SPARES_FAULTS)/unlisted.txt --layout $(FLOOD_BUILD)/final.def \
+		--out $(FLOOD_SPARES_FAULTS)/unlisted
+	grep -E '^FAIL used spares: spare_22_nor2_0 is used \(.*\) and not in the used list$$' \
+		$(FLOOD_SPARES_FAULTS)/unlisted/check.txt
+	{ cat $(FLOOD_USED); printf 'spare_22_mux2\tmux2_2\trevision spare\n'; } > $(FLOOD_SPARES_FAULTS)/listed_unused.txt
+	! $(FLOOD_CHECK_RUN) --used $(FLOOD_SPARES_FAULTS)/listed_unused.txt --layout $(FLOOD_BUILD)/final.def \
+		--out $(FLOOD_SPARES_FAULTS)/listed_unused
+	grep -F 'FAIL used spares: spare_22_mux2 is in the used list and not used' \
+		$(FLOOD_SPARES_FAULTS)/listed_unused/check.txt
+	sed -e 's/ ( spare_34_reg CLK )//' -e 's/^\(    - clknet_leaf_5_core_clk_tap_middle3_2_net \)/\1( spare_34_reg CLK ) /' \
+		$(FLOOD_BUILD)/final.def > $(FLOOD_SPARES_FAULTS)/register_leaf.def
+	grep -q '^    - clknet_leaf_5_core_clk_tap_middle3_2_net ( spare_34_reg CLK ) ' $(FLOOD_SPARES_FAULTS)/register_leaf.def
+	! $(FLOOD_CHECK_RUN) --used $(FLOOD_USED) --layout $(FLOOD_SPARES_FAULTS)/register_leaf.def \
+		--out $(FLOOD_SPARES_FAULTS)/register_leaf
+	grep -F 'FAIL spare clocks: spare_34_reg CLK is on clknet_leaf_5_core_clk_tap_middle3_2_net, not on clknet_leaf_10_core_clk_tap_middle3_1_net, its leaf in the start' \
+		$(FLOOD_SPARES_FAULTS)/register_leaf/check.txt
+	sed 's/^\(    - _03039_ \)/\1( spare_01_inv_0 Y ) /' $(FLOOD_BUILD)/final.def > $(FLOOD_SPARES_FAULTS)/output_load.def
+	! cmp -s $(FLOOD_BUILD)/final.def $(FLOOD_SPARES_FAULTS)/output_load.def
+	! $(FLOOD_CHECK_RUN) --used $(FLOOD_USED) --layout $(FLOOD_SPARES_FAULTS)/output_load.def \
+		--out $(FLOOD_SPARES_FAULTS)/output_load
+	grep -F 'FAIL spare ties: spare_01_inv_0 Y drives net _03039_, which has 2 other pins' \
+		$(FLOOD_SPARES_FAULTS)/output_load/check.txt
+	rm -f $(FLOOD_SPARES_FAULTS)/*.def
