@@ -133,6 +133,8 @@ CRC flood ECO
 
 The CRC flood change of release 1.5 has, so far, the patched copy of the sources (``flood-patch``, the CRC force patch and then the one in ``eco/crc_flood``) and its synthesis (``flood-synth``), whose netlist is the reference of the equivalence proof and is not used in the layout.
 
+``flood-check`` runs the spare check on the ECO layout against release 1.4's, with the edit's list of used spare cells. It writes the spare list with each used cell's function and a summary with the spares left by type, in ``build/eco/crc_flood/reports/spares``. The edit uses every input of each of its 28 cells, and the list names no pins, so the check cannot tell an unused input of a used cell moved onto a driven net from a use. Only the equivalence proof would see that change, and no fault target shows it.
+
 Fault targets
 -------------
 
@@ -162,6 +164,8 @@ Each of the project's checks is seen to fail on a damaged input by a target of i
      - a start layout whose side A write enable decodes only part of its offset
    * - ``spares-check-fault``
      - a spare input on a live net, a spare output on a loaded net, a group in link_a_region, a spare register on a gated leaf and one on a leaf of local port registers, a spare cell under released met1, a released cell moved by a site, and a component line that cannot be read
+   * - ``flood-check-fault``
+     - an input of a used spare taken off its net, a used register moved to another leaf, an unused spare output on a loaded net, and used lists without one used cell and with one unused cell
    * - ``spares-chain-fault``
      - a spares layout whose spare registers are not named as off the chains
    * - ``spares-leaf-slew-fault``

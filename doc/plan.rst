@@ -1016,7 +1016,7 @@ The ECO has its own sign-off configuration, ``frombork_htt_crc_flood``, with the
    * - mask compare of the GDS
      - every layer below li1, li1 drawing, via4 and met5, each named by layer and datatype and merged, is equal to release 1.4's by XOR. mcon (67/44) shares li1's layer number (67/20) and is left out. The compare must pass with the new mcons and be seen to fail once on a copy with an li1 edit.
    * - spare check
-     - the used spares are listed by function, and the others are still tied, open and clocked as planned
+     - every cell, fill and spares included, is as in release 1.4, the spare cells in use are exactly those of the edit's list and are listed by function, each input of a used cell is on its release 1.4 tie net or on a driven net, each used register keeps its leaf, and the others are still tied, open and clocked as planned
    * - equivalence proof
      - the final netlist equals the patched RTL
    * - ECO bench
