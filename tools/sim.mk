@@ -101,3 +101,42 @@ spares-gate-sim: eco-patch spares-layout
 	@$(spares_sim) bench-xcheck $(addprefix bench-sim-,$(SPARES_GATE_RUNS))
 	@test "$$(cat $(foreach name,xcheck $(SPARES_GATE_RUNS),$(SPARES_SIM_BUILD)/$(name).result) | grep -cx pass)" \
 		-eq $(words xcheck $(SPARES_GATE_RUNS))
+
+# The CRC flood ECO's patched copy, with its runs chained to the released local, end of chain and receive FIFO reset
+# runs and the CRC force runs as before, as in the copy's design.json. FLOOD_SIM_SRC may name a changed copy of it.
+FLOOD_SIM_SRC ?= build/eco/crc_flood/src
+FLOOD_SIM_BUILD ?= build/eco/crc_flood/tb
+FLOOD_SIM_RUNS := $(subst local:+test=local,local_crc_flood_rule:+test=local$(comma)+then=crc_flood_rule,\
+	$(subst end_of_chain:+test=end_of_chain,end_of_chain_crc_flood:+test=end_of_chain$(comma)+then=crc_flood,\
+	$(subst reset_fifo:+test=reset_fifo,reset_fifo_crc_flood_resets:+test=reset_fifo$(comma)+then=crc_flood_resets,\
+	$(ECO_SIM_RUNS))))
+FLOOD_CRC_RUNS := local_crc_flood_rule end_of_chain_crc_flood reset_fifo_crc_flood_resets
+
+flood_sim = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(FLOOD_SIM_BUILD) \
+	SIM_DESIGN=$(FLOOD_SIM_SRC)/design.json SIM_BENCH="$(addprefix $(FLOOD_SIM_SRC)/,$(SIM_BENCH))" \
+	SIM_RUNS="$(FLOOD_SIM_RUNS)" SIM_XCHECK_RUN="$(SIM_XCHECK_RUN) +then=crc_flood_resets" \
+	SIM_RANDOM_RUN="$(SIM_RANDOM_RUN) +then=crc_flood_resets"
+
+.PHONY: flood-bench-sim flood-crc-sim flood-gate-sim
+
+flood-bench-sim: flood-patch
+	@$(flood_sim) bench-sim
+
+# the CRC flood runs alone, for the ECO's mutants
+flood-crc-sim:
+	@$(flood_sim) $(addprefix bench-sim-,$(FLOOD_CRC_RUNS))
+	@test "$$(cat $(foreach name,$(FLOOD_CRC_RUNS),$(FLOOD_SIM_BUILD)/$(name).result) | grep -cx pass)" \
+		-eq $(words $(FLOOD_CRC_RUNS))
+
+# A gate netlist of the CRC flood ECO with the copy's bench: the four-state run from X and the CRC flood runs, in the
+# simulator at the gate level. FLOOD_SIM_NETLIST may name the patched copy's synthesized netlist instead.
+FLOOD_GATE_BUILD ?= build/eco/crc_flood/gate_tb
+FLOOD_SIM_NETLIST ?= build/eco/crc_flood/final.v
+flood_gate_sim = $(MAKE) --no-print-directory -f tools/sim.mk SIM_BUILD=$(FLOOD_GATE_BUILD) \
+	SIM_RTL=$(FLOOD_SIM_NETLIST) SIM_BENCH="$(addprefix $(FLOOD_SIM_SRC)/,$(SIM_BENCH))" SIM_RUNS="$(FLOOD_SIM_RUNS)" \
+	SIM_XCHECK_RUN="$(SIM_XCHECK_RUN) +then=crc_flood_resets"
+flood-gate-sim: flood-patch
+	@test -f $(FLOOD_SIM_NETLIST) || { echo "flood-gate-sim: $(FLOOD_SIM_NETLIST) is missing"; exit 1; }
+	@$(flood_gate_sim) bench-xcheck $(addprefix bench-sim-,$(FLOOD_CRC_RUNS))
+	@test "$$(cat $(foreach name,xcheck $(FLOOD_CRC_RUNS),$(FLOOD_GATE_BUILD)/$(name).result) | grep -cx pass)" \
+		-eq $(words xcheck $(FLOOD_CRC_RUNS))
