@@ -132,9 +132,13 @@ endif
 bench: bench-sim
 
 # changes of the CRC force ECO's new logic, each run through the CRC force runs of the patched copy
-.PHONY: eco-mutants
+.PHONY: eco-mutants flood-mutants
 eco-mutants: eco-patch
 	python3 tests/eco/crc_force_mutants.py
+
+# changes of the CRC flood ECO's new logic, each run through the CRC flood runs of its patched copy
+flood-mutants: flood-patch
+	python3 tests/eco/crc_force_mutants.py --eco crc_flood
 
 netlist: place
 	@$(STAGE) netlist --out $(B)/8_place_detail.v \

@@ -11,6 +11,12 @@ import tomllib
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RUN_TIMEOUT_S = 900
 
+# each ECO's runs of its new logic, as a target of tools/sim.mk and the prefix of its variables
+ECO_RUNS = {
+    "crc_force": ("eco-crc-sim", "ECO_SIM"),
+    "crc_flood": ("flood-crc-sim", "FLOOD_SIM"),
+}
+
 
 def apply_edits(source, target, edits):
     shutil.copytree(source, target)
@@ -32,9 +38,10 @@ def apply_edits(source, target, edits):
 
 
 # caught: a run failed after the bench had started; a hang counts as caught too
-def run_crc_force(source, build):
-    command = ["make", "--no-print-directory", "-f", "tools/sim.mk", "eco-crc-sim",
-               f"ECO_SIM_SRC={source}", f"ECO_SIM_BUILD={build}"]
+def run_eco(eco, source, build):
+    target, prefix = ECO_RUNS[eco]
+    command = ["make", "--no-print-directory", "-f", "tools/sim.mk", target,
+               f"{prefix}_SRC={source}", f"{prefix}_BUILD={build}"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
     except subprocess.TimeoutExpired:
@@ -56,31 +63,34 @@ def run_crc_force(source, build):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--list", default="tests/cases/crc_force_mutants.toml")
-    parser.add_argument("--source", default="build/eco/crc_force/src")
-    parser.add_argument("--out", default="build/eco/crc_force/mutants")
+    parser.add_argument("--eco", choices=sorted(ECO_RUNS), default="crc_force")
+    parser.add_argument("--list")
+    parser.add_argument("--source")
+    parser.add_argument("--out")
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
-    source = pathlib.Path(arguments.source)
-    out = pathlib.Path(arguments.out)
+    eco = arguments.eco
+    source = pathlib.Path(arguments.source or f"build/eco/{eco}/src")
+    out = pathlib.Path(arguments.out or f"build/eco/{eco}/mutants")
+    mutant_list = pathlib.Path(arguments.list or f"tests/cases/{eco}_mutants.toml")
     if not (source / "design.json").is_file():
         print(f"{source}/design.json is missing: apply the patch first")
         return 1
-    mutants = tomllib.loads(pathlib.Path(arguments.list).read_text())["mutant"]
+    mutants = tomllib.loads(mutant_list.read_text())["mutant"]
     if arguments.only:
         mutants = [m for m in mutants if m["name"] in arguments.only]
     shutil.rmtree(out, ignore_errors=True)
 
     rows = []
     failed = 0
-    verdict, note = run_crc_force(source, out / "unchanged" / "tb")
+    verdict, note = run_eco(eco, source, out / "unchanged" / "tb")
     if verdict == "survived":
         rows.append(("unchanged", "pass", ""))
     else:
         rows.append(("unchanged", "FAIL", note))
-        print("the CRC force runs fail on the unchanged copy")
+        print(f"the {eco} runs fail on the unchanged copy")
         failed += 1
 
     for mutant in mutants:
@@ -91,7 +101,7 @@ def main():
             rows.append((name, "error", problem))
             failed += 1
             continue
-        verdict, note = run_crc_force(target, out / name / "tb")
+        verdict, note = run_eco(eco, target, out / name / "tb")
         if "miss" in mutant:
             if verdict == "survived":
                 verdict, note = "listed miss", mutant["miss"]
