@@ -23,7 +23,7 @@ include flow/eco_spares_check.mk
 include flow/eco_crc_flood.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
-	model bench netlist ci ci-function ci-eco-function ci-spares-design layout-picture clean-flow
+	model bench netlist ci ci-function ci-eco-function ci-flood-function ci-spares-design layout-picture clean-flow
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -100,10 +100,10 @@ check-floorplan-fault: place
 
 ci-flow: place check-floorplan check-floorplan-fault early
 
-# checks of a landing: bench and mutants by the sign-off command on the released RTL and on the ECO's patched
-# copy, then the flow through placement, its netlist proved against the RTL, and the placed design held to the
+# checks of a landing: bench and mutants by the sign-off command on the released RTL and on the ECOs' patched
+# copies, then the flow through placement, its netlist proved against the RTL, and the placed design held to the
 # floorplan and scan targets; first the test of make signoff's verdict lines on made-up verdicts
-CI_STEPS := signoff-verdict-fault ci-function ci-eco-function ci-spares-design ci-flow equiv
+CI_STEPS := signoff-verdict-fault ci-function ci-eco-function ci-flood-function ci-spares-design ci-flow equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
@@ -111,7 +111,10 @@ ci-function:
 ci-eco-function: eco-patch
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8
 
-# The spares configuration shares the CRC force ECO's design and bench, which the step above runs.
+ci-flood-function: flood-patch
+	signoff run $(FLOOD_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/flood_function -j 8
+
+# The spares configuration shares the CRC force ECO's design and bench, which ci-eco-function runs.
 ci-spares-design: eco-patch
 	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design --out build/ci/spares_design -j 8
 
