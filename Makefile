@@ -108,8 +108,10 @@ CI_STEPS := signoff-verdict-fault ci-function ci-eco-function ci-flood-function 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 
+# The CRC flood copy holds the CRC force patch with all its logic and runs, so its coverage and mutants stand for
+# both, and the CRC force copy runs its lock, design and bench checks alone, which keeps CI under 20 minutes.
 ci-eco-function: eco-patch
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/eco_function -j 8
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_function -j 8
 
 ci-flood-function: flood-patch
 	signoff run $(FLOOD_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/flood_function -j 8
