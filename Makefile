@@ -21,6 +21,7 @@ include flow/eco_crc_force.mk
 include flow/eco_spares.mk
 include flow/eco_spares_check.mk
 include flow/eco_crc_flood.mk
+include flow/eco_masks.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
 	model bench netlist ci ci-function ci-eco-function ci-spares-design layout-picture clean-flow
