@@ -79,6 +79,8 @@ LAYERS = [
 LI1 = (67, 20)
 LI1_LABEL = (67, 5)
 MCON = (67, 44)
+MET1 = (68, 20)
+MET1_LABEL = (68, 5)
 
 # SKY130 periphery rules, ct.4: mcon must be covered by li1, an enclosure of 0 um (the kit's KLayout DRC deck
 # checks it as mcon not li, and its Magic technology as an exact overlap).
@@ -175,36 +177,50 @@ def region_near(layout, key, box):
     return db.Region(db.RecursiveShapeIterator(layout, layout.cell(arguments.top), index, box, True)).merged()
 
 
-# A pin is a merged li1 polygon of a cell that holds one of the cell's li1 labels.
-pin_polygons = {}
+# A cell's li1 is on a pin when its net inside the cell, through the cell's own mcons and met1, carries a label
+# on li1 or met1. Some inputs have their port on met1 alone (SET_B of sdfstp_1), and the router also reaches
+# them on the li1 that the cell joins to that met1.
+cell_layers = {}
 
 
-def cell_pins(layout, cell_index):
-    if cell_index not in pin_polygons:
+def cell_shapes(layout, cell_index):
+    if cell_index not in cell_layers:
         cell = layout.cell(cell_index)
-        shapes = db.Region()
-        labels = []
-        if layout.find_layer(*LI1) is not None:
-            shapes = db.Region(cell.begin_shapes_rec(layout.find_layer(*LI1))).merged()
-        if layout.find_layer(*LI1_LABEL) is not None:
-            labels = list(db.Texts(cell.begin_shapes_rec(layout.find_layer(*LI1_LABEL))).each())
-        pins = []
-        for polygon in shapes.each():
-            names = sorted({text.string for text in labels if polygon.inside(db.Point(text.x, text.y))})
-            if names:
-                pins.append((polygon, "/".join(names)))
-        pin_polygons[cell_index] = pins
-    return pin_polygons[cell_index]
+        shapes = {}
+        for key in (LI1, MCON, MET1):
+            index = layout.find_layer(*key)
+            shapes[key] = db.Region(cell.begin_shapes_rec(index)).merged() if index is not None else db.Region()
+        for key in (LI1_LABEL, MET1_LABEL):
+            index = layout.find_layer(*key)
+            shapes[key] = db.Texts(cell.begin_shapes_rec(index)) if index is not None else db.Texts()
+        cell_layers[cell_index] = shapes
+    return cell_layers[cell_index]
+
+
+def pin_names(shapes, polygon):
+    li1 = db.Region(polygon)
+    met1 = db.Region()
+    size = 1
+    while True:
+        met1 = shapes[MET1].overlapping(shapes[MCON].overlapping(li1))
+        li1 = shapes[LI1].overlapping(shapes[MCON].overlapping(met1) + db.Region(polygon))
+        if li1.count() + met1.count() == size:
+            break
+        size = li1.count() + met1.count()
+    texts = list(shapes[LI1_LABEL].interacting(li1).each()) + list(shapes[MET1_LABEL].interacting(met1).each())
+    return "/".join(sorted({text.string for text in texts}))
 
 
 # The DEF's instance names come with the GDS as instance properties.
 def pins_under(layout, region):
     found = []
     for instance in layout.cell(arguments.top).each_overlapping_inst(region.bbox()):
+        shapes = cell_shapes(layout, instance.cell_index)
         for transformation in instance.cell_inst.each_cplx_trans():
             local = region.transformed(transformation.inverted())
-            for polygon, pin in cell_pins(layout, instance.cell_index):
-                if (local & db.Region(polygon)).is_empty():
+            for polygon in shapes[LI1].overlapping(local).each():
+                pin = pin_names(shapes, polygon)
+                if not pin:
                     continue
                 name = instance.property(1)
                 if name is None:
