@@ -8,7 +8,7 @@ The block is signed off. Release 1.4 (commit 3db349a, run record Release 1.4) is
 Hand-off set
 ------------
 
-``make spares-handoff`` builds release 1.4's set in ``build/eco/spares_handoff`` from a clean checkout, from the spares layout, with the chain list traced in that layout and the spare list. ``make eco-handoff`` builds release 1.3's set in ``build/eco/handoff`` and ``make handoff`` release 1.2's in ``build/handoff``. Nothing of any of them is committed. It runs the flow to the final layout where that is not current, writes each view, measures the lanes at ss and ff, and writes ``frombork_htt_manifest.txt`` with the commit, the size and a checksum of every file. The target fails when a lane misses its budget, after the set has been written.
+``make flood-handoff`` builds release 1.5's set in ``build/eco/crc_flood_handoff`` from a clean checkout, from the CRC flood layout, with the chain list traced in that layout and the spare list that marks the cells in use. ``make spares-handoff`` builds release 1.4's set in ``build/eco/spares_handoff``, ``make eco-handoff`` builds release 1.3's set in ``build/eco/handoff`` and ``make handoff`` release 1.2's in ``build/handoff``. Nothing of any of them is committed. It runs the flow to the final layout where that is not current, writes each view, measures the lanes at ss and ff, and writes ``frombork_htt_manifest.txt`` with the commit, the size and a checksum of every file. The target fails when a lane misses its budget, after the set has been written.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Hand-off set
    * - ``frombork_htt_scan_chains.txt``
      - the twelve scan chains with their flops in shift order
    * - ``frombork_htt_spares.txt``
-     - release 1.4 only: every spare cell with its group, type, place, tie nets and, for the registers, clock leaf, as the spare check read them in the final layout
+     - releases 1.4 and 1.5: every spare cell with its group, type, place, tie nets and, for the registers, clock leaf, as the spare check read them in the final layout, and from release 1.5 the function of each cell in use ('-' for a cell not in use)
 
 Placement and pins
 ------------------

@@ -23,7 +23,7 @@ CONTENTS = [
 ]
 # in the sets of layouts with spare cells
 OPTIONAL = [
-    ("frombork_htt_spares.txt", "spare cells: group, cell, type, place, tie nets and clock leaf"),
+    ("frombork_htt_spares.txt", "spare cells: group, cell, type, place, tie nets, clock leaf and, for a cell in use, its function"),
 ]
 
 parser = argparse.ArgumentParser()
