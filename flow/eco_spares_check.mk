@@ -89,17 +89,17 @@ flood-check: memory-views flood-layout
 # input moved onto a live net cannot be made here, and the check could not tell it from a use.
 flood-check-fault: memory-views flood-layout
 	@mkdir -p $(FLOOD_SPARES_FAULTS)
-	sed 's/ ( spare_22_nor2_1 B )//' $(FLOOD_BUILD)/final.def > $(FLOOD_SPARES_FAULTS)/input_open.def
+	sed 's/ ( spare_34_nand2_1 B )//' $(FLOOD_BUILD)/final.def > $(FLOOD_SPARES_FAULTS)/input_open.def
 	! cmp -s $(FLOOD_BUILD)/final.def $(FLOOD_SPARES_FAULTS)/input_open.def
 	! $(FLOOD_CHECK_RUN) --used $(FLOOD_USED) --layout $(FLOOD_SPARES_FAULTS)/input_open.def \
 		--out $(FLOOD_SPARES_FAULTS)/input_open
-	grep -F 'FAIL spare ties: spare_22_nor2_1 B is on no net, neither on spare_22_low_1 as in the start nor on a driven net' \
+	grep -E '^FAIL spare ties: spare_34_nand2_1 B is on no net, neither on spare_34_low_[01] as in the start nor on a driven net other than a spare tie$$' \
 		$(FLOOD_SPARES_FAULTS)/input_open/check.txt
-	awk -F '\t' '$$1 != "spare_22_nor2_0"' $(FLOOD_USED) > $(FLOOD_SPARES_FAULTS)/unlisted.txt
+	awk -F '\t' '$$1 != "spare_39_nand2_1"' $(FLOOD_USED) > $(FLOOD_SPARES_FAULTS)/unlisted.txt
 	! cmp -s $(FLOOD_USED) $(FLOOD_SPARES_FAULTS)/unlisted.txt
 	! $(FLOOD_CHECK_RUN) --used $(FLOOD_SPARES_FAULTS)/unlisted.txt --layout $(FLOOD_BUILD)/final.def \
 		--out $(FLOOD_SPARES_FAULTS)/unlisted
-	grep -E '^FAIL used spares: spare_22_nor2_0 is used \(.*\) and not in the used list$$' \
+	grep -E '^FAIL used spares: spare_39_nand2_1 is used \(.*\) and not in the used list$$' \
 		$(FLOOD_SPARES_FAULTS)/unlisted/check.txt
 	{ cat $(FLOOD_USED); printf 'spare_22_mux2\tmux2_2\trevision spare\n'; } > $(FLOOD_SPARES_FAULTS)/listed_unused.txt
 	! $(FLOOD_CHECK_RUN) --used $(FLOOD_SPARES_FAULTS)/listed_unused.txt --layout $(FLOOD_BUILD)/final.def \
