@@ -131,9 +131,44 @@ The ECO runs from release 1.3's final layout, the CRC force ECO's, in the stages
 CRC flood ECO
 -------------
 
-The CRC flood change of release 1.5 has, so far, the patched copy of the sources (``flood-patch``, the CRC force patch and then the one in ``eco/crc_flood``) and its synthesis (``flood-synth``), whose netlist is the reference of the equivalence proof and is not used in the layout.
+The ECO runs from release 1.4's final layout, the spares ECO's, in the stages of ``flow/eco`` driven by ``flow/eco_crc_flood.mk`` (Block plan, CRC flood in metal alone). Its sources are the patched copy (``flood-patch``, the CRC force patch and then the one in ``eco/crc_flood``), whose synthesis (``flood-synth``) is the reference of the equivalence proof and is not used in the layout.
 
-``flood-check`` runs the spare check on the ECO layout against release 1.4's, with the edit's list of used spare cells. It writes the spare list with each used cell's function and a summary with the spares left by type, in ``build/eco/crc_flood/reports/spares``. The edit uses every input of each of its 28 cells, and the list names no pins, so the check cannot tell an unused input of a used cell moved onto a driven net from a use. Only the equivalence proof would see that change, and no fault target shows it.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it does
+   * - ``flood-edit``
+     - the edit, which finds the junctions, wires the spare cells to them and counts the changed nets
+   * - ``flood-layout``
+     - the edit, the route of the changed nets with every other net held, the splice and the final stage
+   * - ``flood-timing``
+     - the window and slack stages on the ECO layout, and the window compare against release 1.4
+   * - ``flood-paths``
+     - the worst setup and hold through each used spare cell, at ss, tt and ff in both modes
+   * - ``flood-compare``
+     - the compare of the transmit structures against release 1.4's
+   * - ``flood-masks``
+     - the mask compare of the ECO's GDS against release 1.4's (every layer below li1, li1, via4 and met5 by XOR, and each new mcon inside its pin's li1)
+   * - ``flood-check``
+     - the spare check against release 1.4's layout with the edit's list of used cells, and the spare list that marks them
+   * - ``flood-equiv``
+     - the equivalence proof of the ECO netlist against the copy with both patches
+   * - ``flood-bench-sim``, ``flood-mutants``
+     - every bench run of the copy, and the mutants of the new logic through the CRC flood runs
+   * - ``flood-gate-sim``
+     - the four-state run and the CRC flood runs on the ECO netlist at the gate level
+   * - ``flood-scan-sim``
+     - scan shift through every chain of the ECO netlist, by its own chain list
+   * - ``flood-reports``
+     - the measurements of ``reports`` on the ECO layout
+   * - ``flood-handoff``, ``flood-handoff-readback``
+     - release 1.5's hand-off set in ``build/eco/crc_flood_handoff``, with the spare list, and its read-back
+   * - ``flood-plan-picture``, ``flood-layout-picture``
+     - the Block plan's picture of the used groups and new nets, and the README's picture
+
+``flood-check`` cannot tell an unused input of a used cell moved onto a driven net from a use, since the list names no pins. Every input of each of the 24 used cells is used, so no such input exists in release 1.5, and only the equivalence proof would see such a change. No fault target shows it.
 
 Fault targets
 -------------
@@ -166,6 +201,12 @@ Each of the project's checks is seen to fail on a damaged input by a target of i
      - a spare input on a live net, a spare output on a loaded net, a group in link_a_region, a spare register on a gated leaf and one on a leaf of local port registers, a spare cell under released met1, a released cell moved by a site, and a component line that cannot be read
    * - ``flood-check-fault``
      - an input of a used spare taken off its net, a used register moved to another leaf, an unused spare output on a loaded net, and used lists without one used cell and with one unused cell
+   * - ``flood-edit-fault``
+     - a start layout whose side A link-down cell takes tx_up_q in place of rx_down
+   * - ``flood-paths-fault``
+     - a report of the new paths with one negative hold slack, and one with a line that cannot be read
+   * - ``flood-masks-fault``, ``flood-masks-mcon``
+     - a GDS with an li1 square, with a poly square, a layer that the table does not hold and a second label, with another top cell name, a missing and a cut-off file; and release 1.4's GDS with new mcons on spare outputs (passes), with one more that sticks out of li1 and one that lies on no pin
    * - ``spares-chain-fault``
      - a spares layout whose spare registers are not named as off the chains
    * - ``spares-leaf-slew-fault``
