@@ -1,7 +1,7 @@
 Make targets
 ============
 
-The Makefile builds release 1.2's layout from the checkout, the CRC force ECO on its final database and the spares ECO on that, and checks, measures and hands off each layout. Every target reads committed files and the installed tools alone and writes under ``build/``, which may be a link to a cache folder. The design tools, and the steps that each of them runs, are listed in Tools.
+The Makefile builds release 1.2's layout from the checkout, the CRC force ECO on its final database, the spares ECO on that and the CRC flood ECO on that, and checks, measures and hands off each layout. Every target reads committed files and the installed tools alone and writes under ``build/``, which may be a link to a cache folder. The design tools, and the steps that each of them runs, are listed in Tools.
 
 Checks of a landing
 -------------------
@@ -19,7 +19,9 @@ Checks of a landing
    * - ``ci-function``
      - the sign-off command's lock, design, bench, coverage and mutant checks on the released sources
    * - ``ci-eco-function``
-     - the same checks on the CRC force ECO's patched copy
+     - the lock, design and bench checks on the CRC force ECO's patched copy
+   * - ``ci-flood-function``
+     - the lock, design, bench, coverage and mutant checks on the CRC flood copy, which holds the CRC force patch with all its logic and runs, so its coverage and mutants stand for both
    * - ``ci-spares-design``
      - the lock and design checks of the spares configuration, which shares the CRC force ECO's design and bench
    * - ``ci-flow``
@@ -30,7 +32,7 @@ Checks of a landing
 Sign-off
 --------
 
-``make signoff`` rebuilds everything from the checkout: release 1.2's layout with the ECO rounds that correct the transmit window, the CRC force ECO on it and the spares ECO on that. It runs the sign-off command on all three configurations, the three equivalence proofs, release 1.2's simulator runs, and the project's own checks and the hand-off read-back on the CRC force and spares layouts. ``SIGNOFF_ARGS`` passes options to the sign-off command, for example ``--record``.
+``make signoff`` rebuilds everything from the checkout: release 1.2's layout with the ECO rounds that correct the transmit window, the CRC force ECO on it, the spares ECO on that and the CRC flood ECO on that. It runs the sign-off command on all four configurations, two at a time with ``SIGNOFF_THREADS`` (7) threads each, since one run holds up to about 15 GB, the four equivalence proofs, release 1.2's simulator runs, and the project's own checks and the hand-off read-back on the three ECO layouts. ``SIGNOFF_ARGS`` passes options to the sign-off command, for example ``--record``.
 
 The sign-off command exits 0 on an OPEN verdict, so ``make signoff`` fails unless each configuration's run prints its SIGNOFF PASS line. The run's output stays in ``build/signoff_verdict_LEVEL.log``. ``make signoff-verdict-fault``, a CI step, shows that test failing on made-up OPEN and FAIL lines, on output without a verdict and on another level's PASS.
 

@@ -170,3 +170,21 @@ The releases, with their commits and what each changed, are listed in `Releases 
      - 
      - 0
      - 0.523
+   * - CRC flood ECO's first layout, six-bit revision decode in group 22, sign-off electrical check failed at ss (record Release 1.5)
+     - 6e88f9e
+     - ECO to GDS, sign-off of the CRC flood configuration stopped after its electrical check failed (bench not yet patched)
+     - met (slack check passed)
+     - 0
+     - met
+     - 
+     - not run
+     - 0.523
+   * - Release 1.5, CrcFlood and revision 1 in metal alone on release 1.4's layout (record Release 1.5)
+     - 0f086fe
+     - ECO to GDS, full sign-off of the four configurations with --record and --release
+     - +0.020 (transmit pins)
+     - 0
+     - +0.024 (transmit pins)
+     - 
+     - 0
+     - 0.523

@@ -37,6 +37,18 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
      - 672 spare cells on release 1.3's layout, for later changes in metal alone
      - signed off, three configurations
      - Release 1.4
+   * - 1.5
+     - 0f086fe
+     - CrcFlood and revision 1 in metal alone, with 24 of release 1.4's spare cells
+     - signed off, four configurations
+     - Release 1.5
+
+Release 1.5
+-----------
+
+Release 1.5 adds the CrcFlood bit of each link register, which takes the side's link down at a CRC error while it is set, and moves the Revision ID to 1 (Interface specification, CRC flood). The change is made in metal alone on release 1.4's layout with 24 of its spare cells in nine groups: no cell is added, removed, moved or resized, the fill and every layer below li1 stay, li1 merges to the same shapes, and only mcon, met1 to met4 and via to via3 change. The RTL, model and bench change is a patch under ``eco/crc_flood`` applied after the CRC force patch to a copy, and ``make`` still builds releases 1.2, 1.3 and 1.4 exactly.
+
+The sign-off configuration is ``frombork_htt_crc_flood``. Its frozen start is release 1.4's final layout, of which it keeps the ports, pins, pin order, outline, placement, base layers, clock tree, met5 and via4, and its goals hold cells added, removed, moved and resized at 0 and nets rerouted at 56, the edit's count. The mask compare holds every layer below li1, li1, via4 and met5 equal by XOR and each new mcon inside its pin's li1, and the spare check lists the used cells by function. Release 1.5's hand-off set, in ``build/eco/crc_flood_handoff``, comes from the CRC flood layout, with the spare list that marks the used cells (run record Release 1.5).
 
 Release 1.4
 -----------

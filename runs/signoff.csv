@@ -15,6 +15,22 @@ frombork_htt,setup_slack_ns,0.02036
 frombork_htt,synth_cells,40092
 frombork_htt,timed_endpoints,56387
 frombork_htt,wire_length_um,2.89699e+06
+frombork_htt_crc_flood,bench_latency_ns,136.9
+frombork_htt_crc_flood,bench_link_pct,97.41
+frombork_htt_crc_flood,cell_area_um2,523183
+frombork_htt_crc_flood,core_area_um2,4.50688e+06
+frombork_htt_crc_flood,die_area_um2,4.60483e+06
+frombork_htt_crc_flood,excepted_endpoints,500
+frombork_htt_crc_flood,exceptions,14
+frombork_htt_crc_flood,hold_slack_ns,0.024336
+frombork_htt_crc_flood,max_delays_ns,15
+frombork_htt_crc_flood,multicycles,0
+frombork_htt_crc_flood,period_ns,10
+frombork_htt_crc_flood,power_mw,170.289
+frombork_htt_crc_flood,setup_slack_ns,0.02036
+frombork_htt_crc_flood,synth_cells,40136
+frombork_htt_crc_flood,timed_endpoints,56415
+frombork_htt_crc_flood,wire_length_um,2.9156e+06
 frombork_htt_crc_force,bench_latency_ns,136.9
 frombork_htt_crc_force,bench_link_pct,97.41
 frombork_htt_crc_force,cell_area_um2,517658
