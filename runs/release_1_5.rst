@@ -33,7 +33,17 @@ The first command ran release 1.2's flow from synthesis through its two ECO roun
     SIGNOFF PASS frombork_htt_spares: 30 passed; not applicable: rebuilt, levels, faults, record   (run again alone)
     PASS  routing      6 of 6 items passed
 
-The other four commands ran the sign-off command again on the same build with the release bars:
+``make signoff SIGNOFF_ARGS=--record`` was then run once more in the same clone, with every stage kept and no other run beside it. It gave SIGNOFF PASS for all four configurations and passed every project check, and exited 0 in 74.9 minutes, with the same sign-off figures and generated tables:
+
+::
+
+    SIGNOFF PASS frombork_htt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS frombork_htt_crc_force: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS frombork_htt_spares: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS frombork_htt_crc_flood: 30 passed; not applicable: rebuilt, levels, faults, record
+    make signoff exit 0 after 4496 s
+
+The other four commands of the list ran the sign-off command again on the same build with the release bars, before that second make run:
 
 ::
 
@@ -139,7 +149,7 @@ The lanes, the clock trees and the local port's timing view are release 1.4's to
 Failed, left out or weak
 ------------------------
 
-- The make run's sign-off of the spares configuration failed on a tool process killed for want of memory, with three sign-off runs side by side; it passed when run again alone (above). The record run and the release runs were then kept to two at a time.
+- The first make run's sign-off of the spares configuration failed on a tool process killed for want of memory, with three sign-off runs side by side. It passed when run again, and a second ``make signoff`` on the same build passed in full. The release runs were then kept to two at a time. The first make run from an empty build is therefore not a clean pass by itself.
 - The spare check cannot tell an unused input of a used cell moved onto a driven net from a use, because the used list names no pins. Every input of the 24 used cells is used in this layout, so no such input exists, but no fault target shows the case, and only the equivalence proof would see it.
 - The edit's revision decode rests on two nets that synthesis left (offset[3:0] == 2 and offset[5:4] == 0); the six-bit decode from a third group, which the plan named, was given up after it failed the electrical check. A later change that needs another offset decode may find the offset registers near their capacitance limit.
 - The mask compare reads labels by place and text only, compares merged shapes (a split or doubled shape is not a change), and does not judge the layers that may change beyond the new mcons' enclosure.

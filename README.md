@@ -4,7 +4,7 @@ Frombork-HTT is the HyperTransport tunnel of an embedded I/O hub on sky130 (sky1
 
 ![layout](doc/layout.png)
 
-**Release 1.5** is commit 0f086fe, and the block is **signed off**. It adds CrcFlood (bit 1 of 8'h44 and 8'h48, which takes a side's link down at a CRC error) and Revision ID 8'h01 to release 1.4's layout in metal alone, with 24 of release 1.4's spare cells: no cell is added, moved or resized, the fill and every layer below li1 stay, and only mcon, met1 to met4 and their vias change. A fresh clone of the commit with an empty build folder gave SIGNOFF PASS for all four configurations (release 1.2's layout, the CRC force layout, the spares layout and the CRC flood layout) with `--record`, and again with `--release` on the same build, and every project check passed on the CRC flood layout in the same `make signoff`. In that `make signoff` the spares configuration's run failed one item, a process of its routing check killed for want of memory while three sign-off runs shared the machine, and passed when run again on the same build. Every figure below comes from these runs ([runs/release_1_5.rst](runs/release_1_5.rst)) unless a row says otherwise. The picture is of the CRC flood layout, which at this scale looks as release 1.4's. The earlier releases are listed in [runs/releases.rst](runs/releases.rst).
+**Release 1.5** is commit 0f086fe, and the block is **signed off**. It adds CrcFlood (bit 1 of 8'h44 and 8'h48, which takes a side's link down at a CRC error) and Revision ID 8'h01 to release 1.4's layout in metal alone, with 24 of release 1.4's spare cells: no cell is added, moved or resized, the fill and every layer below li1 stay, and only mcon, met1 to met4 and their vias change. A fresh clone of the commit with an empty build folder gave SIGNOFF PASS for all four configurations (release 1.2's layout, the CRC force layout, the spares layout and the CRC flood layout) with `--record`, and again with `--release` on the same build, and every project check passed on the CRC flood layout in the same `make signoff`. In that first `make signoff` the spares configuration's run failed one item, a process of its routing check killed for want of memory while three sign-off runs shared the machine. It passed when run again, and a second `make signoff` on the same build passed in full, exit 0. Every figure below comes from these runs ([runs/release_1_5.rst](runs/release_1_5.rst)) unless a row says otherwise. The picture is of the CRC flood layout, which at this scale looks as release 1.4's. The earlier releases are listed in [runs/releases.rst](runs/releases.rst).
 
 ## Targets and results
 
