@@ -47,14 +47,14 @@
       "+test=ordering +seed=1",
       "+test=ordering +seed=5",
       "+test=config",
-      "+test=local",
+      "+test=local +then=crc_flood_rule",
       "+test=insertion",
-      "+test=errors",
-      "+test=end_of_chain",
-      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=errors +then=crc_force",
+      "+test=end_of_chain +then=crc_flood",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +then=crc_force_resets",
       "+test=reset_forward",
       "+test=reset_claim",
-      "+test=reset_fifo"
+      "+test=reset_fifo +then=crc_flood_resets"
     ]
   },
   "spec": "doc/interface.rst",

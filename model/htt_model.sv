@@ -38,6 +38,7 @@ package htt_model;
 
   // type-0 configuration space
   localparam logic [15:0] CONFIG_PREFIX = 16'hFDFE;
+  localparam logic [7:0] REVISION_ID = 8'h02;
   localparam logic [31:0] ERROR_DATA = 32'hFFFFFFFF;
 
   function automatic logic [31:0] crc_update(logic [31:0] crc, logic [35:0] word);
@@ -258,6 +259,8 @@ package htt_model;
     bit link_fail[2];
     bit init_complete[2];
     bit end_of_chain[2];
+    bit crc_force[2];
+    bit crc_flood[2];
     bit crc_error[2];
     bit protocol_error[2];
     int crc_errors[2];
@@ -276,6 +279,8 @@ package htt_model;
         link_fail[s] = 0;
         init_complete[s] = 0;
         end_of_chain[s] = 0;
+        crc_force[s] = 0;
+        crc_flood[s] = 0;
         crc_error[s] = 0;
         protocol_error[s] = 0;
         crc_errors[s] = 0;
@@ -290,14 +295,14 @@ package htt_model;
 
     function logic [31:0] link_register(int side);
       return {8'd0, 8'(crc_errors[side]), 6'd0, protocol_error[side], crc_error[side], 1'b0, end_of_chain[side],
-              init_complete[side], link_fail[side], 4'd0};
+              init_complete[side], link_fail[side], crc_force[side], 1'b0, crc_flood[side], 1'b0};
     endfunction
 
     function logic [31:0] read(logic [7:0] offset);
       case (offset)
         8'h00: return {16'h7A01, 16'hF0B0};
         8'h04: return 32'h0010_0000;
-        8'h08: return {24'h068000, 8'h00};
+        8'h08: return {24'h068000, REVISION_ID};
         8'h34: return 32'h0000_0040;
         8'h40: return {5'd0, upstream_b, 2'd0, units, base_unitid, 8'd0, 8'h08};
         8'h44: return link_register(SIDE_A);
@@ -322,6 +327,8 @@ package htt_model;
           if (value[4])
             link_fail[side] = 0;
           end_of_chain[side] = value[6];
+          crc_force[side] = value[3];
+          crc_flood[side] = value[1];
           if (value[8])
             crc_error[side] = 0;
           if (value[9])
@@ -350,6 +357,11 @@ package htt_model;
       crc_error[side] = 1;
       if (crc_errors[side] < 255)
         crc_errors[side]++;
+    endfunction
+
+    // with CrcFlood set, a CRC error takes the side's link down as a protocol error does
+    function bit crc_error_takes_link_down(int side);
+      return crc_flood[side];
     endfunction
 
     function void record_protocol_error(int side);
