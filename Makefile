@@ -17,14 +17,10 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/equiv.mk
 -include model/model.mk
-include flow/eco_crc_force.mk
-include flow/eco_spares.mk
-include flow/eco_spares_check.mk
-include flow/eco_crc_flood.mk
-include flow/eco_masks.mk
+include flow/metal_eco.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
-	model bench netlist ci ci-function ci-eco-function ci-flood-function ci-spares-design layout-picture clean-flow
+	model bench netlist ci ci-function layout-picture clean-flow
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -85,7 +81,7 @@ picture: place
 		$(openroad_run) flow/picture.tcl
 
 # the README's picture of the finished layout, committed as doc/layout.png
-layout-picture: finish
+layout-picture: eco
 	env PICTURE_DEF=$(B)/final.def PICTURE_IMAGE=doc/layout.png PICTURE_RESOLUTION=5 $(openroad_run) flow/picture.tcl
 
 early: place
@@ -101,25 +97,13 @@ check-floorplan-fault: place
 
 ci-flow: place check-floorplan check-floorplan-fault early
 
-# checks of a landing: bench and mutants by the sign-off command on the released RTL and on the ECOs' patched
-# copies, then the flow through placement, its netlist proved against the RTL, and the placed design held to the
-# floorplan and scan targets; first the test of make signoff's verdict lines on made-up verdicts
-CI_STEPS := signoff-verdict-fault ci-function ci-eco-function ci-flood-function ci-spares-design ci-flow equiv
+# checks of a landing: the test of make signoff's verdict lines on made-up verdicts, the lock, bench, coverage and
+# mutants by the sign-off command, then the flow through placement, its netlist proved against the RTL, and the
+# placed design held to the floorplan and scan targets
+CI_STEPS := signoff-verdict-fault ci-function ci-flow equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
-
-# The CRC flood copy holds the CRC force patch with all its logic and runs, so its coverage and mutants stand for
-# both, and the CRC force copy runs its lock, design and bench checks alone, which keeps CI under 20 minutes.
-ci-eco-function: eco-patch
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/eco_function -j 8
-
-ci-flood-function: flood-patch
-	signoff run $(FLOOD_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/flood_function -j 8
-
-# The spares configuration shares the CRC force ECO's design and bench, which ci-eco-function runs.
-ci-spares-design: eco-patch
-	signoff run $(SPARES_SIGNOFF_CONFIG) --only lock,design --out build/ci/spares_design -j 8
 
 ci: tools-present
 	@passed=0; failed=0; \
@@ -137,15 +121,6 @@ endif
 
 bench: bench-sim
 
-# changes of the CRC force ECO's new logic, each run through the CRC force runs of the patched copy
-.PHONY: eco-mutants flood-mutants
-eco-mutants: eco-patch
-	python3 tests/eco/crc_force_mutants.py
-
-# changes of the CRC flood ECO's new logic, each run through the CRC flood runs of its patched copy
-flood-mutants: flood-patch
-	python3 tests/eco/crc_force_mutants.py --eco crc_flood
-
 netlist: place
 	@$(STAGE) netlist --out $(B)/8_place_detail.v \
 		--in flow/write_netlist.tcl $(LOAD) $(SETTINGS):taps $(B)/8_place_detail.odb \
@@ -153,3 +128,8 @@ netlist: place
 
 clean-flow:
 	rm -rf $(B)
+
+# scan shift through every chain of the final netlist
+.PHONY: final-scan-sim
+final-scan-sim: eco
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(B)/final.v SCAN_BUILD=build/scan_final

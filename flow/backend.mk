@@ -264,33 +264,16 @@ signoff-verdict-fault:
 	printf 'SIGNOFF PASS fault_pass: 29 passed\n' | $(call signoff_verdict,fault_pass)
 	@echo "signoff-verdict-fault: pass"
 
-# Release 1.2's layout, the CRC force ECO on it, the spare cells on that and the CRC flood change in metal on
-# those, each with its sign-off configuration; the project's own checks run on the three ECO layouts, the CRC
-# flood layout's hand-off set is release 1.5's, and the equivalence proofs run on all four. The sign-off runs go
-# two at a time, each with SIGNOFF_THREADS threads, since one run holds up to about 15 GB; the project's checks
-# of the first two layouts run beside the second pair.
-SIGNOFF_THREADS ?= 7
+# The sign-off run of frombork_htt, then the project's own checks of the same layout, each run whatever the
+# others gave; the target fails afterwards if any of them failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_CHECKS ?= signoff-timing equiv-final bench-sim gate-sim final-scan-sim reports handoff-readback
 signoff_run = { signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | $(call signoff_verdict,$(2)); } || \
 	{ echo "signoff: $(1) did not end in SIGNOFF PASS"; exit 1; }
-signoff: gds views eco-gds eco-views spares-gds spares-views flood-gds flood-views
+signoff: gds views
 	@mkdir -p build; status=0; \
-	( $(call signoff_run,$(SIGNOFF_CONFIG),frombork_htt) ) & first=$$!; \
-	( $(call signoff_run,$(ECO_SIGNOFF_CONFIG),frombork_htt_crc_force) ) & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	$(MAKE) --no-print-directory signoff-timing || status=1; \
-	$(ECO_MAKE) signoff-timing || status=1; \
-	( $(call signoff_run,$(SPARES_SIGNOFF_CONFIG),frombork_htt_spares) ) & third=$$!; \
-	( $(call signoff_run,$(FLOOD_SIGNOFF_CONFIG),frombork_htt_crc_flood) ) & fourth=$$!; \
-	for step in equiv-final bench-sim eco-timing eco-compare eco-equiv eco-reports eco-scan-sim eco-bench-sim \
-		eco-handoff-readback; do \
-		$(MAKE) --no-print-directory $$step || { status=1; echo "$$step: FAIL"; }; \
-	done; \
-	wait $$third || status=1; wait $$fourth || status=1; \
-	$(SPARES_MAKE) signoff-timing || status=1; \
-	$(FLOOD_MAKE) signoff-timing || status=1; \
-	for step in spares-timing spares-compare spares-equiv spares-check spares-reports spares-scan-sim spares-gate-sim \
-		spares-handoff-readback flood-timing flood-paths flood-compare flood-masks flood-equiv flood-check flood-reports \
-		flood-scan-sim flood-gate-sim flood-handoff-readback; do \
+	( $(call signoff_run,$(SIGNOFF_CONFIG),frombork_htt) ) || status=1; \
+	for step in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$step || { status=1; echo "$$step: FAIL"; }; \
 	done; \
 	exit $$status
