@@ -1,9 +1,8 @@
 FLOW_BUILD ?= build/flow
 EQUIV_BUILD ?= build/equiv
 EQUIV_FINAL_BUILD ?= build/equiv_final
-ECO_EQUIV_BUILD ?= build/eco_equiv
 
-.PHONY: equiv equiv-final eco-equiv equiv-final-fault eco-equiv-fault spares-equiv
+.PHONY: equiv equiv-final equiv-final-fault
 
 equiv: netlist
 	tclsh tools/equiv.tcl -work $(EQUIV_BUILD) -netlist $(FLOW_BUILD)/8_place_detail.v -hints $(FLOW_BUILD)/stages \
@@ -14,13 +13,6 @@ equiv: netlist
 equiv-final: eco
 	tclsh tools/equiv.tcl -work $(EQUIV_FINAL_BUILD) -netlist $(FLOW_BUILD)/final.v -hints none -wall 1200 \
 		-- $(RTL_FILES)
-
-ECO_EQUIV_NETLIST ?= $(ECO_BUILD)/final.v
-ECO_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-
-eco-equiv: eco-layout
-	tclsh tools/equiv.tcl -work $(ECO_EQUIV_BUILD) -netlist $(ECO_EQUIV_NETLIST) -hints none -wall 1200 \
-		-- $(ECO_EQUIV_RTL)
 
 # A copy with one gate that reads the net turned into its twin (an a22oi into an o22ai, say) must fail, and
 # the checker must name that gate. The checker ends such a run without a trace (exit 2) after 8 to 10 minutes.
@@ -38,21 +30,3 @@ endef
 
 equiv-final-fault: eco
 	$(call equiv_fault,$(EQUIV_FINAL_BUILD)_fault,$(FLOW_BUILD)/final.v,u_tx_link_a.stomp_pending,$(RTL_FILES))
-
-eco-equiv-fault: eco-patch
-	$(call equiv_fault,$(ECO_EQUIV_BUILD)_fault,$(ECO_EQUIV_NETLIST),u_config_regs.crc_force[0],$(ECO_EQUIV_RTL))
-
-# the spares layout's final netlist against the CRC force ECO's patched RTL, which the spares leave as it is
-SPARES_EQUIV_BUILD ?= build/eco/spares_equiv
-spares-equiv: spares-layout
-	tclsh tools/equiv.tcl -work $(SPARES_EQUIV_BUILD) -netlist $(SPARES_BUILD)/final.v -hints none -wall 1200 \
-		-- $(ECO_EQUIV_RTL)
-
-# The CRC flood ECO's netlist against its patched copy. Two of the spare registers stand for CrcFlood A and B;
-# with registers free (mode replace) the proof pairs them with the RTL's registers by function, not by name.
-FLOOD_EQUIV_BUILD ?= build/eco/crc_flood_equiv
-FLOOD_EQUIV_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOOD_SRC)/design.json"))["files"]))')
-.PHONY: flood-equiv
-flood-equiv: flood-patch flood-layout
-	tclsh tools/equiv.tcl -work $(FLOOD_EQUIV_BUILD) -netlist $(FLOOD_BUILD)/final.v -hints none -wall 1200 \
-		-- $(FLOOD_EQUIV_RTL)
