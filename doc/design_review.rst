@@ -470,27 +470,27 @@ Release 1.5 adds the CrcFlood bits and revision 1 in metal alone, with release 1
      - severity
      - fix
      - covered by
-   * - M1
+   * - K1
      - The integration notes give 32'hFFFFFFB7 to clear the RW1C bits of 8'h44 and 8'h48, and the CRC force bench writes it. The value has bit 1 set, so on revision 1 software written for release 1.3 or 1.4 sets CrcFlood without knowing it. The next single CRC error then takes link A down and both ends train again, and with the partner's CrcForce set the link goes down at every window.
      - serious
      - From revision 1 the integration notes give 32'hFFFFFFB5, or a read, change and write back, and say plainly what a write of 32'hFFFFFFB7 now does. The patched bench's own clears keep bit 1 at 0.
      - ECO bench (``end_of_chain`` with ``crc_flood``): a clear with 32'hFFFFFFB5 followed by a CRC error, where the link stays up, and a clear with 32'hFFFFFFB7 followed by a CRC error, where the link goes down as the reference model predicts. Passes on the RTL and on the ECO netlist; 30 of 30 mutants of the new logic caught
-   * - M2
+   * - K2
      - Every spare output that the change uses (Q of sdfrtp_1, X of mux2_2 and buf_4, Y of nand2, nor2, inv and a21oi) is an li1 pin, open in release 1.4, so each needs a new mcon with its li1 enclosure, at least 17 in all. With li1 and its vias held by the frozen check's layers and by the mask compare, both fail at the first used output. mcon shares li1's GDS layer number (67/44 against 67/20), so a compare by layer number alone cannot separate them.
      - serious
      - mcon changes with via to via3 and met1 to met4. The frozen check's layers entry holds met5 and via4 alone. The mask compare names each layer and datatype, merges the shapes and leaves mcon out. Every new li1 enclosure lies inside its pin's li1.
      - frozen check and mask compare on the ECO layout: both pass, with 65 new mcons (49 on spare outputs and inputs, the rest on released pins that the rerouted nets reach again), each inside one pin's li1; the compare fails on a copy with an li1 square (``flood-masks-fault``)
-   * - M3
+   * - K3
      - Offset 8'h08 has no write enable, and each of its read bits is shared with another offset, so synthesis may leave no net that selects 8'h08 alone. A decode of the six offset bits takes about seven cells, more nor2 cells than the two groups nearest ``config_regs`` hold.
      - minor
      - The edit evaluates the nets within four cells of the offset registers over the six offset bits. It takes a net that selects 8'h08 alone, else two whose and does (the netlist has offset[3:0] == 2 from an and3_1 and offset[5:4] == 0 from a nor2_2), and a six-bit decode in a third group only where neither exists. A first layout with the six-bit decode in group 22 failed sign-off's electrical check, since the offset registers' outputs were already near their capacitance limit.
      - the edit's summary of the class decode (the two nets, four cells of group 39), sign-off's electrical check, equivalence proof of the ECO netlist: all pass
-   * - M4
+   * - K4
      - The earlier ECOs' route stage repairs antenna violations with diodes, which adds cells against a cells_added goal of 0 and changes the base layers. After detailed route a diode is the only repair left.
      - minor
      - Antenna violations are repaired with jumpers at global route, and the stage stops instead of inserting a diode.
      - route stage: three jumpers on three nets, no violation left and no cell added; sign-off's antenna and frozen checks pass, with cells added, removed, moved and resized at 0
-   * - M5
+   * - K5
      - Joining each new register after the nearest scan flop can put a register just west of the middle line on a side B chain, which the floorplan and scan check rejects, or after the last flop of a chain, whose successor is the scan-out gate.
      - minor
      - A register joins after the nearest flop that is not the last of a chain of its own side, preferably one on its own leaf.

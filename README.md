@@ -16,7 +16,7 @@ Frombork-HTT is the HyperTransport tunnel of an embedded I/O hub on sky130 (sky1
 | hold at ss and ff, 50 ps | met | +0.024 ns at ss (transmit pins), +0.089 ns at ff | release | closed |
 | shift mode at ss, setup and hold | met | +3.859 ns, +0.461 ns | release | closed |
 | CRC flood ECO size: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 56 (goal set before the route) | 0, 0, 0, 0; 56, with 24 spare cells in 9 groups | release, frozen check | closed |
-| metal alone | every layer below li1, li1, via4 and met5 as release 1.4's; each new mcon inside its pin's li1 | 54 layers equal by XOR; 65 new mcons, each on one pin's li1; base_layers and met5/via4 unchanged in sign-off's frozen check | `make flood-masks`, release | closed |
+| metal alone | every layer below li1, li1, via4 and met5 as release 1.4's; each new mcon inside its pin's li1 | 38 held layers equal by XOR (16 left free); 65 new mcons, each on one pin's li1; base_layers and met5/via4 unchanged in sign-off's frozen check | `make flood-masks`, release | closed |
 | antennas without a cell | jumpers only (Block plan) | 3 jumpers on 3 nets at global route, 0 violations, 0 diodes | `make flood-layout` | closed |
 | new logic's paths | met | worst setup +3.192 ns at ss, worst hold +0.266 ns at ff (write path +0.351 ns) | `make flood-paths` | closed |
 | transmit structures unchanged by the change | no difference, no new or rerouted wiring within 10 um | 210 cells, 182 nets, 0 differences, 0 nearby changes | `make flood-compare` | closed |
