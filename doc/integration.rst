@@ -1083,6 +1083,8 @@ From release 1.3, bit 3 of each link register (8'h44 for side A, 8'h48 for side 
 
 Release 1.5 is revision 1: the Revision ID (8'h08, bits [7:0]) reads 8'h01, where earlier releases read 0. Revision 1 adds CrcFlood, bit 1 of each link register, for systems that treat a CRC error as fatal (Interface specification, CRC flood). While a side's CrcFlood is 1, a CRC error that the side's receiver finds also takes the side's link down, as a protocol error does. A partly received packet is aborted, LinkFail is set and both partners train again. CrcErr, the CRC error counter and the stomp of the far side's next CRC dword act as they do without the bit, and while the bit is 0 nothing changes. Only core_rst_n clears it. On revision 0 bit 1 reads 0 and ignores writes, so software reads the Revision ID first and uses CrcFlood only on revision 1 or later.
 
+Release 2.0 is revision 2, a new layout of the block with less power at full traffic. Its Revision ID reads 8'h02. Its registers, bits and behaviour at the ports are those of revision 1, so software treats revision 2 as revision 1.
+
 A write that clears the RW1C bits of a link register (LinkFail, CrcErr, ProtErr) also writes its RW bits, and a write of all ones sets both CrcForce and CrcFlood. The values below write 0 to every RW bit, EndOfChain included. Where EndOfChain or another RW bit must keep its value, software reads the register, changes the wanted bits and writes it back, which works on every revision.
 
 .. list-table::
@@ -1095,11 +1097,11 @@ A write that clears the RW1C bits of a link register (LinkFail, CrcErr, ProtErr)
    * - 0 (releases 1.3 and 1.4)
      - 32'hFFFFFFB7
      - CrcForce (bit 3), EndOfChain (bit 6)
-   * - 1 (from release 1.5)
+   * - 1 and 2 (from release 1.5)
      - 32'hFFFFFFB5
      - CrcFlood (bit 1), CrcForce (bit 3), EndOfChain (bit 6)
 
-The release 1.3 value, 32'hFFFFFFB7, has bit 1 set. On revision 1 it sets CrcFlood, so that the next CRC error on that side takes the link down and both partners train again. Software that clears the status with 32'hFFFFFFB7 must be changed to 32'hFFFFFFB5, or to a read, change and write back, before it runs on revision 1.
+The release 1.3 value, 32'hFFFFFFB7, has bit 1 set. On revision 1 it sets CrcFlood, so that the next CRC error on that side takes the link down and both partners train again. Software that clears the status with 32'hFFFFFFB7 must be changed to 32'hFFFFFFB5, or to a read, change and write back, before it runs on revision 1 or 2.
 
 A partner that stomps every CRC dword, because its own CrcForce bit is set or because it stomps after its own receive errors, makes the receiver find a CRC error at every window. With CrcFlood set, the link then goes down at every window, at the first CRC dword after each link up, and trains again for as long as the partner stomps. CrcForce on one end of a link and CrcFlood on the other must therefore not be set together unless that is wanted.
 

@@ -493,7 +493,7 @@ W can be dated at the pins against the local port. A write whose dwords have all
 CRC flood
 ~~~~~~~~~
 
-From release 1.5 (revision 1), the CrcFlood bit of a side's link register (bit 1 of 8'h44 for side A, of 8'h48 for side B) makes a CRC error fatal to the side's link. While the bit is 1, a CRC error that the side's receiver finds also takes the side's link down, as a protocol error does: a partly received packet is aborted, LinkFail is set, and both partners train again. CrcErr, the CRC error counter and the stomp of the far side's next CRC dword act as without the bit. While the bit is 0 nothing changes. The bit is cleared by core_rst_n alone, not by a link going down, tx_rst_n or a receiver reset. On revision 0 parts bit 1 reads 0 and ignores writes, so software reads the Revision ID before it sets the bit. A write that clears the RW1C bits of the register writes CrcFlood too: from revision 1 such a write uses 32'hFFFFFFB5, or reads the register, changes the wanted bits and writes it back. The value 32'hFFFFFFB7, which serves on revision 0, sets CrcFlood on revision 1, so that the next CRC error takes the link down.
+From release 1.5 (revision 1), the CrcFlood bit of a side's link register (bit 1 of 8'h44 for side A, of 8'h48 for side B) makes a CRC error fatal to the side's link. While the bit is 1, a CRC error that the side's receiver finds also takes the side's link down, as a protocol error does: a partly received packet is aborted, LinkFail is set, and both partners train again. CrcErr, the CRC error counter and the stomp of the far side's next CRC dword act as without the bit. While the bit is 0 nothing changes. The bit is cleared by core_rst_n alone, not by a link going down, tx_rst_n or a receiver reset. On revision 0 parts bit 1 reads 0 and ignores writes, so software reads the Revision ID before it sets the bit. A write that clears the RW1C bits of the register writes CrcFlood too: from revision 1 such a write uses 32'hFFFFFFB5, or reads the register, changes the wanted bits and writes it back. The value 32'hFFFFFFB7, which serves on revision 0, sets CrcFlood on revision 1, so that the next CRC error takes the link down. Revision 2 (release 2.0) has the same registers and function as revision 1.
 
 Take R as the core cycle in which the receiver records a CRC error, which is the cycle after the one in which it takes the CRC dword. CrcErr and the counter read the error from cycle R + 1, with or without the bit. Take W as the core cycle in which config_regs performs a write to the register.
 
@@ -561,8 +561,8 @@ The tunnel's own function (device BaseUnitID, function 0) answers type-0 configu
    * - 8'h08
      - [7:0]
      - RO
-     - 8'h01
-     - Revision ID, 1 from release 1.5 (0 in earlier releases)
+     - 8'h02
+     - Revision ID: 2 from release 2.0, 1 in release 1.5, 0 in earlier releases
    * - 8'h34
      - [7:0]
      - RO
