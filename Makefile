@@ -18,6 +18,7 @@ include tools/scan.mk
 include tools/equiv.mk
 -include model/model.mk
 include flow/metal_eco.mk
+include flow/power.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
 	model bench netlist ci ci-function layout-picture clean-flow
