@@ -1036,3 +1036,127 @@ The ECO has its own sign-off configuration, ``frombork_htt_crc_flood``, with the
      - lanes, clock trees, utilization and IR drop meet their targets
 
 ``make signoff`` builds all four layouts and signs off all four configurations. Release 1.5 is the ECO layout, and its hand-off set comes from it, with the spare list marking the cells now in use.
+
+Power recovery (revision 2)
+---------------------------
+
+Revision 2 keeps release 1.5's function, ports, constraints, floorplan and clock structures, and draws less power at full traffic. Release 1.5's sign-off power on the workload at tt is 170.29 mW. Of that, 64 mW is the 8 mW per SRAM that the specification counts, which no design change moves, 30.86 mW is the SRAMs' own clock power and 75.43 mW is the cells. The goal is at most 135 mW, so the cells and the SRAM clocks together must fall from 106.29 mW to at most 71 mW.
+
+The typical SRAM view charges 9.59 pJ for every edge at each port's clock pin, whether the port is selected or not, and in release 1.5 every core_clk register is clocked in every cycle except local_port's buffers. Revision 2 therefore puts each SRAM port and the core_clk register banks that keep their value in most cycles behind clock gates. Every gate is a ``clock_gate`` with scan_en on its test enable, so every register still shifts in shift mode. Only core_clk is gated. ``rx_phy`` and ``tx_phy`` (the receive FIFO words included) and ``clock_reset`` with its muxes and synchronizers keep their clocks, because sign-off holds each receive domain's port registers near the domain's mean clock arrival.
+
+Gates
+~~~~~
+
+Counts are for both sides. The slack is the worst setup slack at ss of the bank's register D pins, or of the macros' csb pins, in release 1.5's final layout with its sign-off extraction, read with OpenSTA against the functional constraints. The enable's own path ends at those pins, so its slack is at least the figure given. The saving is the bank's register power in release 1.5's sign-off power report times the fraction of cycles in which its gate stays closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 19 16 22 12 14
+
+   * - gate family
+     - instances
+     - clocks
+     - enable (source)
+     - slack at ss, release 1.5 (ns)
+     - saving (mW)
+   * - SRAM write ports
+     - ``u_write_gate`` in each ``sram_256x32``, 8
+     - clk0 of 8 macros
+     - command_write, data_write (staging state, receive stream, local port write)
+     - 3.280 (csb0)
+     - 23.4, with the read ports
+   * - SRAM read ports
+     - ``u_read_gate`` in each ``sram_256x32``, 8
+     - clk1 of 8 macros
+     - command_read, data_read (forwarding decision, read sequencer)
+     - 1.393 (csb1, data); 3.033 and 2.654 (csb1, command, A and B)
+     -
+   * - SRAM read registers
+     - ``u_data_gate`` in each ``sram_256x32``, 8
+     - 256 (read_data, 32 each)
+     - read_done, the read enable registered
+     - a register, new path
+     - 0.90
+   * - data staging buffer
+     - ``data_entry[i].u_entry_gate``, 32
+     - 1,280 (40 each)
+     - data_stage_place or data_pop (staging state, receive stream)
+     - 1.565
+     - 5.09
+   * - command staging buffer
+     - ``command_entry[i].u_entry_gate``, 4
+     - 160 (40 each)
+     - command_stage_place or command_pop
+     - 1.421
+     - 0.64
+   * - entry tags
+     - ``channel[c].entry[e].u_tag_gate``, 70
+     - 794 (11 or 12 each: count, slot, flags, SeqID flag)
+     - tag_write, move_write, or the entry's count above zero
+     - 0.890
+     - 3.14
+   * - local pool tags
+     - ``channel[c].u_hub_tag_gate``, 6
+     - 112 (16 to 20 each)
+     - a pool write, or any count above zero
+     - 3.418
+     - 0.44
+   * - order queue slots
+     - ``u_far_queue`` and ``u_egress_queue`` ``gated.u_rest_gate``, 12, and the response channel's ``u_hub_queue``, 2
+     - 536 (slots 1 and up, 12 to 44 each)
+     - filled[0], a register
+     - 1.464
+     - 2.04
+   * - forwarding records
+     - ``record[r].u_record_gate``, 32
+     - 384 (12 each)
+     - record_push and record_write, registers
+     - 4.592
+     - 1.52
+   * - window copy
+     - ``u_window_gate``, 2
+     - 160 (80 each)
+     - configuration windows differ from the copy, registers
+     - 7.530
+     - 0.71
+   * - unit counts
+     - ``unit_pair[p].u_unit_gate`` in each ``fwd_arbiter``, 32
+     - 384 (12 each)
+     - counted with counted_unit[4:1], or a restart, registers
+     - 1.692
+     - 1.73
+   * - transmit input buffer
+     - ``buffer_entry[k].u_entry_gate`` in each ``tx_link``, 16
+     - 560 (35 each)
+     - push and buffer_write
+     - 1.791
+     - 2.11
+   * - the gates' own clock pins
+     - 232
+     -
+     -
+     -
+     - -0.7
+   * - total
+     -
+     - 4,626 registers, 16 macro clock pins
+     -
+     -
+     - 41.0
+
+The SRAM clocks fall from 30.86 mW to about 7.5 mW, since at full traffic each side writes and reads 0.974 dword per core cycle and so about 3.9 of the 16 ports are selected in a cycle. The banks give 17.4 mW of the total, and the read registers 0.9 mW. The cells and SRAM clocks then come to about 106.3 - 41.0 = 65.3 mW, and sign-off power to about 129.3 mW, 5.7 mW under the goal (estimate).
+
+Each gate's closed fraction is taken from the activity of release 1.5's sign-off power run. Over the workload the data SRAM of the posted channel is selected in 67.4% of cycles on each port, the command SRAM in 8.6% and the other two not at all, so the read registers behind data SRAM 0 stay clocked in 67.4% of cycles. The workload forwards 600 packets each way in 13,960 cycles and has no local port writes. Each side's far queue of the posted channel holds an entry in 4.2% of cycles, a record is pushed and a unit is counted in 4.3%, the transmit buffer takes 0.466 writes a cycle over its eight entries, and both staging buffers stay empty. These fractions hold for this workload alone.
+
+The clock buffers add to the saving, but that part is not counted above. In release 1.5 the 557 buffers that drive register clock pins draw 18.1 mW, and 8.6 mW of it falls to the gated registers by their share of each buffer's loads. Each gated bank still needs a buffer level behind its gate, so perhaps half of that is saved (estimate).
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate samples its enable ahead of its own clock pin, and that pin sees the clock earlier than the registers or macro behind it by the gate's delay and its buffer level. The enable therefore has less time than the same signal had at a D or csb pin: about 0.7 ns for a gate that drives its load directly, from the cell library. In release 1.5 local_port's gates see core_clk at 1.90 ns at ss, and the registers at 3.02 to 3.25 ns, so a gate behind one buffer level takes about 1.2 ns. Every enable in the table keeps at least 1.39 ns except the entry tags, whose worst D slack (0.890 ns, side B) is the count's own decrement through the claim's count. The tag gate's enable does not pass through that path. The first timing run of revision 2 reports each gate's enable directly.
+
+The command SRAM's read, ``command_read = start | issue_second``, follows the forwarding decision (fwd_pick). Its csb1 kept 3.033 ns (side A) and 2.654 ns (side B) at ss, so it is gated like the other ports, and no read is retimed.
+
+Where a gate opens exactly when its bank loads (staging entries, records, transmit buffer entries, window copy and the read registers), the registers load in every cycle of their gated clock and carry no hold path. Where a gate covers several loads (entry and pool tags, order queue slots, unit counts), the registers keep their own selection and hold.
+
+An order queue's empty state loads slot 0 alone, so slot 0 stays on core_clk and slots 1 and up take the gate. The queues of the local pool's posted and non-posted channels keep 6 registers in slots 1 and up, fewer than the eight that a gate must serve, and are not gated.
