@@ -48,11 +48,11 @@ Wrappers
    * - module
      - function
    * - sram_256x32
-     - sky130_sram_1kbyte_1rw1r_32x256_8, port 0 writes only, port 1 reads only, read data registered beside the macro at the rising edge after the read
+     - sky130_sram_1kbyte_1rw1r_32x256_8, port 0 writes only, port 1 reads only, read data registered beside the macro at the rising edge after the read. From revision 2 each port's clock passes a clock_gate on the port's enable, and the read register's clock a clock_gate on the read enable of the cycle before, all with scan_en on their test enable
    * - clock_mux
      - test clock mux, test_clk when test_mode is 1
    * - clock_gate
-     - sky130_fd_sc_hd__sdlclkp with its scan enable on scan_en
+     - sky130_fd_sc_hd__sdlclkp with its scan enable on scan_en. In revision 2 it gates the SRAM ports and the core_clk register banks listed in the Block plan (Power recovery), on core_clk alone
    * - sync_bit
      - two-stage synchronizer of a level
    * - reset_sync
