@@ -172,6 +172,22 @@ The ECO runs from release 1.4's final layout, the spares ECO's, in the stages of
 
 ``flood-check`` cannot tell an unused input of a used cell moved onto a driven net from a use, since the list names no pins. Every input of each of the 24 used cells is used, so no such input exists in release 1.5, and only the equivalence proof would see such a change. No fault target shows it.
 
+Release 1.5
+-----------
+
+Release 1.5 (commit 0f086fe) is the database that the hub tapes out. Its four layouts are rebuilt from that commit, outside CI, and held to the SHA-256 of each final DEF of release 1.5's own build, which ``runs/release_1_5.sha256`` records with paths from the root of a checkout of the release. The checkout must hold that commit, so a shallow clone cannot run ``release-1.5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it does
+   * - ``release-1.5``
+     - a work tree of commit 0f086fe in ``build/release_1_5/src`` (kept only when it is exactly that commit with no change), whose build link points to an emptied ``build/release_1_5/build``; its make builds release 1.2's layout, the CRC force, spares and CRC flood layouts one target at a time under ``nice -n 10``, and the four final DEFs are then compared with the recorded digests, a PASS or FAIL line each, failing on any difference or missing file
+   * - ``release-1.5-compare``
+     - the compare alone, on the DEFs of the last ``release-1.5``
+
 Fault targets
 -------------
 
@@ -213,5 +229,7 @@ Each of the project's checks is seen to fail on a damaged input by a target of i
      - a spares layout whose spare registers are not named as off the chains
    * - ``spares-leaf-slew-fault``
      - a leaf slew limit below the spare leaves' slew
+   * - ``release-1.5-fault``
+     - on the built DEFs of ``release-1.5``, a digest file with the CRC flood layout's digest changed in its first digit, and one without the spares layout's line
    * - ``signoff-verdict-fault``
      - OPEN and FAIL verdict lines, output without a verdict, and another level's PASS
