@@ -146,6 +146,70 @@ The spare check and the other project checks on the CRC flood layout:
 
 The lanes, the clock trees and the local port's timing view are release 1.4's to the picosecond: the timing view's latest local output is 5.175 ns at ss (release 1.4: 5.175 ns) and the local inputs' hold 2.326 ns (2.325 ns). The worst hold at ff in sign-off is 0.088 ns (release 1.4: 0.089 ns), the static IR drop 1.05% (18.9 mV) and the power 170.29 mW (170.28 mW).
 
+Final layouts
+-------------
+
+The release build's four final DEFs, as ``sha256sum`` gave them in the root of the fresh clone. ``runs/release_1_5.sha256`` holds the same four lines in the form that ``sha256sum -c`` reads, with the paths taken from the root of a checkout of commit 0f086fe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - layout
+     - final DEF
+     - SHA-256
+   * - release 1.2's flow
+     - ``build/flow/final.def``
+     - ca26ddcab155aba0e1e694b1b4e17c0f29bdda5771eb45dceb614ffa3f5ff34f
+   * - CRC force ECO (release 1.3)
+     - ``build/eco/crc_force/final.def``
+     - 3535b49c4c470c38a47dd9c16fb349256bd66992f5022705e55bda94341c5965
+   * - spares ECO (release 1.4)
+     - ``build/eco/spares/final.def``
+     - 953072d775afeaa2cce7f20ecdf801fd820cefb38fb17891e5fe78fc0a4a2ed9
+   * - CRC flood ECO (release 1.5)
+     - ``build/eco/crc_flood/final.def``
+     - a69729f7b9995860aacf10cf131c87de7401a6a86ef5976bea2a0863abc55ede
+
+The MD5 of the same files begin with 5e38698d, fb1578f8, 68045ef7 and 90666ed5. The shortened SHA-256 in the earlier records (ca26ddcab155 in release 1.3's, 953072d775afeaa2 in release 1.4's and a69729f7b9995860 above) are those of these files. The fb1578f8 that release 1.4's record gives for release 1.3's ECO layout is the start of that file's MD5, not of its SHA-256.
+
+``make release-1.5`` rebuilds the four layouts from the repository and compares them with these digests. It makes a work tree of commit 0f086fe in ``build/release_1_5/src`` (``git worktree add --detach``), points the tree's build link at an emptied ``build/release_1_5/build`` beside it, and runs the release's own make there as ``nice -n 10 make -j 1 eco eco-layout spares-layout flood-layout``, with FLOW_BUILD and make's own variables cleared. Each stage keeps the 8 threads that the release's settings give it. The work tree is kept for a later run only while it is exactly commit 0f086fe with no change and no extra file.
+
+The target was run twice as committed, with other jobs on the machine (load average 8 to 10 on 15 cores). Both runs compared equal on all four layouts:
+
+::
+
+    PASS flow       build/flow/final.def  ca26ddcab155aba0e1e694b1b4e17c0f29bdda5771eb45dceb614ffa3f5ff34f
+    PASS crc_force  build/eco/crc_force/final.def  3535b49c4c470c38a47dd9c16fb349256bd66992f5022705e55bda94341c5965
+    PASS spares     build/eco/spares/final.def  953072d775afeaa2cce7f20ecdf801fd820cefb38fb17891e5fe78fc0a4a2ed9
+    PASS crc_flood  build/eco/crc_flood/final.def  a69729f7b9995860aacf10cf131c87de7401a6a86ef5976bea2a0863abc55ede
+    4 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - run
+     - time
+     - stages
+   * - first, new work tree, under a trace of file calls (strace)
+     - 583 s
+     - flow 403 s (clock tree 201 s), CRC force 26 s, spares 86 s, CRC flood 34 s
+   * - second, work tree kept
+     - 469 s
+     - flow 336 s (clock tree 160 s), CRC force 22 s, spares 68 s, CRC flood 24 s
+
+The release build's clock tree stage took 162 s. The trace of the first run shows that the release's make opened files in its work tree, its build folder, the installed tools and the PDK alone. Outside those, only ``git worktree add`` read the repository's own git store. Nothing was read from the build folder of the checkout that started it.
+
+``make release-1.5-fault`` runs the compare alone on the built DEFs. The recorded digests pass first, then a copy with the CRC flood digest's first digit changed fails on that layout alone, and so does a copy without the spares layout's line:
+
+::
+
+    FAIL crc_flood  build/eco/crc_flood/final.def  a69729f7b9995860aacf10cf131c87de7401a6a86ef5976bea2a0863abc55ede, recorded 069729f7b9995860aacf10cf131c87de7401a6a86ef5976bea2a0863abc55ede
+    3 passed, 1 failed
+    FAIL spares     build/eco/spares/final.def  no recorded digest
+    3 passed, 1 failed
+
 Failed, left out or weak
 ------------------------
 
@@ -156,3 +220,5 @@ Failed, left out or weak
 - The CrcFlood bench checks the cycle rule relative to the CrcErr, InitComplete and LinkFail steps, and the delay from the CRC dword at the pins to the recorded error only as an upper bound (24 cycles).
 - The reach of the spare groups still misses the plan's 200 um for 1,756 of 45,857 logic cells (release 1.4), and 552 spare cells are left.
 - Sign-off's DRC does not check metal density, and the SRAMs are black boxes to its checks, as in earlier releases.
+- ``make release-1.5`` compares the four final DEFs alone. The GDS files, netlists and hand-off views of the rebuild are not compared, and the GDS files carry the dates of their writing. A tool of another version that moves a layout shows as a FAIL, and the stage logs in ``build/release_1_5/build`` must then be read to find the stage.
+- The work tree is registered in the repository's git store. A work tree whose folder was deleted is taken over by the next ``make release-1.5``, and ``git worktree prune`` clears its entry otherwise. A shallow clone without commit 0f086fe cannot run the target.

@@ -50,6 +50,8 @@ Release 1.5 adds the CrcFlood bit of each link register, which takes the side's 
 
 The sign-off configuration is ``frombork_htt_crc_flood``. Its frozen start is release 1.4's final layout, of which it keeps the ports, pins, pin order, outline, placement, base layers, clock tree, met5 and via4, and its goals hold cells added, removed, moved and resized at 0 and nets rerouted at 56, the edit's count. The mask compare holds every layer below li1, li1, via4 and met5 equal by XOR and each new mcon inside its pin's li1, and the spare check lists the used cells by function. Release 1.5's hand-off set, in ``build/eco/crc_flood_handoff``, comes from the CRC flood layout, with the spare list that marks the used cells (run record Release 1.5).
 
+The SHA-256 of release 1.5's four final DEFs (release 1.2's flow, CRC force, spares and CRC flood) are recorded in ``runs/release_1_5.sha256``. ``make release-1.5`` builds the four layouts again from commit 0f086fe in a work tree under ``build/`` and compares each final DEF with its digest, so the database that the hub tapes out stays buildable from the repository (run record Release 1.5, Final layouts).
+
 Release 1.4
 -----------
 
