@@ -19,6 +19,7 @@ include tools/equiv.mk
 -include model/model.mk
 include flow/metal_eco.mk
 include flow/power.mk
+include flow/release.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
 	model bench netlist ci ci-function layout-picture clean-flow
