@@ -124,6 +124,7 @@ reports-fault: views
 	env DAMAGE=lane DAMAGED=$(B)/damaged_lane.odb $(layout_run) flow/damage_layout.tcl
 	env DAMAGE=clock DAMAGED=$(B)/damaged_clock.odb $(layout_run) flow/damage_layout.tcl
 	env DAMAGE=area DAMAGED=$(B)/damaged_area.odb $(layout_run) flow/damage_layout.tcl
+	env DAMAGE=gate_levels DAMAGED=$(B)/damaged_gate_levels.odb $(layout_run) flow/damage_layout.tcl
 	env DAMAGE=transmit DAMAGED=$(B)/damaged_transmit.odb $(layout_run) flow/damage_layout.tcl
 	env DAMAGE=transmit_driver DAMAGED=$(B)/damaged_transmit_driver.odb $(layout_run) flow/damage_layout.tcl
 	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_lane.odb $(layout_run) flow/measure_lanes.tcl
@@ -134,6 +135,9 @@ reports-fault: views
 		> $(B)/reports/fault_transmit_driver.log 2>&1
 	grep -E '^txa_cad\[5\] +damage_pin_buffer .* FAIL' $(B)/reports/fault_transmit_driver.log
 	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_clock.odb $(layout_run) flow/measure_clocks.tcl
+	! env MEASURE_CORNER=ss MEASURE_DB=$(B)/damaged_gate_levels.odb $(layout_run) flow/measure_clocks.tcl \
+		> $(B)/reports/fault_gate_levels.log 2>&1
+	grep -E '^FAIL clock gates: [0-9]+, at most 2 buffer levels behind a gate' $(B)/reports/fault_gate_levels.log
 	! env MEASURE_DB=$(B)/damaged_area.odb $(layout_run) flow/measure_utilization.tcl
 	! env MEASURE_CORNER=ss MEASURE_MODE=func MEASURE_SDC=tests/cases/clock_slew_limit.sdc \
 		$(layout_run) flow/measure_clock_slew.tcl

@@ -43,6 +43,14 @@ set core_tap_tolerance 0.1
 # The tap of a memory clock pin takes up to nine stages.
 set core_tap_stages 10
 set core_gate_reach 150.0
+# Each gate drives one level of leaf buffers. sdlclkp_2 reaches the clock slew limit at about 27 fF, so a
+# gate with more than one leaf takes the larger cell.
+set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_leaf_sinks 32
+set gate_leaf_span 150.0
+set gate_memory_buffer sky130_fd_sc_hd__clkbuf_16
+set gate_narrow_leaves 1
+set gate_wide_cell sky130_fd_sc_hd__sdlclkp_4
 
 set test_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
@@ -169,4 +177,5 @@ set transmit_pin_transition 0.15
 set transmit_derates {0.95 1.05}
 set clock_insertion_limits {core_clk 3.5 rxa_clk 3.0 rxb_clk 3.0}
 set clock_skew_limits {core_clk 0.6}
+set clock_gate_levels 1
 set utilization_range {40.0 52.0}

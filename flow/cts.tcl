@@ -944,6 +944,24 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# clock gates amid their banks
+# Each gate moves to the middle of the pins that it clocks, or beside its memory's pin, so that its own net
+# stays short. A write port's gate left where placement put it drove 155 fF of wire to its memory at a
+# 1.2 ns edge.
+foreach inst [[block] getInsts] {
+    if {![cell_is is_clock_gate $inst]} continue
+    lassign [loads_through_buffers [output_of $inst]] loads
+    if {[llength $loads] == 0} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [iterm_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    place_on_row $inst [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+}
+
 # core clock trunk
 # The core registers spread over the die from a root at the middle of its south edge, and a tree built from
 # there spent levels and long runs on the distance alone. The sinks of each of three columns (the two memory
@@ -1095,6 +1113,7 @@ proc core_run {name x y} {
 
 # patches, hubs and taps
 set core_taps {}
+set hubs {}
 set patch_taps {}
 dict for {column members} $columns {
     set patches [lmap part [cut_parts $members $core_tap_sinks $core_patch_least $core_tap_span] {
@@ -1105,9 +1124,11 @@ dict for {column members} $columns {
         lassign [center_of $taps] x y
         set hub [new_inst $core_hub_buffer core_clk_hub_${column}${group}_buffer]
         set hub_net [new_net core_clk_hub_${column}${group}_net]
-        connect [master_pin $hub A] [core_run core_clk_run_${column}${group} $x $y]
+        set run_net [core_run core_clk_run_${column}${group} $x $y]
+        connect [master_pin $hub A] $run_net
         connect [master_pin $hub X] $hub_net
         place_on_row $hub $x $y
+        lappend hubs [list $run_net $x $y]
         lappend built_insts $hub
         lappend built_nets $hub_net
         set patch 0
@@ -1122,10 +1143,13 @@ dict for {column members} $columns {
 }
 
 # gate taps
-# Each group of clock gates gets a tap of its own beside it, which drives the gates directly, so that a gated
-# register lies no deeper than the tree behind its gate. Under a patch tap a gate stood behind two levels of
-# the patch's tree, and its registers were the latest of the core. The gate taps take runs of their own
-# like the hubs, since a tap below a hub left the gated registers a stage later than the patches.
+# Each group of clock gates gets a tap of its own, which drives the gates directly, so that a gated register
+# lies no deeper than its gate and the one leaf level behind it. Under a patch tap a gate stood behind two
+# levels of the patch's tree, and its registers were the latest of the core. A gate tap takes the run of the
+# nearest hub and stands beside the hub, so that the gate stands where a patch tap does and the run keeps its
+# length. With a run of its own for each of 38 gate taps, the middle source drove 45 runs and the core tree
+# came 0.6 ns later; below the hub the gated registers were 0.9 ns later than the patches' at ss; and with
+# the taps amid their gates on the hub's run, the run carried 0.41 pF.
 set gate_groups {}
 foreach gate [lsort -real -index 1 $gates] {
     lassign $gate iterm x y
@@ -1144,7 +1168,12 @@ foreach gate [lsort -real -index 1 $gates] {
 }
 set group 0
 foreach members $gate_groups {
-    set tap_net [core_tap core_clk_gate_tap_$group [core_run core_clk_gate_run_$group {*}[center_of $members]] $members]
+    lassign [center_of $members] x y
+    lassign [lrange [lindex [lsort -real -index 0 [lmap hub $hubs {
+        list [expr {abs([lindex $hub 1] - $x) + abs([lindex $hub 2] - $y)}] {*}$hub
+    }]] 0] 1 3] run_net hub_x hub_y
+    set tap_net [core_tap core_clk_gate_tap_$group $run_net $members]
+    place_on_row [[net_driver $tap_net] getInst] $hub_x $hub_y
     lappend built_nets $tap_net
     lappend core_taps $tap_net
     incr group
@@ -1169,6 +1198,54 @@ foreach inst $built_insts {
 }
 set_dont_touch [lmap inst $built_insts {$inst getName}]
 set_dont_touch [lmap net [lsort -unique $built_nets] {$net getName}]
+
+# gated banks
+# Each clock gate drives its registers through one level of leaf buffers, one for each compact part of its
+# bank, and a memory port through one strong buffer beside the memory. Left to the tree builder, a bank of 40
+# registers took two levels behind its gate, the gated registers were the latest of the core (3.65 ns at ss)
+# and the ungated memory ports 1.2 ns earlier.
+set gate_leaves {}
+set gate_outputs {}
+foreach inst [[block] getInsts] {
+    if {![cell_is is_clock_gate $inst]} continue
+    set gated_net [output_of $inst]
+    set members [lmap iterm [net_loads $gated_net] {list $iterm {*}[iterm_center $iterm]}]
+    if {[llength $members] == 0} continue
+    lappend gate_outputs [$gated_net getName]
+    set memory [expr {[llength $members] == 1 && [[[[lindex $members 0 0] getInst] getMaster] isBlock]}]
+    if {$memory} {
+        set parts [list $members]
+        set master $gate_memory_buffer
+    } else {
+        set parts [cut_parts $members $gate_leaf_sinks 1 $gate_leaf_span]
+        set master $gate_leaf_buffer
+    }
+    if {[llength $parts] > $gate_narrow_leaves} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $gate_wide_cell]
+    }
+    foreach part $parts {
+        set index [llength $gate_leaves]
+        set leaf [new_inst $master core_clk_gate_leaf_${index}_buffer]
+        set leaf_net [new_net core_clk_gate_leaf_${index}_net]
+        connect [master_pin $leaf A] $gated_net
+        connect [master_pin $leaf X] $leaf_net
+        foreach member $part {
+            connect [lindex $member 0] $leaf_net
+        }
+        lassign [center_of $part] x y
+        set nearest [lindex [lsort -real -index 0 [lmap member $part {
+            list [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}] {*}[lrange $member 1 2]
+        }]] 0]
+        place_on_row $leaf [lindex $nearest 1] [lindex $nearest 2]
+        lappend built_insts $leaf
+        lappend built_nets $gated_net $leaf_net
+        lappend gate_leaves $leaf
+    }
+}
+set_dont_touch [lmap leaf $gate_leaves {$leaf getName}]
+set_dont_touch [lmap net [lsort -unique $built_nets] {$net getName}]
+puts "clock gates: [llength $gate_outputs] gated nets, [llength $gate_leaves] leaf buffers"
 
 # tree roots
 # The core trees start at the taps of their trunk, and the register trees of tx_clk at the ends of their
@@ -1202,15 +1279,24 @@ foreach root [concat $tree_roots [[block] findNet rxa_gather_net] [[block] findN
     lappend gated {*}[gated_nets $root]
 }
 set gated [lsort -unique [lmap net $gated {$net getName}]]
+set kept {}
+foreach net $gated {
+    if {$net ni $gate_outputs} {
+        lappend kept $net
+    }
+}
+set gated $kept
 set roots [lmap net $tree_roots {$net getName}]
 puts "clock tree: [llength $roots] roots, [llength $gated] nets behind gates"
 
 # The nets behind gates and inverters get their trees first, so that the trees from the roots see what
 # stands behind each gate and balance against it. The trees of the core taps come last, with their own
 # buffer spacing.
-clock_tree_synthesis -clk_nets $gated -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+if {[llength $gated] > 0} {
+    clock_tree_synthesis -clk_nets $gated -root_buf $clock_root_buffer \
+        -buf_list $clock_buffers -max_skew $clock_max_skew \
+        -max_slew $clock_max_slew
+}
 clock_tree_synthesis -clk_nets [lrange $roots [llength $core_taps] end] -root_buf $clock_root_buffer \
     -buf_list $clock_buffers -max_skew $clock_max_skew \
     -max_slew $clock_max_slew

@@ -8,7 +8,7 @@ proc swap {inst master} {
 }
 
 # A layout with one fault for one measurement: a slow cell in a receive or a transmit lane, a buffer at a transmit pin,
-# a weak first buffer in the core clock tree, or decap cells in place of fill.
+# a weak first buffer in the core clock tree, a buffer level more behind a clock gate, or decap cells in place of fill.
 switch $::env(DAMAGE) {
     lane {
         swap [[block] findInst rxa_cad_3_delay_buffer] sky130_fd_sc_hd__dlygate4sd3_1
@@ -38,6 +38,22 @@ switch $::env(DAMAGE) {
             set inst [$iterm getInst]
             swap $inst [expr {[cell_is is_inverter $inst] ? "sky130_fd_sc_hd__clkinv_1" : "sky130_fd_sc_hd__clkbuf_1"}]
         }
+    }
+    gate_levels {
+        # a second buffer level behind the first clock gate that drives a buffer
+        foreach inst [[block] getInsts] {
+            if {![cell_is is_clock_gate $inst]} continue
+            set buffered [lmap iterm [net_loads [output_of $inst]] {cell_is is_buffer [$iterm getInst]}]
+            if {1 in $buffered} break
+        }
+        set gated [output_of $inst]
+        set inner [new_net damage_gate_net]
+        set buffer [new_inst sky130_fd_sc_hd__clkbuf_4 damage_gate_buffer]
+        connect [master_pin $inst GCLK] $inner
+        connect [master_pin $buffer A] $inner
+        connect [master_pin $buffer X] $gated
+        lassign [inst_center $inst] x y
+        place_near $buffer $x [expr {$y + 2.72}]
     }
     area {
         # The 7,200 decap_8 cells add about 1.6 points, which a band of 40 to 52% would still pass.

@@ -63,5 +63,42 @@ foreach clock {core_clk tx_clk rxa_clk rxb_clk} {
     incr failures [expr {!$ok}]
     say "[expr {$ok ? "PASS" : "FAIL"}] $line"
 }
+# buffer levels between each clock gate and its registers
+set gates 0
+set deepest -1
+set deepest_gate ""
+foreach inst [[block] getInsts] {
+    if {![cell_is is_clock_gate $inst]} continue
+    incr gates
+    set levels 0
+    set nets [list [output_of $inst]]
+    while {1} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [net_loads $net] {
+                set load [$iterm getInst]
+                if {[cell_is is_buffer $load] || [cell_is is_inverter $load]} {
+                    lappend next [output_of $load]
+                }
+            }
+        }
+        if {[llength $next] == 0} break
+        incr levels
+        set nets $next
+    }
+    if {$levels > $deepest} {
+        set deepest $levels
+        set deepest_gate [$inst getName]
+    }
+}
+if {$gates == 0} {
+    say "FAIL clock gates: none found"
+    incr failures
+} else {
+    set ok [expr {$deepest <= $clock_gate_levels}]
+    incr failures [expr {!$ok}]
+    say [format "%s clock gates: %d, at most %d buffer levels behind a gate (%s), limit %d" \
+        [expr {$ok ? "PASS" : "FAIL"}] $gates $deepest $deepest_gate $clock_gate_levels]
+}
 close $out
 verdict "clock trees at [dict get $corner_names $corner]" $failures
