@@ -253,6 +253,20 @@ handoff-readback-fault: handoff-readback
 		$(STA_RUN) flow/readback_view.tcl > $(READBACK)/fault_written.log 2>&1
 	grep '^FAIL transmit pins' $(READBACK)/fault_written.log
 
+# The timing view's local port and transmit figures at each corner beside release 1.5's, and the compare must
+# fail on a table with a line that it cannot read.
+VIEW_REFERENCE := runs/release_1_5_views
+.PHONY: view-compare view-compare-fault
+view-compare: handoff-readback
+	python3 flow/compare_views.py --new $(READBACK) --reference $(VIEW_REFERENCE) --out $(READBACK)/view_compare.txt
+view-compare-fault: handoff-readback
+	@mkdir -p $(READBACK)/fault_views
+	cp $(READBACK)/liberty_*.tsv $(READBACK)/fault_views/
+	sed -i '2s/\t/ /' $(READBACK)/fault_views/liberty_tt.tsv
+	! python3 flow/compare_views.py --new $(READBACK)/fault_views --reference $(VIEW_REFERENCE) \
+		--out $(READBACK)/fault_views/compare.txt > $(READBACK)/fault_views/compare.log
+	grep -E 'liberty_tt.tsv:2: cannot parse' $(READBACK)/fault_views/compare.log
+
 # A configuration's run counts as passed only on its verdict line SIGNOFF PASS, since the sign-off command
 # exits 0 on an OPEN verdict. The run's output is kept in build/signoff_verdict_LEVEL.log.
 signoff_verdict = { tee build/signoff_verdict_$(1).log; grep -q '^SIGNOFF PASS $(1):' build/signoff_verdict_$(1).log; }
@@ -271,7 +285,8 @@ signoff-verdict-fault:
 # The sign-off run of frombork_htt, then the project's own checks of the same layout, each run whatever the
 # others gave; the target fails afterwards if any of them failed.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_CHECKS ?= signoff-timing equiv-final bench-sim gate-sim final-scan-sim reports handoff-readback
+SIGNOFF_CHECKS ?= signoff-timing equiv-final bench-sim gate-sim final-scan-sim reports handoff-readback view-compare \
+	power-breakdown
 signoff_run = { signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | $(call signoff_verdict,$(2)); } || \
 	{ echo "signoff: $(1) did not end in SIGNOFF PASS"; exit 1; }
 signoff: gds views
