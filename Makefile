@@ -19,9 +19,9 @@ include tools/equiv.mk
 -include model/model.mk
 include flow/eco_crc_force.mk
 include flow/eco_spares.mk
-include flow/eco_spares_check.mk
 include flow/eco_crc_flood.mk
 include flow/eco_masks.mk
+include flow/spares.mk
 
 .PHONY: all memory-views synth floorplan place early check-floorplan check-floorplan-fault picture ci-flow \
 	model bench netlist ci ci-function ci-eco-function ci-flood-function ci-spares-design layout-picture clean-flow
@@ -67,8 +67,9 @@ place: floorplan
 		--in flow/resize.tcl flow/reset_tree.tcl flow/backend_load.tcl flow/backend_settings.tcl $(LOAD) \
 		$(SETTINGS):placement,reset $(CONSTRAINTS) $(B)/6_place_global.odb \
 		-- $(layout_run) flow/resize.tcl
+	$(spares_stage)
 	@$(STAGE) 8_place_detail --out $(B)/8_place_detail.odb $(B)/8_place_detail.def \
-		--in flow/place_detail.tcl $(LOAD) $(CONSTRAINTS) $(B)/7_resize.odb \
+		--in flow/place_detail.tcl $(LOAD) $(CONSTRAINTS) $(B)/7_spares.odb \
 		-- $(layout_run) flow/place_detail.tcl
 	@$(STAGE) report_timing --out $(B)/reports/timing_summary.txt \
 		--in flow/report_timing.tcl $(LOAD) $(SETTINGS):reports $(CONSTRAINTS) $(B)/8_place_detail.odb \

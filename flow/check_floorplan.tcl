@@ -265,7 +265,7 @@ dict for {index members} $chains {
             continue
         }
         dict set on_chain $name $index
-        foreach pattern $scan_exclude {
+        foreach pattern [concat $scan_exclude $spare_off_chain] {
             if {[string match $pattern $name]} {
                 lappend faults "chain $index holds $name, which must stay off the chains"
             }
@@ -311,13 +311,18 @@ dict for {index members} $chains {
         lappend faults "scan_out\[$index\] gate takes [pin_source $gate A] and [pin_source $gate B]"
     }
 }
+# The spare registers stay off the chains until a change uses one.
+set off_chain 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $on_chain [$inst getName]]} continue
+    if {[llength [lmap pattern $spare_off_chain {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} {
+        incr off_chain
+    } else {
         lappend faults "[$inst getName] is on no chain"
     }
 }
 judge chains [expr {[dict size $chains] == $chain_count && [llength $faults] == 0}] \
-    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[dict size $chains] chains, [dict size $on_chain] flops"}]
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "[dict size $chains] chains, [dict size $on_chain] flops, $off_chain spare registers off the chains"}]
 
 # supplies and macro legality
 set unconnected {}

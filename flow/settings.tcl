@@ -157,3 +157,28 @@ set congestion_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # The final layout is held to a point either side of the specification's 46% utilization.
 set utilization_band {45.0 47.0}
+
+# spares
+# 48 groups of fourteen cells, placed before the clock tree so that every logic cell has a group within the
+# reach, and the rest by the placed logic's density. A group takes three rows within the window, with its
+# register at the west edge.
+set spare_groups 48
+set spare_reach 200.0
+set spare_bin {200.0 240.0}
+set spare_window 22.0
+set spare_rounds 30
+set spare_choices 40
+# The transmit runs from the clock pins to the corners lie within this band of the core's south edge, and
+# climb to the link pins beside the link regions.
+set spare_south_band 40.0
+set spare_region_margin 25.0
+# Other nets' met1 stays off the groups, all but a window over the register's clock pin (left, bottom, right
+# and top from the register's corner, alike in both row orientations), which met1 reaches from met2 alone: a
+# guard as wide as this closes the window's west side.
+set spare_clock_window {0.0 0.6 0.92 2.12}
+set spare_clock_guard 0.3
+# The spare registers stay off the scan chains until a change uses one.
+set spare_off_chain {spare_*_reg}
+set spare_fill_cells {
+    sky130_fd_sc_hd__fill_8 8 sky130_fd_sc_hd__fill_4 4 sky130_fd_sc_hd__fill_2 2 sky130_fd_sc_hd__fill_1 1
+}
