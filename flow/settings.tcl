@@ -163,15 +163,23 @@ set utilization_band {45.0 47.0}
 # reach, and the rest by the placed logic's density. A group takes three rows within the window, with its
 # register at the west edge.
 set spare_groups 48
-set spare_reach 200.0
+# The plan aims 15 um inside the 200 um reach, and also at the free tiles within 30 um of logic, since the
+# clock tree, repair and legalisation add and move cells after it: aimed at 200 um and at the logic's tiles
+# alone, the first revision 2 layouts had two repair buffers beyond, up to 207.6 um.
+set spare_reach 185.0
+set spare_spread 30.0
+# Legalisation slid a reset buffer 140 um along the crowded south edge, among the pins' cells, so every tile
+# of that strip counts as well.
+set spare_edge_strip 20.0
 set spare_bin {200.0 240.0}
 set spare_window 22.0
 set spare_rounds 30
 set spare_choices 40
-# The transmit runs from the clock pins to the corners lie within this band of the core's south edge, and
-# climb to the link pins beside the link regions.
-set spare_south_band 40.0
-set spare_region_margin 25.0
+# The transmit runs from the clock pins to the side corners keep below the transmit lanes' middle, within
+# 77 um of the core's south edge in the first revision 2 layout, and groups keep the transmit compare's
+# 10 um and some more from them and from the link regions' cells.
+set spare_south_band 90.0
+set spare_region_margin 10.0
 # Other nets' met1 stays off the groups, all but a window over the register's clock pin (left, bottom, right
 # and top from the register's corner, alike in both row orientations), which met1 reaches from met2 alone: a
 # guard as wide as this closes the window's west side.

@@ -22,8 +22,14 @@ set halo [dbu $macro_keepout]
 foreach inst [[block] getInsts] {
     set box [$inst getBBox]
     if {[[$inst getMaster] isBlock]} {
-        puts $dump "block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}]\
+        puts $dump "macro [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}]\
             [expr {[$box yMax] + $halo}]"
+        # The clock tree puts a tap and its delay buffers beside a memory clock pin, so the pin counts as logic.
+        foreach iterm [$inst getITerms] {
+            if {[string match clk* [[$iterm getMTerm] getName]]} {
+                puts $dump [format "logic %.3f %.3f 20.0" {*}[iterm_center $iterm]]
+            }
+        }
         continue
     }
     if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
@@ -47,7 +53,7 @@ close $dump
 # plan
 exec python3 flow/spares_plan.py --dump $build_dir/spares_dump.txt --groups $spare_groups --bin {*}$spare_bin \
     --reach $spare_reach --window $spare_window --rounds $spare_rounds --choices $spare_choices \
-    --south-band $spare_south_band --region-margin $spare_region_margin \
+    --spread $spare_spread --edge-strip $spare_edge_strip --south-band $spare_south_band --region-margin $spare_region_margin \
     --plan $build_dir/spares_plan.tcl --report $report_dir/spares_plan.txt >@ stdout
 source $build_dir/spares_plan.tcl
 

@@ -98,7 +98,7 @@ class Rows:
 
 
 def read_dump(path):
-    dump = {"rows": [], "blocks": [], "logic": [], "regions": [], "widths": {}}
+    dump = {"rows": [], "blocks": [], "macros": [], "logic": [], "regions": [], "widths": {}}
     with open(path) as text:
         for number, line in enumerate(text, 1):
             words = line.split()
@@ -114,6 +114,8 @@ def read_dump(path):
                     dump["rows"].append((int(values[0]), int(values[1]), values[2], int(values[3])))
                 elif key == "block":
                     dump["blocks"].append(tuple(int(value) for value in values[:4]))
+                elif key == "macro":
+                    dump["macros"].append(tuple(int(value) for value in values[:4]))
                 elif key == "region":
                     dump["regions"].append((values[0], *[int(value) for value in values[1:5]]))
                 elif key == "logic":
@@ -146,6 +148,8 @@ def main():
     parser.add_argument("--choices", type=int, required=True)
     parser.add_argument("--south-band", type=float, required=True)
     parser.add_argument("--region-margin", type=float, required=True)
+    parser.add_argument("--spread", type=float, required=True)
+    parser.add_argument("--edge-strip", type=float, required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -157,7 +161,7 @@ def main():
         return round(value * units)
 
     grid = Rows(dump["rows"], site)
-    for box in dump["blocks"]:
+    for box in dump["blocks"] + dump["macros"]:
         grid.block(box)
 
     # Each link region reaches out to the die's nearer side edge, over the strip where the link pins' capture
@@ -175,7 +179,16 @@ def main():
     def in_region(x, y):
         return any(left <= x <= right and bottom <= y <= top for _, left, bottom, right, top in regions)
 
-    logic = [(dbu(x), dbu(y), area) for x, y, area in dump["logic"]]
+    # Global placement leaves some cells over the memories, which legalisation moves out to their edges: they
+    # are taken at the nearest point of the memory's halo.
+    def outside(x, y):
+        for left, bottom, right, top in dump["macros"]:
+            if left < x < right and bottom < y < top:
+                return min(((left, y), (right, y), (x, bottom), (x, top)),
+                           key=lambda point: abs(point[0] - x) + abs(point[1] - y))
+        return x, y
+
+    logic = [(*outside(dbu(x), dbu(y)), area) for x, y, area in dump["logic"]]
     link_cells = [(dbu(x), dbu(y), area) for x, y, area in dump["logic"] if in_region(dbu(x), dbu(y))]
 
     # a group's cells packed from its west edge, each row within the window; the register takes the edge
@@ -254,17 +267,35 @@ def main():
     def nearest_anchor(x, y):
         return anchors[next(near_anchors(x, y))][0]
 
-    # Group centres for reach, each on a free place. A cell counts as served when a group lies within the reach,
-    # or no farther than the nearest free place where no place lies within the reach. The logic cells are
-    # gathered on a 10 um grid. The start takes the place nearest the area centre, and each next centre the
-    # place nearest the cell least served; each round then moves every centre to the place, among those
-    # nearest the middle of its cells' extent, that serves its cells best.
+    # Group centres for reach, each on a free place. The logic cells are gathered on a 10 um grid. A tile counts
+    # as served when a group lies within the reach, or no farther than the nearest free place where no place
+    # lies within the reach. The start takes the place nearest the area centre, and each next centre the place
+    # nearest the tile least served; each round then moves every centre to the place, among those nearest the
+    # middle of its tiles' extent, that serves its tiles best.
+    tile = dbu(10.0)
     tiles = {}
     for x, y, cell_area in logic:
-        key = (int(x // dbu(10.0)), int(y // dbu(10.0)))
+        key = (int(x // tile), int(y // tile))
         tiles[key] = tiles.get(key, 0.0) + cell_area
+    # Tiles near logic count too, where the clock tree and repair put new cells: a repair buffer 205 um from
+    # its nearest group stood in an empty tile in the first revision 2 layouts.
+    steps = round(dbu(arguments.spread) / tile)
+    for i, j in list(tiles):
+        for a in range(i - steps, i + steps + 1):
+            for b in range(j - steps, j + steps + 1):
+                x, y = (a + 0.5) * tile, (b + 0.5) * tile
+                if (a, b) not in tiles and core[0] <= x <= core[2] and core[1] <= y <= core[3] and \
+                        not any(left < x < right and bottom < y < top for left, bottom, right, top in dump["macros"]):
+                    tiles[(a, b)] = 0.0
+    # Legalisation slides cells far along the crowded rows at the core's south edge, so every tile of that
+    # strip counts.
+    for i in range(int(core[0] // tile), int(core[2] // tile) + 1):
+        for j in range(int(core[1] // tile), int((core[1] + dbu(arguments.edge_strip)) // tile) + 1):
+            x, y = (i + 0.5) * tile, (j + 0.5) * tile
+            if core[0] <= x <= core[2] and core[1] <= y <= core[3] and (i, j) not in tiles:
+                tiles[(i, j)] = 0.0
     keys = sorted(tiles)
-    points = [((i + 0.5) * dbu(10.0), (j + 0.5) * dbu(10.0)) for i, j in keys]
+    points = [((i + 0.5) * tile, (j + 0.5) * tile) for i, j in keys]
     reach_limit = dbu(arguments.reach)
     bound = []
     for x, y in points:
@@ -324,6 +355,7 @@ def main():
         owners, score = assign(centres)
         if score < best_score:
             best_centres, best_score = list(centres), score
+
     reach_groups = len(best_centres)
 
     # The groups left go by cell area: each to the bin with the most placed standard-cell area for each group
@@ -411,9 +443,9 @@ def main():
     with open(arguments.report + ".tmp", "w") as report:
         report.write(f"bins {columns} by {bands} of {bin_width / units:.1f} by {bin_height / units:.1f} um, "
                      f"{len(logic)} logic cells, {len(anchors)} free places\n")
-        report.write(f"largest distance from a logic cell to the nearest free place {max(bound) / units:.1f} um, "
+        report.write(f"largest distance from a tile to the nearest free place {max(bound) / units:.1f} um, "
                      f"groups for reach {reach_groups}, for cell area {len(groups) - reach_groups}, largest distance "
-                     f"of a cell beyond the reach or its nearest free place {best_score[0] / units:.1f} um planned\n")
+                     f"of a tile beyond the reach or its nearest free place {best_score[0] / units:.1f} um planned\n")
         report.write(f"largest distance from a logic cell to a group centre {max(nearest) / units:.1f} um placed, "
                      f"cells beyond {arguments.reach:g} um {sum(d > reach_limit for d in nearest)}\n")
         report.write(f"of which in the link regions {len(link_cells)}, largest distance to a group centre "
