@@ -21,7 +21,7 @@ route: cts
 		-- $(layout_run) flow/global_route.tcl
 	@cat $(B)/reports/global_route_summary.txt
 	@$(STAGE) 11_route --out $(B)/11_route.odb \
-		--in flow/route.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/10_global_route.odb \
+		--in flow/route.tcl $(SPARE_ROUTE_INPUTS) $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/10_global_route.odb \
 		-- $(layout_run) flow/route.tcl
 	@cat $(B)/reports/route_summary.txt
 

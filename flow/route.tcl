@@ -7,6 +7,7 @@ file mkdir $report_dir
 
 # guides of the global route stage
 read_guides $build_dir/10_global_route.guide
+source flow/spares_blockages.tcl
 
 # detailed route
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
@@ -22,12 +23,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -output_drc $report_dir/route_drc.rpt -verbose 1
 }
+source flow/spares_ties.tcl
 set antenna_count [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # reports
 set violations [detailed_route_num_drvs]
 set summary [open $report_dir/route_summary.txt w]
-puts $summary "router violations $violations, antenna violations $antenna_count"
+puts $summary "router violations $violations, antenna violations $antenna_count, spare tie nets routed $spare_ties_routed"
 close $summary
 
 write_stage 11_route
