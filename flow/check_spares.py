@@ -43,6 +43,10 @@ TOP_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REG
 ITEMS = (("cells", "spare cells"), ("ties", "spare ties"), ("clocks", "spare clocks"), ("places", "spare places"),
          ("released", "released cells"))
 USED_ITEM = ("used", "used spares")
+REVISION2_ITEMS = (("cells", "spare cells"), ("ties", "spare ties"), ("clocks", "spare clocks"),
+                   ("places", "spare places"), ("met1", "spare met1"), ("chains", "spare chains"),
+                   ("reach", "spare reach"))
+MET1_SUPPLY = ("USE", "POWER"), ("USE", "GROUND")
 
 
 def um(value, units):
@@ -478,9 +482,80 @@ def transmit_grid(start, masters, selection, reach):
     return grid
 
 
+# Another net's met1 over a group would keep a later change from its pins with that net held: every met1 shape
+# of a net other than the group's own ties that overlaps the group's outline fails, except the register's
+# clock leaf inside the window over its clock pin.
+def crossings(faults, layout, metal, outlines, group_boxes, window_um, units):
+    step = 20 * units
+    areas = Grid(step)
+    windows = {}
+    for group, box in group_boxes.items():
+        areas.add(box, group)
+        register = outlines.get(f"spare_{group}_reg")
+        if register is None or register[0] != box[0] or register[1] != box[1]:
+            faults.add("met1", f"group {group}: its register does not stand at the group's south-west corner")
+            continue
+        windows[group] = tuple(register[index % 2] + round(value * units) for index, value in enumerate(window_um))
+    clock_of = {}
+    for group in group_boxes:
+        clock_of[group] = layout["terminal"].get((f"spare_{group}_reg", "CLK"))
+    shapes = 0
+    seen = set()
+    for name, net in layout["nets"].items():
+        if any(tuple(attribute.split()[:2]) in MET1_SUPPLY for attribute in net["attributes"]):
+            continue
+        for element in elements_of(layout, name):
+            for shape in metal.shapes(element):
+                shapes += 1
+                for i in range(int(shape[0]) // step, int(shape[2]) // step + 1):
+                    for j in range(int(shape[1]) // step, int(shape[3]) // step + 1):
+                        for box, group in areas.cells.get((i, j), ()):
+                            if not overlaps(shape, box) or name.startswith(f"spare_{group}_"):
+                                continue
+                            window = windows.get(group)
+                            if name == clock_of[group] and window and window[0] <= shape[0] and shape[2] <= window[2] \
+                                    and window[1] <= shape[1] and shape[3] <= window[3]:
+                                continue
+                            if (group, name) in seen:
+                                continue
+                            seen.add((group, name))
+                            faults.add("met1", f"group {group} {box_text(box, units)}: met1 of net {plain(name)} "
+                                               f"crosses it ({um(shape[0], units)}, {um(shape[1], units)} to "
+                                               f"{um(shape[2], units)}, {um(shape[3], units)})")
+    faults.note("met1", f"{shapes} met1 shapes of signal and clock nets against {len(group_boxes)} group outlines: "
+                        f"none but the group's own tie nets' overlaps an outline, and the register's clock leaf "
+                        f"stays in the window over the clock pin ({', '.join(f'{value:g}' for value in window_um)} um "
+                        f"from the register's corner)")
+
+
+# The chain list has a line for each chain and an indented line for each of its flops.
+def chain_check(faults, path, components):
+    chains = 0
+    listed = 0
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            if re.match(r"^chain \d+ ", line):
+                chains += 1
+            elif re.match(r"^  \S+", line):
+                listed += 1
+                name = line.split()[0]
+                if plain(name).startswith("spare_"):
+                    faults.add("chains", f"the chain list holds {plain(name)} ({path}:{number})")
+            elif line.strip() and not line.startswith("#"):
+                raise ParseError(f"{path}:{number}: cannot parse {line.strip()[:80]}")
+    if chains == 0:
+        raise ParseError(f"{path}: no chain")
+    registers = sorted(name for name in components if re.fullmatch(r"spare_[0-9]+_reg", plain(name)))
+    faults.note("chains", f"{chains} chains with {listed} flops in {path}, none of the {len(registers)} spare registers "
+                          f"among them; their scan inputs are tied as the ties item shows")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True)
+    parser.add_argument("--mode", choices=("eco", "revision2"), default="eco",
+                        help="eco: spares added to the start by an ECO; revision2: spares placed by the layout flow, "
+                             "the layout being its own start")
+    parser.add_argument("--start")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
@@ -490,8 +565,14 @@ def main():
     parser.add_argument("--capture-margin", type=float, default=10.0)
     parser.add_argument("--used", help="the used spare cells of a change in metal alone (cell, type and function, "
                                        "tab-separated); the start is then the spares layout that the change is on")
+    parser.add_argument("--chains", help="the scan chain list, which must not hold a spare register (revision2)")
+    parser.add_argument("--reach", type=float, default=200.0)
     arguments = parser.parse_args()
-    items = ITEMS + ((USED_ITEM,) if arguments.used else ())
+    if arguments.mode == "eco" and not arguments.start:
+        parser.error("--start is needed in the eco mode")
+    if arguments.mode == "revision2" and (arguments.start or arguments.used or not arguments.chains):
+        parser.error("the revision2 mode takes --chains, and neither --start nor --used")
+    items = REVISION2_ITEMS if arguments.mode == "revision2" else ITEMS + ((USED_ITEM,) if arguments.used else ())
 
     began = time.time()
     try:
@@ -552,23 +633,35 @@ def check(arguments, items):
     masters = read_lef(arguments.lef)
     lef_vias, widths = read_technology(arguments.lef)
     with open(arguments.settings) as settings:
-        match = re.search(r"^\s*set\s+macro_keepout\s+([0-9.]+)\s*$", settings.read(), re.M)
+        text = settings.read()
+    match = re.search(r"^\s*set\s+macro_keepout\s+([0-9.]+)\s*$", text, re.M)
     if match is None:
         raise ParseError(f"no macro_keepout in {arguments.settings}")
     halo_um = float(match.group(1))
+    revision2 = arguments.mode == "revision2"
+    if revision2:
+        match = re.search(r"^\s*set\s+spare_clock_window\s+\{([0-9. ]+)\}\s*$", text, re.M)
+        if match is None or len(match.group(1).split()) != 4:
+            raise ParseError(f"no spare_clock_window of four values in {arguments.settings}")
+        window_um = [float(value) for value in match.group(1).split()]
+        arguments.start = arguments.layout
 
-    floors = {}
-    for key, path in (("start", arguments.start), ("layout", arguments.layout)):
-        floors[key] = read_floor(path)
+    # In the revision 2 mode the layout is its own start, read once.
+    floors = {"start": read_floor(arguments.start)}
+    floors["layout"] = floors["start"] if revision2 else read_floor(arguments.layout)
     start = load(arguments.start, masters)
-    layout = load(arguments.layout, masters)
+    layout = start if revision2 else load(arguments.layout, masters)
     flood = arguments.used is not None
-    layout_name, heading = ("ECO layout", "ECO   ") if flood else ("spares layout", "spares")
+    layout_name, heading = ("ECO layout", "ECO   ") if flood else \
+        ("revision 2 layout", "layout") if revision2 else ("spares layout", "spares")
     units = start["units"]
     if layout["units"] != units:
         raise ParseError(f"units {units} in the start and {layout['units']} in the {layout_name}")
-    notes.append(f"start  {arguments.start} (read in {start['seconds']:.1f} s)")
-    notes.append(f"{heading} {arguments.layout} (read in {layout['seconds']:.1f} s)")
+    if revision2:
+        notes.append(f"{heading} {arguments.layout} (read in {layout['seconds']:.1f} s), its own start")
+    else:
+        notes.append(f"start  {arguments.start} (read in {start['seconds']:.1f} s)")
+        notes.append(f"{heading} {arguments.layout} (read in {layout['seconds']:.1f} s)")
     floor = floors["layout"]
     for key, title in (("die", "die area"), ("rows", "rows")):
         if floors["start"][key] != floor[key]:
@@ -844,8 +937,10 @@ def check(arguments, items):
             faults.add("clocks", f"{label}: not a leaf, since it drives {plain(inner[0])} "
                                  f"({start['components'].get(inner[0], {}).get('master', 'a port')}) and "
                                  f"{len(inner) - 1} more loads other than registers and memories")
+        # A revision 2 leaf was built with its spare register as a sink, so the local port registers on it keep
+        # the arrival that the tree gave them, and a later change does not route the leaf again.
         port = sorted(instance for instance, _ in net_loads(start, masters, name) if instance in port_registers)
-        if port:
+        if port and not revision2:
             faults.add("clocks", f"{label}: clocks the local port register {plain(port[0])} and {len(port) - 1} "
                                  f"more")
         fault, cells, inversions = trace_leaf(start, masters, name, root["net"])
@@ -874,7 +969,7 @@ def check(arguments, items):
             hit = grid.nearest(box, reach) if box else None
             if hit and (best is None or hit[0] < best[0]):
                 best = hit
-        if best:
+        if best and not revision2:
             faults.add("clocks", f"{label}: released wiring ({best[2]}) {best[0] / units:.3f} um from the transmit "
                                  f"{best[1]} ({best[3]}), under {arguments.transmit_reach:g} um")
         nearest = nearest_distance(grid, [element_box(element) for element in elements], units, 200.0)
@@ -883,11 +978,18 @@ def check(arguments, items):
     if sum(len(registers) for registers in leaves.values()) < GROUP_COUNT:
         faults.add("clocks", f"{sum(len(r) for r in leaves.values())} of the {GROUP_COUNT} spare registers on a leaf "
                              f"and checked")
-    faults.note("clocks", f"{sum(len(r) for r in leaves.values())} spare registers on {len(leaves)} core_clk leaves, "
-                          f"each buffer-driven, traced through buffers and inverters to {plain(root['net'])} without "
-                          f"a clock gate, driving no gate, clocking no local port register, released wiring at "
-                          f"least {arguments.transmit_reach:g} um "
-                          f"from the transmit structures" + (", each on its leaf of the start" if flood else ""))
+    if revision2:
+        faults.note("clocks", f"{sum(len(r) for r in leaves.values())} spare registers on {len(leaves)} core_clk "
+                              f"leaves, each buffer-driven, traced through buffers and inverters to {plain(root['net'])} "
+                              f"without a clock gate, driving no gate (local port registers on the leaves and the "
+                              f"leaves' distance to the transmit structures are not judged, since the tree was built "
+                              f"with the spare registers as sinks)")
+    else:
+        faults.note("clocks", f"{sum(len(r) for r in leaves.values())} spare registers on {len(leaves)} core_clk leaves, "
+                              f"each buffer-driven, traced through buffers and inverters to {plain(root['net'])} without "
+                              f"a clock gate, driving no gate, clocking no local port register, released wiring at "
+                              f"least {arguments.transmit_reach:g} um "
+                              f"from the transmit structures" + (", each on its leaf of the start" if flood else ""))
 
     # places
     rows = collections.defaultdict(list)
@@ -996,7 +1098,7 @@ def check(arguments, items):
     shapes = 0
     under = set()
     skipped = 0
-    for name, net in start["nets"].items():
+    for name, net in ({} if revision2 else start["nets"]).items():
         if any(attribute.split()[:2] in (["USE", "POWER"], ["USE", "GROUND"]) for attribute in net["attributes"]):
             continue
         # the start's own wiring to its spare cells reaches their pins
@@ -1019,42 +1121,49 @@ def check(arguments, items):
     faults.note("places", f"{len(group_boxes)} groups on two or three adjacent rows, each within "
                           f"{arguments.cluster:g} um in x, clear of {', '.join(LINK_REGIONS)}, {len(srams)} SRAMs with "
                           f"{halo_um:g} um halos, the transmit structures by {arguments.transmit_reach:g} um, both "
-                          f"receive capture columns, other cells and {shapes} released met1 shapes" +
+                          f"receive capture columns, other cells" +
+                          ("" if revision2 else f" and {shapes} released met1 shapes") +
                           (f" (the start's {skipped} nets to spare cells left out)" if flood else ""))
+    if revision2:
+        crossings(faults, layout, metal, outlines, group_boxes, window_um, units)
+        chain_check(faults, arguments.chains, components)
 
     # released cells
-    for name, before in start["components"].items():
-        if FILL.fullmatch(before["master"]) and not flood:
-            continue
-        after = components.get(name)
-        if after is None:
-            faults.add("released", f"{plain(name)} ({before['master']}) is missing")
-            continue
-        for key in ("master", "location", "orient"):
-            if before[key] != after[key]:
-                values = [point_text(value, units) if key == "location" and value else value
-                          for value in (before[key], after[key])]
-                faults.add("released", f"{plain(name)}: {key} {values[0]} in the start, {values[1]} in the "
-                                       f"{layout_name}")
-                break
-    added = [name for name, component in components.items() if name not in start["components"]
-             and (flood or not plain(name).startswith("spare_") and not FILL.fullmatch(component["master"]))]
-    for name in sorted(added):
-        faults.add("released", f"{plain(name)} ({components[name]['master']}) is new" +
-                   ("" if flood else " and neither a spare nor fill"))
-    fill_before = sum(1 for c in start["components"].values() if FILL.fullmatch(c["master"]))
-    fill_after = sum(1 for c in components.values() if FILL.fullmatch(c["master"]))
-    if flood:
-        faults.note("released", f"{len(start['components'])} cells of the start, {fill_before} fill cells and the "
-                                f"spares among them, kept with master, place and orientation; {len(components)} cells "
-                                f"in the {layout_name}, none added")
-    else:
-        faults.note("released", f"{len(start['components']) - fill_before} released cells besides fill kept with "
-                                f"master, place and orientation; fill cells {fill_before} in the start, {fill_after} in "
-                                f"the spares layout")
+    # The revision 2 layout is its own start, so it has no released cells to hold.
+    if not revision2:
+        for name, before in start["components"].items():
+            if FILL.fullmatch(before["master"]) and not flood:
+                continue
+            after = components.get(name)
+            if after is None:
+                faults.add("released", f"{plain(name)} ({before['master']}) is missing")
+                continue
+            for key in ("master", "location", "orient"):
+                if before[key] != after[key]:
+                    values = [point_text(value, units) if key == "location" and value else value
+                              for value in (before[key], after[key])]
+                    faults.add("released", f"{plain(name)}: {key} {values[0]} in the start, {values[1]} in the "
+                                           f"{layout_name}")
+                    break
+        added = [name for name, component in components.items() if name not in start["components"]
+                 and (flood or not plain(name).startswith("spare_") and not FILL.fullmatch(component["master"]))]
+        for name in sorted(added):
+            faults.add("released", f"{plain(name)} ({components[name]['master']}) is new" +
+                       ("" if flood else " and neither a spare nor fill"))
+        fill_before = sum(1 for c in start["components"].values() if FILL.fullmatch(c["master"]))
+        fill_after = sum(1 for c in components.values() if FILL.fullmatch(c["master"]))
+        if flood:
+            faults.note("released", f"{len(start['components'])} cells of the start, {fill_before} fill cells and the "
+                                    f"spares among them, kept with master, place and orientation; {len(components)} cells "
+                                    f"in the {layout_name}, none added")
+        else:
+            faults.note("released", f"{len(start['components']) - fill_before} released cells besides fill kept with "
+                                    f"master, place and orientation; fill cells {fill_before} in the start, {fill_after} in "
+                                    f"the spares layout")
 
     # summary
-    summary.append(f"start  {arguments.start}")
+    if not revision2:
+        summary.append(f"start  {arguments.start}")
     summary.append(f"{heading} {arguments.layout}")
     if flood:
         summary.append(f"used   {arguments.used}")
@@ -1073,14 +1182,22 @@ def check(arguments, items):
             distance, group = min((math.hypot(x - gx, y - gy), group) for group, (gx, gy) in centres)
             if distance > worst[0]:
                 worst = (distance, name, group)
-            if distance > 200.0 * units:
+            if distance > arguments.reach * units:
                 beyond += 1
-        summary.append(f"largest distance from a logic cell of the start to the nearest group centre: "
+        summary.append(f"largest distance from a logic cell{'' if revision2 else ' of the start'} to the nearest group centre: "
                        f"{worst[0] / units:.1f} um ({plain(worst[1])} to group {worst[2]}); {beyond} of {len(logic)} "
-                       f"logic cells are more than 200 um from every group centre (straight-line distance between "
-                       f"outline centres; fill, decap, tap and diode cells and the SRAMs left out)")
+                       f"logic cells are more than {arguments.reach:g} um from every group centre (straight-line "
+                       f"distance between outline centres; fill, decap, tap and diode cells and the SRAMs left out)")
     else:
         summary.append("largest distance from a logic cell to the nearest group centre: no group found")
+    if revision2:
+        if beyond or not centres:
+            faults.add("reach", f"{beyond} of {len(logic)} logic cells are more than {arguments.reach:g} um from every "
+                                f"group centre, the farthest {plain(worst[1]) if worst[1] else '-'} at "
+                                f"{worst[0] / units:.1f} um")
+        faults.note("reach", f"{len(logic)} logic cells, each within {arguments.reach:g} um of a group centre, the "
+                             f"farthest {plain(worst[1]) if worst[1] else '-'} at {worst[0] / units:.1f} um from group "
+                             f"{worst[2]}")
     summary.append(f"spare antenna diodes: {len(diodes)} ({', '.join(diodes) or 'none'}; limit {DIODE_LIMIT})")
     summary.append(f"spare registers: {sum(len(r) for r in leaves.values())} on {len(leaves)} distinct core_clk "
                    f"leaves")
