@@ -43,6 +43,10 @@ set core_tap_tolerance 0.1
 # The tap of a memory clock pin takes up to nine stages.
 set core_tap_stages 10
 set core_gate_reach 150.0
+# A spare register joins the leaf of a register this near, where the stub adds about 15 ps to the leaf's
+# clock edges at the typical corner.
+set spare_register spare_*_reg
+set spare_leaf_reach 100.0
 
 set test_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16

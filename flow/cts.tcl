@@ -968,6 +968,42 @@ set east_edge [tcl::mathfunc::min {*}$east_edge]
 set columns {}
 set gates {}
 set memories {}
+# spare registers
+# The spare groups stand where the reach puts them, some far from every other register, and a patch that took
+# their registers in spread over 800 um and set the whole core tree 0.5 ns later. A spare register with a
+# register within the reach joins that register's leaf once the tree is built, and one with none gets a tap
+# and a run of its own, like a memory clock pin, since a leaf's stub of up to 900 um left its edge at 0.37 ns.
+set spare_near {}
+set spare_far {}
+set registers {}
+foreach iterm $core_sinks {
+    set inst [$iterm getInst]
+    if {[cell_is is_clock_gate $inst] || [[$inst getMaster] isBlock] || [string match $spare_register [$inst getName]]} {
+        continue
+    }
+    lappend registers [list $inst {*}[iterm_center $iterm]]
+}
+foreach iterm $core_sinks {
+    if {![string match $spare_register [[$iterm getInst] getName]]} continue
+    lassign [iterm_center $iterm] x y
+    set best ""
+    set best_distance 1e30
+    foreach register $registers {
+        set distance [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best [lindex $register 0]
+            set best_distance $distance
+        }
+    }
+    if {$best_distance <= $spare_leaf_reach} {
+        lappend spare_near [list $iterm $best $best_distance]
+        disconnect $iterm
+    } else {
+        lappend spare_far [list $iterm $x $y]
+    }
+}
+set core_sinks [lmap iterm $core_sinks {expr {[string match $spare_register [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+
 foreach iterm $core_sinks {
     lassign [iterm_center $iterm] x y
     if {[cell_is is_clock_gate [$iterm getInst]]} {
@@ -1163,6 +1199,17 @@ foreach member $memories {
     lappend core_taps $tap_net
     incr index
 }
+set index 0
+set spare_taps {}
+foreach member $spare_far {
+    lassign $member iterm x y
+    set tap_net [core_tap core_clk_spare_tap_$index [core_run core_clk_spare_run_$index $x $y] [list $member]]
+    place_on_row [[net_driver $tap_net] getInst] $x $y
+    lappend built_nets $tap_net
+    lappend spare_taps $tap_net
+    lappend core_taps $tap_net
+    incr index
+}
 detailed_placement
 foreach inst $built_insts {
     $inst setPlacementStatus FIRM
@@ -1248,7 +1295,7 @@ set memory_report {}
 set memory_leaves {}
 foreach net [[block] getNets] {
     set driver [net_driver $net]
-    if {$driver eq "" || ![cell_is is_buffer [$driver getInst]] || $net in $behind_gates} continue
+    if {$driver eq "" || ![cell_is is_buffer [$driver getInst]] || $net in $behind_gates || $net in $spare_taps} continue
     set sinks 0
     foreach iterm [net_loads $net] {
         if {[cell_is is_sequential [$iterm getInst]] && ![cell_is is_clock_gate [$iterm getInst]]} {
@@ -1285,6 +1332,12 @@ foreach iterm $memory_clocks {
 # the strongest buffer so that the pin's edge stays as sharp as the registers'.
 foreach driver [lsort -unique $memory_leaves] {
     $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+}
+
+# spare registers near others on those registers' leaves
+foreach member $spare_near {
+    lassign $member iterm register
+    connect $iterm [[master_pin $register {CLK CLK_N GATE}] getNet]
 }
 
 # core taps balanced
@@ -1478,6 +1531,8 @@ foreach side {a b} {
         [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] [llength $arrivals] \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
+puts $summary [format "spare registers: %d on the leaf of a register within %.0f um, %d on taps of their own" \
+    [llength $spare_near] $spare_leaf_reach [llength $spare_far]]
 foreach entry $memory_report {
     lassign $entry pin net distance
     puts $summary [format "memory clock %s on the leaf %s, %.0f um from its driver" $pin $net $distance]

@@ -59,7 +59,7 @@ source $build_dir/spares_plan.tcl
 
 # core clock root
 # The spare registers join the net behind the core clock's test mux, the root of every ungated core_clk
-# register, so that the tree builder takes them as sinks of ungated leaves.
+# register, where the clock tree stage finds them and puts each on the nearest ungated leaf.
 set root [port_net core_clk]
 while {[llength [set loads [net_loads $root]]] == 1} {
     set inst [[lindex $loads 0] getInst]
