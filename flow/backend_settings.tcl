@@ -51,6 +51,10 @@ set gate_leaf_span 150.0
 set gate_memory_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_narrow_leaves 1
 set gate_wide_cell sky130_fd_sc_hd__sdlclkp_4
+# A spare register joins the leaf of a register this near, where the stub adds about 15 ps to the leaf's
+# clock edges at the typical corner.
+set spare_register spare_*_reg
+set spare_leaf_reach 100.0
 
 set test_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16

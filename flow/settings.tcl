@@ -157,3 +157,36 @@ set congestion_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 
 # The final layout is held to a point either side of the specification's 46% utilization.
 set utilization_band {45.0 47.0}
+
+# spares
+# 48 groups of fourteen cells, placed before the clock tree so that every logic cell has a group within the
+# reach, and the rest by the placed logic's density. A group takes three rows within the window, with its
+# register at the west edge.
+set spare_groups 48
+# The plan aims 15 um inside the 200 um reach, and also at the free tiles within 30 um of logic, since the
+# clock tree, repair and legalisation add and move cells after it: aimed at 200 um and at the logic's tiles
+# alone, the first revision 2 layouts had two repair buffers beyond, up to 207.6 um.
+set spare_reach 185.0
+set spare_spread 30.0
+# Legalisation slid a reset buffer 140 um along the crowded south edge, among the pins' cells, so every tile
+# of that strip counts as well.
+set spare_edge_strip 20.0
+set spare_bin {200.0 240.0}
+set spare_window 22.0
+set spare_rounds 30
+set spare_choices 40
+# The transmit runs from the clock pins to the side corners keep below the transmit lanes' middle, within
+# 77 um of the core's south edge in the first revision 2 layout, and groups keep the transmit compare's
+# 10 um and some more from them and from the link regions' cells.
+set spare_south_band 90.0
+set spare_region_margin 10.0
+# Other nets' met1 stays off the groups, all but a window over the register's clock pin (left, bottom, right
+# and top from the register's corner, alike in both row orientations), which met1 reaches from met2 alone: a
+# guard as wide as this closes the window's west side.
+set spare_clock_window {0.0 0.6 0.92 2.12}
+set spare_clock_guard 0.3
+# The spare registers stay off the scan chains until a change uses one.
+set spare_off_chain {spare_*_reg}
+set spare_fill_cells {
+    sky130_fd_sc_hd__fill_8 8 sky130_fd_sc_hd__fill_4 4 sky130_fd_sc_hd__fill_2 2 sky130_fd_sc_hd__fill_1 1
+}
