@@ -267,6 +267,20 @@ view-compare-fault: handoff-readback
 		--out $(READBACK)/fault_views/compare.txt > $(READBACK)/fault_views/compare.log
 	grep -E 'liberty_tt.tsv:2: cannot parse' $(READBACK)/fault_views/compare.log
 
+# The setup slack of every clock gate's enable at ss in sign-off's timing, by gate family, and the check must
+# fail on a table without one gate's checks.
+GATE_TABLE = $(SIGNOFF_TIMING)/func/ss_100C_1v60/sta.tsv
+.PHONY: gate-enables gate-enables-fault
+gate-enables:
+	@mkdir -p $(B)/reports
+	python3 flow/gate_enables.py --table $(GATE_TABLE) --netlist $(B)/final.v --out $(B)/reports/gate_enables.txt
+gate-enables-fault:
+	@mkdir -p $(B)/faults
+	grep -v 'u_window_gate.gate_cell/GATE' $(GATE_TABLE) > $(B)/faults/gate_enables.tsv
+	! python3 flow/gate_enables.py --table $(B)/faults/gate_enables.tsv --netlist $(B)/final.v \
+		--out $(B)/faults/gate_enables.txt > $(B)/faults/gate_enables.log
+	grep -E 'FAIL clock gate enables: 2 clock gates have no setup check of their enable' $(B)/faults/gate_enables.log
+
 # A configuration's run counts as passed only on its verdict line SIGNOFF PASS, since the sign-off command
 # exits 0 on an OPEN verdict. The run's output is kept in build/signoff_verdict_LEVEL.log.
 signoff_verdict = { tee build/signoff_verdict_$(1).log; grep -q '^SIGNOFF PASS $(1):' build/signoff_verdict_$(1).log; }
@@ -285,7 +299,7 @@ signoff-verdict-fault:
 # The sign-off run of frombork_htt, then the project's own checks of the same layout, each run whatever the
 # others gave; the target fails afterwards if any of them failed.
 SIGNOFF_THREADS ?= 8
-SIGNOFF_CHECKS ?= signoff-timing equiv-final bench-sim gate-sim final-scan-sim reports handoff-readback view-compare \
+SIGNOFF_CHECKS ?= signoff-timing gate-enables equiv-final bench-sim gate-sim final-scan-sim reports handoff-readback view-compare \
 	power-breakdown
 signoff_run = { signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 | $(call signoff_verdict,$(2)); } || \
 	{ echo "signoff: $(1) did not end in SIGNOFF PASS"; exit 1; }
