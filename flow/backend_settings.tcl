@@ -55,6 +55,7 @@ set gate_wide_cell sky130_fd_sc_hd__sdlclkp_4
 # clock edges at the typical corner.
 set spare_register spare_*_reg
 set spare_leaf_reach 100.0
+set spare_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 
 set test_branch_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16

@@ -991,7 +991,9 @@ set memories {}
 # their registers in spread over 800 um and set the whole core tree 0.5 ns later. A spare register with a
 # register within the reach joins that register's leaf once the tree is built, since a leaf's stub of up to
 # 900 um left its edge at 0.37 ns. One with none gets a tap of its own beside the nearest hub, on the hub's run
-# as a gate tap is: with a run of its own for each, 24 more runs set the core tree 0.19 ns later.
+# as a gate tap is: with a run of its own for each, 24 more runs set the core tree 0.19 ns later. A leaf
+# buffer beside the register takes the long wire from the tap, which alone gave 20 spare registers clock edges
+# of up to 256 ps at tt.
 set spare_near {}
 set spare_far {}
 set registers {}
@@ -1238,6 +1240,15 @@ foreach member $spare_far {
     }]] 0] 1 3] run_net hub_x hub_y
     set tap_net [core_tap core_clk_spare_tap_$index $run_net [list $member]]
     place_on_row [[net_driver $tap_net] getInst] $hub_x $hub_y
+    set leaf [new_inst $spare_leaf_buffer core_clk_spare_leaf_${index}_buffer]
+    set leaf_net [new_net core_clk_spare_leaf_${index}_net]
+    connect [master_pin $leaf A] $tap_net
+    connect [master_pin $leaf X] $leaf_net
+    connect $iterm $leaf_net
+    place_on_row $leaf $x $y
+    lappend built_insts $leaf
+    lappend built_nets $leaf_net
+    lappend spare_taps $leaf_net
     lappend built_nets $tap_net
     lappend spare_taps $tap_net
     lappend core_taps $tap_net
