@@ -24,9 +24,10 @@ foreach inst [[block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         puts $dump "macro [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}]\
             [expr {[$box yMax] + $halo}]"
-        # The clock tree puts a tap and its delay buffers beside a memory clock pin, so the pin counts as logic.
+        # A memory's pins count as logic: the clock tree puts gates and leaves beside its clock pins, and the
+        # finishing stage puts antenna loads beside its inputs (one 208 um from every group in the first layout).
         foreach iterm [$inst getITerms] {
-            if {[string match clk* [[$iterm getMTerm] getName]]} {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
                 puts $dump [format "logic %.3f %.3f 20.0" {*}[iterm_center $iterm]]
             }
         }
