@@ -44,7 +44,7 @@ define tx_window
 endef
 define eco_round
 	@$(STAGE) $(2) --out $(B)/$(2).odb $(B)/$(2).def \
-		--in flow/eco.tcl $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_ss.spef \
+		--in flow/eco.tcl $(SPARE_ROUTE_INPUTS) $(BACKEND_SETTINGS) $(CONSTRAINTS) $(B)/$(1).odb $(B)/$(1)_ss.spef \
 		-- env ECO_FROM=$(1) ECO_TO=$(2) $(3) $(layout_run) flow/eco.tcl
 	@cat $(B)/reports/$(2)_summary.txt
 endef

@@ -121,9 +121,17 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
+# The spare groups' tie nets are routed again after the touched nets, with met1 blocked over the groups
+# meanwhile, as in the route stage. Without the blockages a rerouted net crossed group 09 on met1.
+foreach net [[block] getNets] {
+    if {[regexp {^spare_[0-9]+_(high|low_[01])$} [$net getName]] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_route -end_incremental
 
 # routing of the touched nets
+source flow/spares_blockages.tcl
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $report_dir/eco_drc.rpt -verbose 1
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
@@ -132,6 +140,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
+set ties_drc_report $report_dir/eco_drc.rpt
+source flow/spares_ties.tcl
 set antenna_count [check_antennas -report_file $report_dir/eco_antennas.rpt]
 set violations [detailed_route_num_drvs]
 

@@ -23,6 +23,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -output_drc $report_dir/route_drc.rpt -verbose 1
 }
+set ties_drc_report $report_dir/route_drc.rpt
 source flow/spares_ties.tcl
 set antenna_count [check_antennas -report_file $report_dir/route_antennas.rpt]
 

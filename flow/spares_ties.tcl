@@ -8,7 +8,7 @@ foreach net $spare_ties {
     $net clearSpecial
 }
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $report_dir/route_drc.rpt -verbose 1
+    -output_drc $ties_drc_report -verbose 1
 set spare_ties_routed [llength [lmap net $spare_ties {expr {[$net getWire] ne "NULL" ? 1 : [continue]}}]]
 puts "spare tie nets routed $spare_ties_routed of [llength $spare_ties]"
 if {$spare_ties_routed != [llength $spare_ties]} {
