@@ -1160,3 +1160,13 @@ The command SRAM's read, ``command_read = start | issue_second``, follows the fo
 Where a gate opens exactly when its bank loads (staging entries, records, transmit buffer entries, window copy and the read registers), the registers load in every cycle of their gated clock and carry no hold path. Where a gate covers several loads (entry and pool tags, order queue slots, unit counts), the registers keep their own selection and hold.
 
 An order queue's empty state loads slot 0 alone, so slot 0 stays on core_clk and slots 1 and up take the gate. The queues of the local pool's posted and non-posted channels keep 6 registers in slots 1 and up, fewer than the eight that a gate must serve, and are not gated.
+
+Clock tree of the gated banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate moves amid the pins that it clocks, or beside its memory's clock pin, and drives them through one level of clkbuf_16 leaves, each serving at most 32 pins within 150 um. A gate with more than one leaf is an sdlclkp_4. The gates within 150 um of each other share a tap, which stands beside the nearest hub on the hub's run, so that a gated register lies as deep below the run as a patch's register does (hub, tap, leaf against tap, gate, leaf). The taps' delay stages then balance the gated and the free registers alike. The clock measurement holds every gate to one buffer level, and core_clk's insertion and skew to 3.5 and 0.6 ns at ss (run record Release 2.0, Clock gates).
+
+Spare cells of revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 48 groups of release 1.4's composition are placed by the flow after global placement, reach first: every logic cell, and every memory pin beside which later stages put cells, lies within 185 um of a group centre in the plan, so that the cells that the clock tree, repair and legalisation add or move stay within 200 um. All 48 groups serve the reach, and none is left to spread by density. Groups keep 90 um from the south edge, over the transmit runs, and 10 um from the link regions. Their registers stay off the chains. A spare register with an ungated core register within 100 um joins that register's leaf once the tree is built. One without takes two clkbuf_4 of its own beside it, about one leaf's delay, on the net that feeds the nearest leaf. The route stage blocks met1 over each group, but for a window over the register's clock pin, while the other nets route, and then routes the groups' tie nets alone, so that a later change in metal can reach every spare pin with every other net held.
