@@ -188,3 +188,12 @@ The releases, with their commits and what each changed, are listed in `Releases 
      - 
      - 0
      - 0.523
+   * - Revision 2's first layout, clock gates without the spare groups, full sign-off on the working build, record not renewed (record Release 2.0)
+     - d682d81
+     - GDS, full sign-off: every item but record passed, power_mw 121.12
+     - +0.035
+     - 0
+     - +0.046
+     - 
+     - 0
+     - 0.508

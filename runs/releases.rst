@@ -42,6 +42,18 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
      - CrcFlood and revision 1 in metal alone, with 24 of release 1.4's spare cells
      - signed off, four configurations
      - Release 1.5
+   * - 2.0
+     - RELEASE_COMMIT
+     - revision 2: release 1.5's function in the RTL, Revision ID 8'h02, clock gates on the SRAM ports and core_clk banks, and the spare groups placed by the flow
+     - RELEASE_SIGNOFF
+     - Release 2.0
+
+Release 2.0
+-----------
+
+Release 2.0 is revision 2, a new layout of the block for the hub's next spin. Its RTL, model, bench and design description take the CRC force and CRC flood patches as released in 1.5, and the Revision ID reads 8'h02 in the RTL and the model alike. Each SRAM port's clock and the read register of each SRAM wrapper stand behind clock gates on their enables, and so do the core_clk register banks of the Block plan's table (Power recovery (revision 2)), 260 gates in all, each driving its bank through one level of leaf buffers. The 48 spare groups are placed by the flow after global placement, reach first, with met1 blocked over them while the other nets route. Ports, clocks, constraints, outline, floorplan, pins, macros, power grid and the transmit and receive structures are release 1.5's.
+
+The configurations, patches, edits and fault targets that only revision 1's changes used (``frombork_htt_crc_force``, ``frombork_htt_spares``, ``frombork_htt_crc_flood``, ``eco/`` and their edits) left the tree at commit 655cc53 and stay at commit 0f086fe. The held-net route, splice and final stages, the window, transmit and mask compares and the spare check stay for a later change in metal on revision 2. ``make signoff`` signs off ``frombork_htt`` alone.
 
 Release 1.5
 -----------
