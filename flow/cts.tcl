@@ -990,9 +990,10 @@ set memories {}
 # The spare groups stand where the reach puts them, some far from every other register, and a patch that took
 # their registers in spread over 800 um and set the whole core tree 0.5 ns later. A spare register with a
 # register within the reach joins that register's leaf once the tree is built, since a leaf's stub of up to
-# 900 um left its edge at 0.37 ns. One with none takes a leaf buffer of its own, fed from the net above the
-# nearest leaf. A tap of its own beside the nearest hub, with a long wire to the register, came out up to
-# 0.6 ns earlier routed than the tree stage's estimate had balanced it, and 1.2 ns with repeaters on the wire.
+# 900 um left its edge at 0.37 ns. One with none gets a tap of its own beside the nearest hub, on the hub's run
+# as a gate tap is: with a run of its own for each, 24 more runs set the core tree 0.19 ns later. A leaf
+# buffer beside the register takes the long wire from the tap, which alone gave 20 spare registers clock edges
+# of up to 256 ps at tt.
 set spare_near {}
 set spare_far {}
 set registers {}
@@ -1020,7 +1021,6 @@ foreach iterm $core_sinks {
         disconnect $iterm
     } else {
         lappend spare_far [list $iterm $x $y]
-        disconnect $iterm
     }
 }
 set core_sinks [lmap iterm $core_sinks {expr {[string match $spare_register [[$iterm getInst] getName]] ? [continue] : $iterm}}]
@@ -1231,7 +1231,29 @@ foreach member $memories {
     lappend core_taps $tap_net
     incr index
 }
+set index 0
 set spare_taps {}
+foreach member $spare_far {
+    lassign $member iterm x y
+    lassign [lrange [lindex [lsort -real -index 0 [lmap hub $hubs {
+        list [expr {abs([lindex $hub 1] - $x) + abs([lindex $hub 2] - $y)}] {*}$hub
+    }]] 0] 1 3] run_net hub_x hub_y
+    set tap_net [core_tap core_clk_spare_tap_$index $run_net [list $member]]
+    place_on_row [[net_driver $tap_net] getInst] $hub_x $hub_y
+    set leaf [new_inst $spare_leaf_buffer core_clk_spare_leaf_${index}_buffer]
+    set leaf_net [new_net core_clk_spare_leaf_${index}_net]
+    connect [master_pin $leaf A] $tap_net
+    connect [master_pin $leaf X] $leaf_net
+    connect $iterm $leaf_net
+    place_on_row $leaf $x $y
+    lappend built_insts $leaf
+    lappend built_nets $leaf_net
+    lappend spare_taps $leaf_net
+    lappend built_nets $tap_net
+    lappend spare_taps $tap_net
+    lappend core_taps $tap_net
+    incr index
+}
 detailed_placement
 foreach inst $built_insts {
     $inst setPlacementStatus FIRM
@@ -1419,14 +1441,12 @@ foreach member $spare_near {
     connect $iterm [[master_pin $register {CLK CLK_N GATE}] getNet]
 }
 
-
 # core taps balanced
 # The trees below the taps differ in depth, the more so where clock gates stand. Each tap whose registers
 # come early takes delay buffers ahead of its buffer, one at a time, until the latest arrival on its leaves
 # lies near the latest tap's.
 
-# one register or memory pin of each leaf net below a tap, through clock gates; the spare registers' long
-# wires, estimated as signal wires, put a tap 0.3 ns late and its registers early
+# one register or memory pin of each leaf net below a tap, through clock gates
 proc tap_sample {net} {
     set pins {}
     set nets [list $net]
@@ -1438,8 +1458,6 @@ proc tap_sample {net} {
                 set inst [$iterm getInst]
                 if {[cell_is is_clock_gate $inst]} {
                     lappend next [output_of $inst]
-                } elseif {[string match $::spare_register [$inst getName]]} {
-                    continue
                 } elseif {[cell_is is_sequential $inst] || [[$inst getMaster] isBlock]} {
                     if {!$taken} {
                         lappend pins [sta_pin $iterm]
@@ -1493,12 +1511,8 @@ foreach net $core_taps {
         set arrival [tap_latest [dict get $tap_samples $name]]
         # a stage that overshoots further than the tap fell short is taken out again
         if {$arrival - $latest > $latest - $before} {
-            set held_net [[master_pin $inst A] getNet]
-            set held [$held_net isDoNotTouch]
-            $held_net setDoNotTouch 0
-            connect $input $held_net
+            connect $input [[master_pin $inst A] getNet]
             odb::dbInst_destroy $inst
-            $held_net setDoNotTouch $held
             odb::dbNet_destroy $output
             set built_insts [lrange $built_insts 0 end-1]
             incr stages -1
@@ -1508,39 +1522,6 @@ foreach net $core_taps {
     }
     lappend tap_report [format "core clock tap %s: %d delay stages, latest sampled arrival %.3f against the latest tap's %.3f" \
         $name $stages $arrival $latest]
-}
-
-# Each far spare register takes two small buffers of its own beside it, about one leaf's delay, on the net
-# that feeds the nearest leaf of the register tree, so that it stands as late as that leaf's registers. One
-# buffer left such spares 0.35 ns early. Leaves that a tap or hub drives directly are passed over, since the
-# taps' delay stages go in above them. They join once the taps are balanced, since the tree stage's estimate
-# of their long wires put a tap 0.6 ns late and its registers early.
-set spare_leaves 0
-foreach member $spare_far {
-    lassign $member iterm x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf net driver leaf_x leaf_y
-        if {[[[master_pin $driver A] getNet] isDoNotTouch]} continue
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    set net [[master_pin $best A] getNet]
-    foreach stage {a b} {
-        set buffer [new_inst $spare_leaf_buffer core_clk_spare_leaf_${spare_leaves}${stage}_buffer]
-        set output [new_net core_clk_spare_leaf_${spare_leaves}${stage}_net]
-        connect [master_pin $buffer A] $net
-        connect [master_pin $buffer X] $output
-        place_on_row $buffer $x [expr {$y + ($stage eq "a" ? 2.72 : 0.0)}]
-        lappend built_insts $buffer
-        set net $output
-    }
-    connect $iterm $net
-    incr spare_leaves
 }
 
 # test clock delays
@@ -1651,7 +1632,7 @@ foreach side {a b} {
         [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] [llength $arrivals] \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
-puts $summary [format "spare registers: %d on the leaf of a register within %.0f um, %d on leaf buffers of their own" \
+puts $summary [format "spare registers: %d on the leaf of a register within %.0f um, %d on taps of their own" \
     [llength $spare_near] $spare_leaf_reach [llength $spare_far]]
 foreach entry $memory_report {
     lassign $entry pin net distance
