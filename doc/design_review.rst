@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. The table keeps each fault that was shown, its severity, the change made, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test=`` argument.
+The plan was reviewed before design work by working concrete cases through it. The table keeps each fault that was shown, its severity, the change made, and the testbench run or layout run that covers it. Testbench runs are named by their ``+test=`` argument. No id repeats across the tables of this document.
 
 .. list-table::
    :header-rows: 1
@@ -497,6 +497,58 @@ Release 1.5 adds the CrcFlood bits and revision 1 in metal alone, with release 1
      - the edit joins register A to chain 2 after a flop on its own leaf and register B to chain 9 after a flop of ``config_regs`` (no side B flop shares its leaf); the traced chain list, scan shift through all 12 chains of the ECO netlist, and the hand-off read-back pass
 
 Checked and not a fault: bit 1 is free and reads 0 in both link registers; the cycle rule (the link down one cycle after the CRC dword, the next dword dropped and the packet aborted, LinkFail set, the stomp, CrcErr and the counter unchanged), provided every load of go_down takes the flood term, which the equivalence proof checks; the spare types and their sense (mux2 write hold, nand, nor and inv read-back, a21oi and inv flood term); hold at ff on the write path and the scan link, where a 300 um clock stub adds about 6 ps; setup of a repeated 1.6 mm net at 10 ns; the reset of each domain alone; the retraining at every window with the partner's CrcForce set; the four-state start.
+
+Review of revision 2
+--------------------
+
+Revision 2 is a new layout of the block with release 1.5's function and less power at full traffic (Block plan, Power recovery (revision 2)). One reviewer read the requirements, the plan of the revision, the released RTL (the SRAM wrapper, the clock gate wrapper, ``buffer_manager``, ``local_port``, ``rx_phy``), the constraints and sign-off configuration, the Block plan's clock tree, power and IR sections, the run records of releases 1.2 and 1.5, the sign-off command's notes on power, gate-level simulation, mutants, timing and the lock, and the typical SRAM view. The review came before the RTL was changed. The last column names the check or run that covers each finding, with its result in the run of commit 26dc027 (run record Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The roll-in takes the CRC flood patch as it is, so the reference model keeps REVISION_ID 8'h01 while the RTL reads 8'h02 at 8'h08. The config and end_of_chain runs compare every read with the model, so both fail on the RTL and both netlists, the mutant check fails with them, and the release can never pass.
+     - serious
+     - The model's Revision ID moves to 8'h02 with the RTL's, so the released bench runs unchanged. The lock gives up rtl/ and holds the rolled-in tb/.
+     - lock 3 of 3; the sign-off bench 20 of 20 and gate-level runs 24 of 24, the config and end_of_chain runs among them, on the RTL and both netlists; ``make bench-sim`` 17 of 17 and ``make gate-sim`` 6 of 6
+   * - P2
+     - ``command_read = start | issue_second`` follows the forwarding decision. A gate on the command SRAM's read clock needs the enable about 0.7 ns earlier than csb1 did at ss. Left ungated, the two ports cost 3.84 mW instead of about 0.4 mW, which takes the plan's margin under the 135 mW goal.
+     - serious
+     - Each gate's enable path is read in release 1.5's ss timing first; a late enable is gated only with 0.7 ns to spare, else retimed without a cycle of latency, or left ungated and counted. The banks' share rises to at least 16 mW.
+     - every enable read in release 1.5's timing first (Block plan, Power recovery); none was late, the command SRAM's read kept 3.033 and 2.654 ns, so all 16 ports are gated and none retimed; in revision 2's sign-off timing at ss the worst enable keeps 0.777 ns (``make gate-enables``); the banks' share in the power breakdown below
+   * - P3
+     - Gating each receive FIFO word puts 81% of rxa_clk's registers behind a gate and a buffer, which moves the domain's mean arrival by about 0.5 to 0.7 ns. Sign-off holds the 18 capture registers within 0.5 ns of that mean.
+     - serious
+     - Only core_clk is gated. ``rx_phy`` and ``tx_phy``, the FIFO words included, keep their clocks as released.
+     - the 260 gates stand in ``buffer_manager``, ``fwd_arbiter``, ``tx_link`` and ``local_port`` alone; sign-off's clocks check and the lane report pass, receive clock insertion 1.448 and 1.467 ns at ss
+   * - P4
+     - Spares placed before routing end up under the router's met1, which covers nearly every free site of the middle channel. A later change with every other net held then cannot land a via or wire on a spare pin, and the spare check fails every such group.
+     - serious
+     - A met1 routing blockage over each group for other nets, with the group's own ties routed inside. The spare check's revision 2 mode takes its own routed layout as start and fails a group that another net's met1 crosses.
+     - ``make spares-check``: no other net's met1 over any of the 48 groups, 144 tie nets routed inside them; ``make spares-check-fault`` fails on a met1 wire moved across group 00. The ECO rounds block met1 over the groups too, since one rerouted net crossed group 09 before they did
+   * - P5
+     - Release 1.5's record gives only an abbreviated SHA-256 of one of the four final DEFs, so ``make release-1.5`` has nothing full to compare with.
+     - minor
+     - runs/ records the four full digests of release 1.5's build.
+     - ``runs/release_1_5.sha256``; ``make release-1.5`` 4 of 4 equal (583 s and 469 s), ``make release-1.5-fault`` fails on a changed and a missing digest
+   * - P6
+     - "Gates at the level of the leaf drivers" does not hold: sdlclkp_2 reaches the 150 ps clock slew limit at about 27 fF, less than eight registers and their wire, so each bank gate needs a buffer behind it and the insertion claim needs another basis.
+     - minor
+     - Each gate drives its bank through at most one buffer level. Insertion (0.278 ns to spare) and skew are judged on the first clock tree, before routing.
+     - one leaf level behind each of the 260 gates (``make reports``, with a fault target on a second level); the first revision 2 tree, judged before routing, took five changes to the tree stage (run record Release 2.0); routed, insertion 3.546 ns and skew 0.878 ns at ss on commit 26dc027 (open); 3.287 and 0.571 ns at commit 1c104d4 on the working build, not yet from a release run
+   * - P7
+     - A spread by the logic's density cannot promise every logic cell a group within 200 um, since release 1.4 needed all 48 groups placed for reach alone.
+     - minor
+     - Reach first, then density.
+     - reach first: all 48 groups serve the reach, none is left for density; ``make spares-check`` puts every logic cell within 200 um of a group centre, the farthest at 191.7 um
+
+Checked and not a fault: the SRAM clock power (30.69 mW, equal whether csb is high or low) and the port activity (0.974 writes and reads per side per cycle, about 7.5 mW gated); 170.3 - 64 = 106.3 mW and the 71 mW left by the goal; every use of the command read data falls in the cycle after the read, so the read register can be gated; the half-cycle read with gates on both the macro clock and the read register stays within the skew term; gate-level simulation with OpenRAM's read 3 ns after the falling edge; the four-state start (gate enables from reset registers); shift mode and scan with scan_en on each gate's test enable; resets of one domain alone; bank gate setup with enables from registers (about 7 ns); IR drop falls with power; utilization with spares placed by the flow (about 46.1 to 46.2%).
 
 Findings of the testbench
 -------------------------

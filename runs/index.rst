@@ -197,3 +197,12 @@ The releases, with their commits and what each changed, are listed in `Releases 
      - 
      - 0
      - 0.508
+   * - Release 2.0 candidate, revision 2 with its spare groups, from a fresh clone (record Release 2.0)
+     - 26dc027
+     - GDS, full sign-off with --record and --release; core_clk insertion and skew miss the plan's targets
+     - +0.044 (transmit pins)
+     - 0
+     - +0.029 (transmit pins)
+     - 
+     - 0
+     - 0.514

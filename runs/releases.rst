@@ -43,9 +43,9 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
      - signed off, four configurations
      - Release 1.5
    * - 2.0
-     - RELEASE_COMMIT
+     - 26dc027 (candidate)
      - revision 2: release 1.5's function in the RTL, Revision ID 8'h02, clock gates on the SRAM ports and core_clk banks, and the spare groups placed by the flow
-     - RELEASE_SIGNOFF
+     - SIGNOFF PASS with --record; not closed, core_clk insertion and skew miss the Block plan's targets (met at 1c104d4 on the working build, release run to be made)
      - Release 2.0
 
 Release 2.0

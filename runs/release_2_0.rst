@@ -1,0 +1,176 @@
+Release 2.0
+===========
+
+Release 2.0 is revision 2 of the block, whose candidate is commit 26dc027 and is not yet closed (The core clock tree, below): release 1.5's function in the RTL itself, Revision ID 8'h02, and a new layout that draws less power at full traffic (Block plan, Power recovery (revision 2)). Ports, clocks, constraints, outline, floorplan, pins, macros, power grid and the transmit and receive structures are release 1.5's. The 48 spare groups are placed by the flow before the clock tree.
+
+Roll-in
+-------
+
+The CRC force and CRC flood patches of releases 1.3 and 1.5 were applied to ``rtl/``, ``model/``, ``tb/`` and ``design.json`` as they are, and the Revision ID moved to 8'h02 in the RTL and the reference model together (Design review, P1). The bench after the roll-in equals the locked one. ``signoff run --only lock,design,bench`` passed on the rolled-in sources at commit 83a12ff (bench 20 of 20, link 97.41%, latency 136.9 ns, as release 1.5).
+
+Clock gates
+-----------
+
+260 clock gates stand in revision 2 (28 of release 1.5 in ``local_port`` and 232 new): each SRAM port, each SRAM wrapper's read register, and the core_clk banks of the Block plan's table. Every enable was read in release 1.5's ss timing first; the least was the entry tags' 0.890 ns, and the command SRAM's read kept 3.033 and 2.654 ns, so no port was retimed or left ungated (P2). Synthesis gave 37,137 cells with the gates (sign-off's synth_cells) against 39,952 without them in a synthesis of the rolled-in sources alone, since the banks that load whenever their gate opens lost their hold multiplexers.
+
+The first clock tree put the gated banks behind trees of the builder's own, two levels deep, and the core tree's latency ran from 2.49 ns (a read port behind its gate) to 3.65 ns (a gated queue slot) at ss, 1.16 ns of skew. The tree stage was changed in five runs, each judged on the tree stage's own report before routing (P6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 14 14
+
+   * - tree of the gated banks
+     - latest tap (ns)
+     - latency (ns)
+     - skew (ns)
+   * - release 1.5, for comparison
+     - 3.221
+     - 2.54 to 3.30
+     - 0.76
+   * - the builder's trees behind each gate, gate taps with runs of their own
+     - 3.558
+     - 2.49 to 3.65
+     - 1.16
+   * - one leaf level of clkbuf_8 behind each gate
+     - 4.262
+     - 2.70 to 4.40
+     - 1.70
+   * - gate taps on the nearest hub's output
+     - 4.462
+     - 2.85 to 4.60
+     - 1.75
+   * - gates moved amid their banks
+     - 3.882
+     - 2.99 to 3.98
+     - 0.99
+   * - clkbuf_16 leaves of 32 pins and 150 um, gate taps on the hub's run
+     - 3.413
+     - 2.70 to 3.51
+     - 0.81
+   * - gate taps beside the hub on its run
+     - 3.175
+     - 2.56 to 3.24
+     - 0.68
+
+The causes, read from the tree stage's paths at ss: a run of its own for each of 38 gate taps loaded the middle source with 45 runs (0.39 ns edges); a write port's gate left where placement put it drove 155 fF to its memory at a 1.2 ns edge; a beat gate of ``local_port`` with eleven clkbuf_8 leaves drove 141 fF at 0.65 ns; and gate taps placed amid their gates on the hub's run gave the run 0.41 pF. Each gate now moves amid the pins that it clocks, drives them through one level of clkbuf_16 leaves, and its tap stands beside the nearest hub on the hub's run, so that a gated register lies as deep as a patch's register. The measurement of ``make reports`` counts the buffer levels behind every gate (limit 1).
+
+In release 1.5 the beat gates of ``local_port`` drove their 64 registers through two levels (a clkbuf_16 root and clkbuf_16 leaves); only its header and data gates had one. The plan's "as local_port's gates do" therefore held for two of its 28 gates. Revision 2's tree gives all 260 gates one level.
+
+First layout
+------------
+
+Commit d682d81, without the spare groups, was taken through the flow and signed off (``make signoff`` on the working build). Every item passed except ``record``, whose figures were release 1.5's: power_mw 121.12, setup +0.035 ns, hold +0.046 ns, 37,137 cells after synthesis. Every project check passed on it, core_clk insertion 3.207 ns and skew 0.513 ns at ss, utilization 46.2%.
+
+Spare groups
+------------
+
+Stage ``7_spares`` places the 48 groups of fourteen cells after global placement and resizing, as firm cells on three rows, reach first: every logic cell of the placed design within 200 um of a group centre, aimed at 185 um because the clock tree, repair and legalisation move and add cells afterwards. All 48 groups were needed for reach, so none was left to spread by density (P7). The groups keep 90 um from the south edge, over the transmit runs, and 10 um from the link regions. Each register stays off the chains. A register with an ungated core register within 100 um joins that register's leaf after the tree is built; one with none takes a tap of its own beside the nearest hub, on the hub's run. With the spare registers on the tree builder's patches, one patch spread over 800 um and the insertion came to 3.727 ns; on the nearest leaf alone, stubs of up to 900 um gave clock edges of 0.37 ns at ss. A far register's tap beside the hub with a long wire to the register failed sign-off's clocks check at tt (256 ps at 20 spare clock pins, limit 150 ps) on the working build at commit 3d1ee96.
+
+The route stage puts a met1 obstruction over each group, with a window over the register's clock pin that the leaf reaches from met2, and holds the groups' tie nets as special nets while the other nets route. The obstructions are then taken out and the 144 tie nets are routed alone (P4). The final layout keeps no obstruction, and the spare check's revision 2 mode, which takes the routed layout as its own start, fails a group that another net's met1 crosses.
+
+Release run
+-----------
+
+A fresh clone of commit 26dc027, with an empty build folder, ran
+
+::
+
+    make signoff SIGNOFF_ARGS=--record
+    signoff run signoff/frombork_htt.toml --release -j 8 --out build/signoff_release
+
+The first command built the layout from synthesis through its two ECO rounds, signed it off with ``--record``, and ran every project check on it, in 51.1 minutes (3,067 s). It exited 2 because one measurement failed: core_clk's tree misses the Block plan's insertion and skew targets at ss (below). CI (``make ci`` through ``.ci/run`` with an empty HOME, in another fresh clone of the same commit) passed its four steps in 11.9 minutes beside it.
+
+::
+
+    SIGNOFF PASS frombork_htt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  power        8 of 8 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        5 of 5 items passed
+    figures: bench_link_pct=97.41 bench_latency_ns=136.9 synth_cells=37137 ... cell_area_um2=5.1431e+05
+             wire_length_um=2.9245e+06 power_mw=121.91 period_ns=10 setup_slack_ns=0.04448 hold_slack_ns=0.028823
+    PASS clock gate enables: 260 gates, worst setup slack 0.777 ns
+    equivalence: pass, equivalent in 5 s
+    17 passed, 0 failed                                  (make bench-sim)
+    6 passed                                             (make gate-sim: xcheck and the five CRC runs)
+    12 passed, 0 failed                                  (scan shift, final netlist)
+    FAIL core_clk   9250 sinks, insertion 3.546, skew 0.878 (earliest u_buffer_manager_a.channel[2].u_egress_queue.rest[8][3]$_DFFE_PP_/CLK,
+                    latest spare_41_reg/CLK), insertion limit 3.5, skew limit 0.6
+    PASS clock gates: 260, at most 1 buffer levels behind a gate
+    PASS utilization 46.3% (target 45 to 47%)
+    PASS lanes at ss_100C_1v60, PASS lanes at ff_n40C_1v95
+    PASS spare cell check: 7 items                       (farthest logic cell 191.7 um from a group centre)
+    PASS timing view compare: 18 figures at 3 corners read and set beside the reference
+    PASS power breakdown
+
+The second command ran the sign-off command again on the same build with the release bars, in 33.9 minutes:
+
+::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS frombork_htt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Power
+-----
+
+Sign-off's power on the workload at tt is 121.91 mW against 170.29 mW in release 1.5 and the goal of 135 mW. ``make power-breakdown`` sums the instance report by class (mW):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - class
+     - release 1.5
+     - release 2.0
+     - change
+   * - SRAM own power
+     - 30.857
+     - 5.961
+     - -24.896
+   * - SRAM allowance (8 mW each)
+     - 64.000
+     - 64.000
+     - 0
+   * - clock gates
+     - 0.076
+     - 0.765
+     - +0.689
+   * - gated registers
+     - 0.013
+     - 0.458
+     - +0.445
+   * - ungated registers
+     - 40.912
+     - 22.169
+     - -18.743
+   * - clock buffers
+     - 25.380
+     - 19.453
+     - -5.927
+   * - other logic
+     - 9.051
+     - 9.100
+     - +0.049
+   * - total
+     - 170.289
+     - 121.907
+     - -48.382
+
+The SRAM clocks fell as planned (about 7.5 mW planned, 5.96 mW signed off). The registers and their clock buffers gave 25.2 mW, more than the plan's 17.4 mW for the banks and read registers, since the plan left the clock buffers' share uncounted. The 6,108 gated registers draw 0.46 mW and the gates 0.77 mW.
+
+The core clock tree
+-------------------
+
+The measurement reads the hand-off set's extraction of the final layout. On commit 26dc027 core_clk's insertion is 3.546 ns and its skew 0.878 ns at ss, against the Block plan's 3.5 and 0.6 ns. The earliest registers are a gated order queue bank of side A (2.668 ns), and the latest are far spare registers (up to 3.546 ns); without the spare registers the latest is 3.380 ns. Revision 2's first layout, without the spare groups, kept 3.207 and 0.513 ns on the same measurement. Sign-off times every path with the real arrivals, and its setup and hold slacks pass at every corner, so the miss is of the plan's targets, which keep margin for the port budgets and later changes, and not of timing.
+
+The tree was changed four times between the first layout and the release commit, to place the spare registers. Each change was judged with ``measure_clocks.tcl`` on the working build, which read the hand-off set's extraction of an earlier layout, since the views had not been written again. Its figures for those layouts are therefore not valid, and the figures and reasons given for far spare registers in the message of commit c676230 rest on them. Commit 1c104d4 undoes that commit's tree. The release build was the first measurement of the release commit's tree with its own extraction.
+
+Commit 1c104d4 restores the tree of commit 320a432: a far spare register takes a tap beside the nearest hub, on the hub's run, and a clkbuf_4 leaf beside the register. On the working build, with the views written again from that layout, core_clk's insertion is 3.287 ns and its skew 0.571 ns at ss (1.202 and 0.203 ns at ff), the earliest pin a read port of side A's third data SRAM and the latest an entry tag register; the spare check passes (farthest logic cell 191.7 um, met1 clear over all 48 groups) and the window checks keep at least 0.053 ns at ss on the flow's timing. That commit has not had a release run from a fresh clone.
+
+What failed or went unchecked
+-----------------------------
+
+- On commit 26dc027 core_clk insertion and skew at ss miss the Block plan's targets (above), and ``make signoff`` exits 2 on that measurement alone. Commit 1c104d4 meets them on the working build, and its release run from a fresh clone is still to be made.
+- The local port timing view's latest clock to output is 5.758 ns at ss, against 5.175 ns in release 1.5 (``make view-compare``); the wrapper read-back against the 4.0 ns output budget passes at every corner.
+- The sign-off command does not check metal density, and the SRAMs are black boxes to its checks. The SRAM power comes from the typical view's clock pin energy.
+- ``make equiv-final-fault`` and the fault targets of the measurements, the spare check, the mask and transmit compares, the window compare, the read-back, the view compare, the gate enables and scan shift were run on the working build, whose layout equals the release build's final DEF (SHA-256 21154d8f...); ``make power-breakdown-fault`` was run on the release build. Each damaged input failed as it must.
