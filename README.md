@@ -13,16 +13,16 @@ Release 1.5 (commit 0f086fe) stays the database of revision 1, which the hub tap
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | power on the workload at tt, with 8 mW for each SRAM | at most 135 mW (revision 2's goal) | 121.91 mW, against 170.29 mW in release 1.5; SRAM clocks 5.96 mW, registers 22.63 mW, clock buffers 19.45 mW | release, `make power-breakdown` | closed |
-| core_clk setup at ss, 5% OCV, 0.3 ns uncertainty | met | +0.259 (worst register, a half-cycle receive path) ns | release | closed |
+| core_clk setup at ss, 5% OCV, 0.3 ns uncertainty | met | +0.259 ns (worst register, a half-cycle receive path) | release | closed |
 | setup and hold at the transmit pins, ss, tt, ff | met | +0.044 ns setup and +0.029 ns hold at ss, +0.088 and +0.106 ns setup at tt and ff | release | closed |
-| hold at ss and ff, 50 ps | met | +0.029 at ss (transmit pins), +0.084 at ff ns | release | closed |
+| hold at ss and ff, 50 ps | met | +0.029 ns at ss (transmit pins), +0.084 ns at ff | release | closed |
 | shift mode at ss, setup and hold | met | +2.151 ns, +0.355 ns | release | closed |
 | each clock gate's enable at ss | met, 0.7 ns planned against release 1.5 (Block plan) | 260 gates, worst 0.777 ns (command SRAM read, side B) | `make gate-enables` | closed |
 | buffer levels behind each clock gate | at most 1 (Block plan) | 1, all 260 gates | `make reports` | closed |
 | core_clk insertion, skew | 3.5 ns, 0.6 ns (Block plan) | 3.546 ns, 0.878 ns (ss), 9,250 sinks; 3.287 and 0.571 ns at commit 1c104d4 on the working build | `make reports` | open: met at 1c104d4, whose release run is still to be made |
 | RX clock insertion | 3.0 ns | 1.448 and 1.467 ns (ss) | `make reports` | closed |
 | clock pin slew at tt | 150 ps (sign-off) | met | release | closed |
-| each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.059 ns | `make eco` | closed |
+| each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.059 ns on the release build; 0.053 ns at commit 1c104d4 | `make eco` | closed |
 | transmit branch delay at ss, spread of a side's transitions | 1.4 ns, 0.05 ns (Block plan) | 1.285 to 1.355 ns, 0.015 and 0.013 ns | `make reports` (lanes) | closed |
 | buffer or inverter at every switching port | sign-off's electrical check | met, a clkinv_4 at each transmit pin | release | closed |
 | receive lanes, clock minus data | ±250 ps | +29 to +67 ps (ss), +10 to +45 ps (ff), all 18 | `make reports` (lanes) | closed |
