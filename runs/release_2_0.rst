@@ -165,12 +165,12 @@ The measurement reads the hand-off set's extraction of the final layout. On comm
 
 The tree was changed four times between the first layout and the release commit, to place the spare registers. Each change was judged with ``measure_clocks.tcl`` on the working build, which read the hand-off set's extraction of an earlier layout, since the views had not been written again. Its figures for those layouts are therefore not valid, and the figures and reasons given for far spare registers in the message of commit c676230 rest on them. Commit 1c104d4 undoes that commit's tree. The release build was the first measurement of the release commit's tree with its own extraction.
 
-Commit 1c104d4 restores the tree of commit 320a432: a far spare register takes a tap beside the nearest hub, on the hub's run, and a clkbuf_4 leaf beside the register. On the working build, with the views written again from that layout, core_clk's insertion is 3.287 ns and its skew 0.571 ns at ss (1.202 and 0.203 ns at ff), the earliest pin a read port of side A's third data SRAM and the latest an entry tag register; the spare check passes (farthest logic cell 191.7 um, met1 clear over all 48 groups) and the window checks keep at least 0.053 ns at ss on the flow's timing. That commit has not had a release run from a fresh clone.
+Commit 1c104d4 restores the tree of commit 320a432: a far spare register takes a tap beside the nearest hub, on the hub's run, and a clkbuf_4 leaf beside the register. On the working build, with the views written again from that layout, core_clk's insertion is 3.287 ns and its skew 0.571 ns at ss (1.202 and 0.203 ns at ff), the earliest pin a read port of side A's third data SRAM and the latest an entry tag register; the spare check passes (farthest logic cell 191.7 um, met1 clear over all 48 groups) and the window checks keep at least 0.053 ns at ss on the flow's timing. A sign-off run of that layout on the working build (``signoff run signoff/frombork_htt.toml -j 8``, stopped at the landing after 1,217 s with drc, gate-level simulation and mutants not yet run) failed the clocks check: 37 of 10,044 clock pins over the 150 ps slew limit at tt, the worst 152.17 ps at a register of a local_port beat bank behind its clkbuf_16 leaf. Its other items so far passed. The gated banks' leaves (32 pins within 150 um each) leave no slew margin there, so the next tree needs smaller leaves or a slew bound in the tree stage, and then a release run from a fresh clone.
 
 What failed or went unchecked
 -----------------------------
 
-- On commit 26dc027 core_clk insertion and skew at ss miss the Block plan's targets (above), and ``make signoff`` exits 2 on that measurement alone. Commit 1c104d4 meets them on the working build, and its release run from a fresh clone is still to be made.
+- On commit 26dc027 core_clk insertion and skew at ss miss the Block plan's targets (above), and ``make signoff`` exits 2 on that measurement alone. Commit 1c104d4 meets them on the working build, but its sign-off run there fails the clock slew limit at 37 pins by up to 2.2 ps, and no release run of it was made.
 - The local port timing view's latest clock to output is 5.758 ns at ss, against 5.175 ns in release 1.5 (``make view-compare``); the wrapper read-back against the 4.0 ns output budget passes at every corner.
 - The sign-off command does not check metal density, and the SRAMs are black boxes to its checks. The SRAM power comes from the typical view's clock pin energy.
 - ``make equiv-final-fault`` and the fault targets of the measurements, the spare check, the mask and transmit compares, the window compare, the read-back, the view compare, the gate enables and scan shift were run on the working build, whose layout equals the release build's final DEF (SHA-256 21154d8f...); ``make power-breakdown-fault`` was run on the release build. Each damaged input failed as it must.

@@ -45,7 +45,7 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
    * - 2.0
      - 26dc027 (candidate)
      - revision 2: release 1.5's function in the RTL, Revision ID 8'h02, clock gates on the SRAM ports and core_clk banks, and the spare groups placed by the flow
-     - SIGNOFF PASS with --record; not closed, core_clk insertion and skew miss the Block plan's targets (met at 1c104d4 on the working build, release run to be made)
+     - SIGNOFF PASS with --record; not closed, core_clk insertion and skew miss the Block plan's targets (met at 1c104d4 on the working build, where sign-off's clock slew check fails at 37 pins)
      - Release 2.0
 
 Release 2.0

@@ -19,7 +19,7 @@ Release 1.5 (commit 0f086fe) stays the database of revision 1, which the hub tap
 | shift mode at ss, setup and hold | met | +2.151 ns, +0.355 ns | release | closed |
 | each clock gate's enable at ss | met, 0.7 ns planned against release 1.5 (Block plan) | 260 gates, worst 0.777 ns (command SRAM read, side B) | `make gate-enables` | closed |
 | buffer levels behind each clock gate | at most 1 (Block plan) | 1, all 260 gates | `make reports` | closed |
-| core_clk insertion, skew | 3.5 ns, 0.6 ns (Block plan) | 3.546 ns, 0.878 ns (ss), 9,250 sinks; 3.287 and 0.571 ns at commit 1c104d4 on the working build | `make reports` | open: met at 1c104d4, whose release run is still to be made |
+| core_clk insertion, skew | 3.5 ns, 0.6 ns (Block plan) | 3.546 ns, 0.878 ns (ss), 9,250 sinks; 3.287 and 0.571 ns at commit 1c104d4 on the working build | `make reports` | open: met at 1c104d4, where sign-off's clock slew limit fails at 37 pins |
 | RX clock insertion | 3.0 ns | 1.448 and 1.467 ns (ss) | `make reports` | closed |
 | clock pin slew at tt | 150 ps (sign-off) | met | release | closed |
 | each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.059 ns on the release build; 0.053 ns at commit 1c104d4 | `make eco` | closed |
@@ -44,7 +44,7 @@ Release 1.5 (commit 0f086fe) stays the database of revision 1, which the hub tap
 
 ## Open
 
-- On commit 26dc027 core_clk's tree misses the Block plan's targets at ss: insertion 3.546 ns against 3.5 ns and skew 0.878 ns against 0.6 ns. The tree stage's changes for far spare registers after commit 320a432 were judged on a stale extraction (run record Release 2.0, The core clock tree). Commit 1c104d4 restores 320a432's tree, which on the working build gives 3.287 ns and 0.571 ns at ss with the layout's own extraction; its release run from a fresh clone is still to be made. Sign-off's timing passes on both.
+- On commit 26dc027 core_clk's tree misses the Block plan's targets at ss: insertion 3.546 ns against 3.5 ns and skew 0.878 ns against 0.6 ns. The tree stage's changes for far spare registers after commit 320a432 were judged on a stale extraction (run record Release 2.0, The core clock tree). Commit 1c104d4 restores 320a432's tree, which on the working build gives 3.287 ns and 0.571 ns at ss with the layout's own extraction, but sign-off's clocks check fails on it: 37 clock pins of local_port's gated beat banks at up to 152.17 ps at tt against 150 ps. The next tree needs smaller leaves behind the gates, and then a release run from a fresh clone. Sign-off's timing passes on both commits.
 - The local port timing view's latest clock to output is 5.758 ns at ss, 0.583 ns later than release 1.5's; it meets the 4.0 ns output budget in the wrapper read-back at every corner.
 - The transmit window remains the tightest budget: the flow's own checks keep at least 0.059 ns at ss, and sign-off's transmit pin slack is +0.044 ns setup and +0.029 ns hold at ss.
 - A wrong gate ends the equivalence proof with "no answer" after about 8 minutes rather than a trace.
