@@ -48,6 +48,14 @@ set core_gate_reach 150.0
 set gate_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_leaf_sinks 32
 set gate_leaf_span 150.0
+# A clkbuf_16 leaf gives 0.87 ns/pF of output transition plus 0.03 ns at tt, and leaves of 32 registers over
+# up to 140 um came to 0.145 pF and 0.16 ns at their registers on commit 1c104d4's layout. A part is cut
+# while its estimated load is over 0.115 pF: pins, plus wire from a fit to the extraction at tt of a trial
+# layout's 453 leaf nets (a term in the square root of count times area and one in the half perimeter, within 0.013 pF).
+set gate_leaf_load 0.115
+set gate_leaf_pin_cap 0.0019
+set gate_leaf_wire_area 1.0e-4
+set gate_leaf_wire_span 8.0e-5
 set gate_memory_buffer sky130_fd_sc_hd__clkbuf_16
 set gate_narrow_leaves 1
 set gate_wide_cell sky130_fd_sc_hd__sdlclkp_4

@@ -1085,7 +1085,17 @@ proc core_tap {name hub_net members} {
 # given count on each side, or across the middle of the longer side where no gap is wider than core_cut_gap.
 # Cut at the middle alone, a memory column put the registers below a memory and those above it under one
 # tap, whose tree took five levels.
-proc cut_parts {members limit least span} {
+# A part is cut again while it has more than limit members or spreads over more than span; with a load
+# bound as well, while the estimate of its leaf load is over it.
+# load of a leaf net, from its register count and the extent of its registers (pF, um)
+proc leaf_load {part span_x span_y} {
+    global gate_leaf_pin_cap gate_leaf_wire_area gate_leaf_wire_span
+    set count [llength $part]
+    expr {$count * $gate_leaf_pin_cap + $gate_leaf_wire_area * sqrt($count * $span_x * $span_y)
+        + $gate_leaf_wire_span * ($span_x + $span_y)}
+}
+
+proc cut_parts {members limit least span {load 0.0}} {
     global core_cut_gap
     set open [list $members]
     set parts {}
@@ -1096,7 +1106,8 @@ proc cut_parts {members limit least span} {
         set sorted_y [lsort -real -index 2 $part]
         set span_x [expr {[lindex $sorted_x end 1] - [lindex $sorted_x 0 1]}]
         set span_y [expr {[lindex $sorted_y end 2] - [lindex $sorted_y 0 2]}]
-        if {[llength $part] <= $limit && ([llength $part] < 2 * $least || max($span_x, $span_y) <= $span)} {
+        set fits [expr {max($span_x, $span_y) <= $span && ($load <= 0.0 || [leaf_load $part $span_x $span_y] <= $load)}]
+        if {[llength $part] <= $limit && ([llength $part] < 2 * $least || $fits)} {
             lappend parts $part
             continue
         }
@@ -1279,7 +1290,7 @@ foreach inst [[block] getInsts] {
         set parts [list $members]
         set master $gate_memory_buffer
     } else {
-        set parts [cut_parts $members $gate_leaf_sinks 1 $gate_leaf_span]
+        set parts [cut_parts $members $gate_leaf_sinks 1 $gate_leaf_span $gate_leaf_load]
         set master $gate_leaf_buffer
     }
     if {[llength $parts] > $gate_narrow_leaves} {
@@ -1523,6 +1534,71 @@ foreach net $core_taps {
     lappend tap_report [format "core clock tap %s: %d delay stages, latest sampled arrival %.3f against the latest tap's %.3f" \
         $name $stages $arrival $latest]
 }
+
+# clock gates balanced
+# A tap that feeds clock gates is balanced on its latest register, so a gate whose leaves are light, or
+# whose bank lies close, clocks its registers early: on a trial layout the local port's beat banks came
+# 0.6 ns before the latest tap. Each gate whose registers come early takes delay buffers ahead of its clock
+# pin, which adds no level behind the gate, one round at a time, until the latest arrival on its leaves lies
+# near the latest tap's.
+set gate_samples {}
+foreach inst [[block] getInsts] {
+    if {![cell_is is_clock_gate $inst]} continue
+    set gated_net [output_of $inst]
+    if {$gated_net eq ""} continue
+    set pins [tap_sample $gated_net]
+    if {[llength $pins] == 0} continue
+    dict set gate_samples core_clk_gate_delay_[dict size $gate_samples] [list $inst $pins 0 [tap_latest $pins] open]
+}
+for {set round 0} {$round < $core_tap_stages} {incr round} {
+    set grown {}
+    dict for {name entry} $gate_samples {
+        lassign $entry inst pins stages arrival state
+        if {$state ne "open" || $arrival >= $latest - $core_tap_tolerance} continue
+        set input [master_pin $inst {CLK}]
+        set inst_delay [new_inst $core_tap_delay ${name}_delay${stages}_buffer]
+        set output [new_net ${name}_delay${stages}_net]
+        connect [master_pin $inst_delay A] [$input getNet]
+        connect [master_pin $inst_delay X] $output
+        connect $input $output
+        lassign [iterm_center $input] x y
+        place_near $inst_delay [expr {$x - 3.0}] $y
+        lappend built_insts $inst_delay
+        lappend grown $name $inst_delay $output $arrival
+    }
+    if {[llength $grown] == 0} break
+    estimate_parasitics -placement
+    foreach {name inst_delay output before} $grown {
+        lassign [dict get $gate_samples $name] inst pins stages
+        set arrival [tap_latest $pins]
+        # a stage that overshoots further than the gate fell short is taken out again
+        if {$arrival - $latest > $latest - $before} {
+            set feed [[master_pin $inst_delay A] getNet]
+            connect [master_pin $inst {CLK}] $feed
+            set held [$feed isDoNotTouch]
+            $feed setDoNotTouch 0
+            odb::dbInst_destroy $inst_delay
+            $feed setDoNotTouch $held
+            odb::dbNet_destroy $output
+            set built_insts [lsearch -all -inline -not -exact $built_insts $inst_delay]
+            dict set gate_samples $name [list $inst $pins $stages $before closed]
+        } else {
+            dict set gate_samples $name [list $inst $pins [expr {$stages + 1}] $arrival open]
+        }
+    }
+}
+estimate_parasitics -placement
+set gate_delays 0
+set delayed_gates 0
+dict for {name entry} $gate_samples {
+    lassign $entry inst pins stages
+    if {$stages == 0} continue
+    incr gate_delays $stages
+    incr delayed_gates
+    lappend tap_report [format "clock gate %s: %d delay stages, latest sampled arrival %.3f against the latest tap's %.3f" \
+        [$inst getName] $stages [tap_latest $pins] $latest]
+}
+lappend tap_report "clock gates: $gate_delays delay stages ahead of $delayed_gates of [dict size $gate_samples] gates"
 
 # test clock delays
 # In shift mode every register runs from test_clk, and the tester's ports count from the mean arrival, which
