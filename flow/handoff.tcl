@@ -274,11 +274,13 @@ write_timing_model -library_name ${design_top}_$name -cell_name $design_top $wri
 # On the release 1.0 layout the derated view still gave up to 0.003 ns more slack than the netlist at the
 # transmit pins, and its setup and hold checks up to 0.019 ns more (hold at the local port's inputs at ss), so
 # every early delay is made shorter and every late one longer by the delay margin, and every check tighter by
-# the check margin.
+# the check margin. On revision 2's layout at commit 707fe75 a check margin of 0.020 still left the view 0.011 ns
+# more hold slack at the local port's inputs at ss than the netlist (0.604 against 0.593 ns, at an ungated
+# register whose input path holds three hold buffers), so the check margin is 0.030.
 set delay_types {combinational rising_edge falling_edge max_clock_tree_path min_clock_tree_path}
 set check_types {setup_rising setup_falling hold_rising hold_falling}
 set delay_margin 0.005
-set check_margin 0.020
+set check_margin 0.030
 proc change_table_line {line factor offset} {
     if {![regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
         error "timing view: a table line that is not understood: $line"
