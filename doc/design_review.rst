@@ -541,7 +541,7 @@ Revision 2 is a new layout of the block with release 1.5's function and less pow
      - "Gates at the level of the leaf drivers" does not hold: sdlclkp_2 reaches the 150 ps clock slew limit at about 27 fF, less than eight registers and their wire, so each bank gate needs a buffer behind it and the insertion claim needs another basis.
      - minor
      - Each gate drives its bank through at most one buffer level. Insertion (0.278 ns to spare) and skew are judged on the first clock tree, before routing.
-     - one leaf level behind each of the 260 gates (``make reports``, with a fault target on a second level); the first revision 2 tree, judged before routing, took five changes to the tree stage (run record Release 2.0); routed, insertion 3.546 ns and skew 0.878 ns at ss on commit 26dc027 (open); 3.287 and 0.571 ns at commit 1c104d4 on the working build, where sign-off's clock slew check fails at 37 pins
+     - one leaf level behind each of the 260 gates (``make reports``, with a fault target on a second level); the first revision 2 tree, judged before routing, took five changes to the tree stage (run record Release 2.0); routed, insertion 3.546 ns and skew 0.878 ns at ss on commit 26dc027, and 3.287 and 0.571 ns at commit 1c104d4, where sign-off's clock slew check failed at 37 pins; with gated leaves cut by their estimated load and delay stages ahead of early gates (commit 707fe75), 3.291 ns and 0.561 ns at ss on release 2.0's build, clock pin slew 122.88 ps at tt
    * - P7
      - A spread by the logic's density cannot promise every logic cell a group within 200 um, since release 1.4 needed all 48 groups placed for reach alone.
      - minor

@@ -1164,9 +1164,9 @@ An order queue's empty state loads slot 0 alone, so slot 0 stays on core_clk and
 Clock tree of the gated banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate moves amid the pins that it clocks, or beside its memory's clock pin, and drives them through one level of clkbuf_16 leaves, each serving at most 32 pins within 150 um. A gate with more than one leaf is an sdlclkp_4. The gates within 150 um of each other share a tap, which stands beside the nearest hub on the hub's run, so that a gated register lies as deep below the run as a patch's register does (hub, tap, leaf against tap, gate, leaf). The taps' delay stages then balance the gated and the free registers alike. The clock measurement holds every gate to one buffer level, and core_clk's insertion and skew to 3.5 and 0.6 ns at ss (run record Release 2.0, Clock gates).
+Each gate moves amid the pins that it clocks, or beside its memory's clock pin, and drives them through one level of clkbuf_16 leaves, each serving at most 32 pins within 150 um and an estimated load of at most 0.115 pF, its registers' pins and a wire estimate from their number and extent. A clkbuf_16 gives 0.87 ns/pF of output transition at tt, so the leaf stays near 0.13 ns against sign-off's 0.15 ns clock slew limit. A gate with more than one leaf is an sdlclkp_4. The gates within 150 um of each other share a tap, which stands beside the nearest hub on the hub's run, so that a gated register lies as deep below the run as a patch's register does (hub, tap, leaf against tap, gate, leaf). The taps' delay stages then balance each tap's latest registers against the latest tap's, and a gate whose registers still come earlier than that by more than the taps' tolerance (0.1 ns) takes clkbuf_2 delay stages ahead of its clock pin, which adds no level behind the gate. The clock measurement holds every gate to one buffer level, and core_clk's insertion and skew to 3.5 and 0.6 ns at ss (run record Release 2.0, Clock gates).
 
 Spare cells of revision 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 48 groups of release 1.4's composition are placed by the flow after global placement, reach first: every logic cell, and every memory pin beside which later stages put cells, lies within 185 um of a group centre in the plan, so that the cells that the clock tree, repair and legalisation add or move stay within 200 um. All 48 groups serve the reach, and none is left to spread by density. Groups keep 90 um from the south edge, over the transmit runs, and 10 um from the link regions. Their registers stay off the chains. A spare register with an ungated core register within 100 um joins that register's leaf once the tree is built. One without takes two clkbuf_4 of its own beside it, about one leaf's delay, on the net that feeds the nearest leaf. The route stage blocks met1 over each group, but for a window over the register's clock pin, while the other nets route, and then routes the groups' tie nets alone, so that a later change in metal can reach every spare pin with every other net held.
+The 48 groups of release 1.4's composition are placed by the flow after global placement, reach first: every logic cell, and every memory pin beside which later stages put cells, lies within 185 um of a group centre in the plan, so that the cells that the clock tree, repair and legalisation add or move stay within 200 um. All 48 groups serve the reach, and none is left to spread by density. Groups keep 90 um from the south edge, over the transmit runs, and 10 um from the link regions. Their registers stay off the chains. A spare register with an ungated core register within 100 um joins that register's leaf once the tree is built. One without takes a tap of its own beside the nearest hub, on the hub's run, and a clkbuf_4 leaf beside the register. The route stage blocks met1 over each group, but for a window over the register's clock pin, while the other nets route, and then routes the groups' tie nets alone, so that a later change in metal can reach every spare pin with every other net held.

@@ -206,3 +206,21 @@ The releases, with their commits and what each changed, are listed in `Releases 
      - 
      - 0
      - 0.514
+   * - Gated leaves cut by estimated load, early gates delayed, from a fresh clone (record Release 2.0, The core clock tree)
+     - 707fe75
+     - GDS, full sign-off with --record: SIGNOFF PASS; every project check passed but the timing view's read-back (hold at the local port's inputs 0.011 ns more than the netlist's at ss)
+     - +0.041 (transmit pins)
+     - 0
+     - +0.048 (transmit pins)
+     - 
+     - 0
+     - 0.517
+   * - Release 2.0, timing view checks 0.030 ns tighter, from a fresh clone (record Release 2.0)
+     - ab6e43a
+     - GDS, full sign-off with --record and --release, every project check passed
+     - +0.041 (transmit pins)
+     - 0
+     - +0.048 (transmit pins)
+     - 
+     - 0
+     - 0.517

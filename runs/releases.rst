@@ -43,15 +43,17 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
      - signed off, four configurations
      - Release 1.5
    * - 2.0
-     - 26dc027 (candidate)
+     - ab6e43a
      - revision 2: release 1.5's function in the RTL, Revision ID 8'h02, clock gates on the SRAM ports and core_clk banks, and the spare groups placed by the flow
-     - SIGNOFF PASS with --record; not closed, core_clk insertion and skew miss the Block plan's targets (met at 1c104d4 on the working build, where sign-off's clock slew check fails at 37 pins)
+     - signed off, SIGNOFF PASS with --record and --release, power 123.72 mW; every project check passed
      - Release 2.0
 
 Release 2.0
 -----------
 
 Release 2.0 is revision 2, a new layout of the block for the hub's next spin. Its RTL, model, bench and design description take the CRC force and CRC flood patches as released in 1.5, and the Revision ID reads 8'h02 in the RTL and the model alike. Each SRAM port's clock and the read register of each SRAM wrapper stand behind clock gates on their enables, and so do the core_clk register banks of the Block plan's table (Power recovery (revision 2)), 260 gates in all, each driving its bank through one level of leaf buffers. The 48 spare groups are placed by the flow after global placement, reach first, with met1 blocked over them while the other nets route. Ports, clocks, constraints, outline, floorplan, pins, macros, power grid and the transmit and receive structures are release 1.5's.
+
+Release 2.0 is commit ab6e43a. Its first candidate, commit 26dc027, was signed off but missed the Block plan's core_clk insertion and skew targets at ss; commit 707fe75 rebuilt the gated banks' clock tree with leaves cut by their estimated load and delay stages ahead of early gates, and commit ab6e43a made the hand-off timing view's checks 0.030 ns tighter (run record Release 2.0). On the sign-off workload it draws 123.72 mW against release 1.5's 170.29 mW.
 
 The configurations, patches, edits and fault targets that only revision 1's changes used (``frombork_htt_crc_force``, ``frombork_htt_spares``, ``frombork_htt_crc_flood``, ``eco/`` and their edits) left the tree at commit 655cc53 and stay at commit 0f086fe. The held-net route, splice and final stages, the window, transmit and mask compares and the spare check stay for a later change in metal on revision 2. ``make signoff`` signs off ``frombork_htt`` alone.
 

@@ -4,7 +4,7 @@ Frombork-HTT is the HyperTransport tunnel of an embedded I/O hub on sky130 (sky1
 
 ![layout](doc/layout.png)
 
-**Revision 2**, the candidate for release 2.0, is commit 26dc027: release 1.5's function in the RTL, Revision ID 8'h02, and a new layout that draws 121.91 mW on the sign-off workload against release 1.5's 170.29 mW. Each SRAM port and read register and the core_clk banks that hold their value in most cycles stand behind 260 clock gates, and the 48 spare groups are placed by the flow before the clock tree, with met1 kept clear over them. Ports, clocks, constraints, outline, floorplan, pins, macros, power grid and the transmit and receive structures are release 1.5's. A fresh clone of the commit with an empty build folder gave **SIGNOFF PASS** with `--record`, and again with `--release` on the same build, and every project check passed in the same `make signoff` but one: the core clock tree misses the Block plan's insertion and skew targets at ss (3.546 and 0.878 ns against 3.5 and 0.6 ns), so `make signoff` exits 2 and release 2.0 is **not closed**. Every figure below comes from these runs ([runs/release_2_0.rst](runs/release_2_0.rst)) unless a row says otherwise. The picture is of revision 2's layout.
+**Release 2.0** is revision 2 of the block, at commit ab6e43a: release 1.5's function in the RTL, Revision ID 8'h02, and a new layout that draws 123.72 mW on the sign-off workload against release 1.5's 170.29 mW. Each SRAM port and read register and the core_clk banks that hold their value in most cycles stand behind 260 clock gates, and the 48 spare groups are placed by the flow before the clock tree, with met1 kept clear over them. Ports, clocks, constraints, outline, floorplan, pins, macros, power grid and the transmit and receive structures are release 1.5's. A fresh clone of the commit with an empty build folder gave **SIGNOFF PASS** with `--record`, and again with `--release` on the same build, and every project check passed in the same `make signoff`, so release 2.0 is **closed**. Every figure below comes from these runs ([runs/release_2_0.rst](runs/release_2_0.rst)) unless a row says otherwise. The picture is of release 2.0's layout.
 
 Release 1.5 (commit 0f086fe) stays the database of revision 1, which the hub tapes out. `make release-1.5` builds its four layouts again from that commit and compares each final DEF with the SHA-256 of release 1.5's build. The earlier releases are listed in [runs/releases.rst](runs/releases.rst).
 
@@ -12,26 +12,26 @@ Release 1.5 (commit 0f086fe) stays the database of revision 1, which the hub tap
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| power on the workload at tt, with 8 mW for each SRAM | at most 135 mW (revision 2's goal) | 121.91 mW, against 170.29 mW in release 1.5; SRAM clocks 5.96 mW, registers 22.63 mW, clock buffers 19.45 mW | release, `make power-breakdown` | closed |
-| core_clk setup at ss, 5% OCV, 0.3 ns uncertainty | met | +0.259 ns (worst register, a half-cycle receive path) | release | closed |
-| setup and hold at the transmit pins, ss, tt, ff | met | +0.044 ns setup and +0.029 ns hold at ss, +0.088 and +0.106 ns setup at tt and ff | release | closed |
-| hold at ss and ff, 50 ps | met | +0.029 ns at ss (transmit pins), +0.084 ns at ff | release | closed |
-| shift mode at ss, setup and hold | met | +2.151 ns, +0.355 ns | release | closed |
-| each clock gate's enable at ss | met, 0.7 ns planned against release 1.5 (Block plan) | 260 gates, worst 0.777 ns (command SRAM read, side B) | `make gate-enables` | closed |
+| power on the workload at tt, with 8 mW for each SRAM | at most 135 mW (revision 2's goal) | 123.72 mW, against 170.29 mW in release 1.5; SRAM own power 6.00 mW, registers 22.63 mW, clock buffers 21.17 mW | release, `make power-breakdown` | closed |
+| core_clk setup at ss, 5% OCV, 0.3 ns uncertainty | met | +0.257 ns (worst register, a half-cycle receive path) | release | closed |
+| setup and hold at the transmit pins, ss, tt, ff | met | +0.041 ns setup and +0.048 ns hold at ss, +0.086 and +0.105 ns setup at tt and ff | release | closed |
+| hold at ss and ff, 50 ps | met | +0.048 ns at ss (transmit pins), +0.090 ns at ff | release | closed |
+| shift mode at ss, setup and hold | met | +3.798 ns, +0.343 ns | release | closed |
+| each clock gate's enable at ss | met, 0.7 ns planned against release 1.5 (Block plan) | 260 gates, worst 0.836 ns (command SRAM read, side A) | `make gate-enables` | closed |
 | buffer levels behind each clock gate | at most 1 (Block plan) | 1, all 260 gates | `make reports` | closed |
-| core_clk insertion, skew | 3.5 ns, 0.6 ns (Block plan) | 3.546 ns, 0.878 ns (ss), 9,250 sinks; 3.287 and 0.571 ns at commit 1c104d4 on the working build | `make reports` | open: met at 1c104d4, where sign-off's clock slew limit fails at 37 pins |
-| RX clock insertion | 3.0 ns | 1.448 and 1.467 ns (ss) | `make reports` | closed |
-| clock pin slew at tt | 150 ps (sign-off) | met | release | closed |
-| each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.059 ns on the release build; 0.053 ns at commit 1c104d4 | `make eco` | closed |
-| transmit branch delay at ss, spread of a side's transitions | 1.4 ns, 0.05 ns (Block plan) | 1.285 to 1.355 ns, 0.015 and 0.013 ns | `make reports` (lanes) | closed |
+| core_clk insertion, skew | 3.5 ns, 0.6 ns (Block plan) | 3.291 ns, 0.561 ns (ss), 9,250 sinks; 1.201 and 0.194 ns (ff) | `make reports` | closed |
+| RX clock insertion | 3.0 ns | 1.436 and 1.473 ns (ss) | `make reports` | closed |
+| clock pin slew at tt | 150 ps (sign-off) | 122.88 ps, 0 of 10,044 pins over | release | closed |
+| each transmit window check at ss on the flow's timing | 0.03 ns (Block plan) | 0.055 ns | `make eco` | closed |
+| transmit branch delay at ss, spread of a side's transitions | 1.4 ns, 0.05 ns (Block plan) | 1.287 to 1.370 ns, 0.024 and 0.021 ns | `make reports` (lanes) | closed |
 | buffer or inverter at every switching port | sign-off's electrical check | met, a clkinv_4 at each transmit pin | release | closed |
-| receive lanes, clock minus data | ±250 ps | +29 to +67 ps (ss), +10 to +45 ps (ff), all 18 | `make reports` (lanes) | closed |
-| transmit lanes around the window's middle | ±300 ps | -59 to -45 ps (ss), -32 to -8 ps (ff), all 18, no derate | `make reports` (lanes) | closed |
-| local port delays | 4.5 ns in, 4.0 ns out | met; the timing view's latest local output 5.758 ns at ss against release 1.5's 5.175 ns | release, `make view-compare` | closed |
+| receive lanes, clock minus data | ±250 ps | +27 to +67 ps (ss), +9 to +45 ps (ff), all 18 | `make reports` (lanes) | closed |
+| transmit lanes around the window's middle | ±300 ps | -64 to -37 ps (ss), -36 to -11 ps (ff), all 18, no derate | `make reports` (lanes) | closed |
+| local port delays | 4.5 ns in, 4.0 ns out | met; the timing view's latest local output 5.658 ns at ss against release 1.5's 5.175 ns | release, `make view-compare` | closed |
 | forwarding latency | 160 ns | 136.9 ns | bench, workload | closed |
 | link throughput (link_pct) | at least 97.0 | 97.41 | bench, workload | closed |
-| utilization, outline | 45 to 47%, about 2.2:1 | 46.3%, 3,150 x 1,431 um core | `make reports` | closed |
-| static IR drop per rail | 3% | 0.68% (12.3 mV), SRAM currents estimated | release | closed |
+| utilization, outline | 45 to 47%, about 2.2:1 | 46.4%, 3,150 x 1,431 um core | `make reports` | closed |
+| static IR drop per rail | 3% | 0.69% (12.4 mV), SRAM currents estimated | release | closed |
 | routing layers | met1 to met4, met5 straps | 0 router violations, 0 DRC markers, LVS clean | release | closed |
 | size | about 38,000 cells | 37,137 after synthesis, with 260 clock gates | release | closed |
 | equivalence of the final netlist to the RTL | proved | proved in 5 s | `make equiv-final` | closed |
@@ -44,9 +44,10 @@ Release 1.5 (commit 0f086fe) stays the database of revision 1, which the hub tap
 
 ## Open
 
-- On commit 26dc027 core_clk's tree misses the Block plan's targets at ss: insertion 3.546 ns against 3.5 ns and skew 0.878 ns against 0.6 ns. The tree stage's changes for far spare registers after commit 320a432 were judged on a stale extraction (run record Release 2.0, The core clock tree). Commit 1c104d4 restores 320a432's tree, which on the working build gives 3.287 ns and 0.571 ns at ss with the layout's own extraction, but sign-off's clocks check fails on it: 37 clock pins of local_port's gated beat banks at up to 152.17 ps at tt against 150 ps. The next tree needs smaller leaves behind the gates, and then a release run from a fresh clone. Sign-off's timing passes on both commits.
-- The local port timing view's latest clock to output is 5.758 ns at ss, 0.583 ns later than release 1.5's; it meets the 4.0 ns output budget in the wrapper read-back at every corner.
-- The transmit window remains the tightest budget: the flow's own checks keep at least 0.059 ns at ss, and sign-off's transmit pin slack is +0.044 ns setup and +0.029 ns hold at ss.
+- Release 2.0 is closed. Its first candidate, commit 26dc027, missed the Block plan's core_clk insertion and skew targets at ss (3.546 and 0.878 ns against 3.5 and 0.6 ns), and commit 1c104d4, which met them, failed sign-off's clock slew limit at 37 pins of local_port's gated beat banks (152.17 ps at tt against 150 ps). Commit 707fe75 cuts the gated leaves by an estimate of their load and delays early clock gates ahead of their clock pin, and commit ab6e43a makes the timing view's checks 0.030 ns tighter (run record Release 2.0).
+- The local port timing view's latest clock to output is 5.658 ns at ss, 0.483 ns later than release 1.5's; it meets the 4.0 ns output budget in the wrapper read-back at every corner.
+- The transmit window remains the tightest budget: the flow's own checks keep at least 0.055 ns at ss, and sign-off's transmit pin slack is +0.041 ns setup and +0.048 ns hold at ss.
+- core_clk's skew at ss is 0.561 ns against the plan's 0.6 ns, with 0.039 ns to spare.
 - A wrong gate ends the equivalence proof with "no answer" after about 8 minutes rather than a trace.
 - The sign-off command does not check metal density, and the SRAMs are black boxes to its checks; the SRAM power comes from the typical view's clock pin energy.
 
