@@ -106,8 +106,7 @@ foreach {side edge} {a west b east} {
         place_beside $inst [pin_y tx${side}_clk] $edge
         lappend fixed $inst
     }
-    foreach prefix [list u_clock_reset.u_rx${side}_clk_mux. u_clock_reset.u_rx${side}_rst_sync. \
-        u_clock_reset.u_rx${side}_fifo_rst_sync.] {
+    foreach prefix [list u_clock_reset.u_rx${side}_clk_mux. u_clock_reset.u_rx${side}_fifo_rst_sync.] {
         foreach inst [instances_of $prefix] {
             place_beside $inst [pin_y rx${side}_clk] $edge
             lappend fixed $inst
@@ -118,8 +117,8 @@ foreach {side edge} {a west b east} {
 # The registers of each side's rx_phy and tx_phy are held in a region beside the link pins, so that the
 # receive gather tree stays about as short as the capture branch and the tx_clk register tree stays short.
 # tx_link's output word and phase registers join them, since the core_clk to tx_clk transfer into tx_phy
-# has only the insertion difference of the two trees to spare, and so does the side's transmit reset
-# synchronizer, whose release reaches every tx_phy register within half a tx_clk cycle.
+# has only the insertion difference of the two trees to spare, and so do the side's two cut synchronizers,
+# whose output reaches every tx_phy register within one tx_clk cycle.
 lassign $link_region_size region_width region_height
 foreach {side edge} {a west b east} {
     set inset [ord::microns_to_dbu $link_region_inset]
@@ -131,7 +130,7 @@ foreach {side edge} {a west b east} {
     set group [odb::dbGroup_create $region link_${side}_group]
     set members [concat [instances_of u_rx_phy_$side.] [instances_of u_tx_phy_$side.] \
         [instances_of u_tx_link_$side.tx_word] [instances_of u_tx_link_$side.tx_phase] \
-        [instances_of u_clock_reset.u_tx${side}_rst_sync.]]
+        [instances_of u_clock_reset.u_tx${side}_reset_sync.] [instances_of u_clock_reset.u_tx${side}_core_sync.]]
     foreach inst $members {
         if {$inst ni $fixed} {
             $group addInst $inst

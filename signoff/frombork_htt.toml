@@ -78,6 +78,20 @@ modes = ["func"]
 reason = "reset ports, outside pins, whose state the core reads as link down through two-stage synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["tx_rst_n", "core_rst_n"]
+to = ["u_clock_reset.u_txa_reset_sync.first_stage", "u_clock_reset.u_txb_reset_sync.first_stage", "u_clock_reset.u_txa_core_sync.first_stage", "u_clock_reset.u_txb_core_sync.first_stage"]
+modes = ["func"]
+reason = "reset ports, outside pins, whose state each transmitter reads through two-stage synchronizers on tx_clk and acts on at the next dword boundary"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_clock_reset.u_core_late_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset port, which the transmit links and the release counts take synchronously through a two-stage synchronizer on core_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rxa_rst_n", "rxb_rst_n"]
 modes = ["func"]
