@@ -200,7 +200,7 @@ Each transmitter has four states.
      - packets, NOP and CRC dwords
      - the side's link goes down
 
-The receiver of a side sees the partner's SYNC once it has received 16 consecutive SYNC bytes. It then waits for the first byte with CTL 0 and CAD 8'hFF. That byte is byte 0 of the ALIGN dword, and the dword boundary follows from its position. Any other byte (neither SYNC nor ALIGN) in between starts the search for SYNC again, so that a partner that is still up and sends NOPs without credits is not taken for one in SYNC. The receiver is up from the first dword after ALIGN.
+The receiver of a side sees the partner's SYNC once it has received 16 consecutive SYNC bytes. It then waits for the first byte with CTL 0 and CAD 8'hFF. That byte is byte 0 of the ALIGN dword, and the dword boundary follows from its position. Any other byte (neither SYNC nor ALIGN) in between starts the search for SYNC again. A partner that is still up and sends only NOPs without credits looks like one in SYNC, and the time-out below ends that case. The receiver is up from the first dword after ALIGN.
 
 A side's link is up when its transmitter and its receiver are both in UP. A side's link goes down when any of these happens: its receiver's reset, tx_rst_n or core_rst_n is asserted, its receiver detects a protocol error, its receiver finds a CRC error while the side's CrcFlood bit is set (from release 1.5), its receiver sees a DOWN dword or a dword with CTL 0 where a control dword is due (the partner has gone down), or its transmitter has been in UP for 255 cycles while its receiver was not. When the link goes down, the receiver returns to waiting for SYNC and the transmitter returns to DOWN, so that both partners train again. The DOWN dword has unequal CTL bits, so a receiver inside a data packet takes the first one as the end of the link and aborts the packet instead of storing it as data. The time-out ends the case of two partners of which one entered UP while the other restarted its training.
 
@@ -367,12 +367,12 @@ Any other code is a protocol error.
 Framing
 ~~~~~~~
 
-After link up the receiver expects a control dword. A request takes two control dwords, and a packet with data is followed by its data dwords, each with CTL 0. A NOP may stand after a command with data and between two data dwords of a packet, and is then a complete packet of its own. It never stands between the two dwords of a request. A CRC dword stands at its fixed position, whatever the framing state. These are protocol errors: a control dword other than a NOP between the data dwords of a packet, a control dword of any kind between the two dwords of a request, a dword whose four CTL bits differ (also at the CRC position), an unknown command code, a packet for whose channel no link-pool entry (or, with data, no data slot) is free, and a receive FIFO that holds 7 or more words. They count only while the receiver is up. A protocol error is recorded and takes the link down. A dword with CTL 0 where a control dword is due takes the link down and is recorded as a link failure, not as a protocol error. Both abort a partly received packet.
+After link up the receiver expects a control dword. A request takes two control dwords, and a packet with data is followed by its data dwords, each with CTL 0. A NOP may stand after a command with data and between two data dwords of a packet, and is then a complete packet of its own. It never stands between the two dwords of a request. A CRC dword stands at its fixed position, whatever the framing state. These are protocol errors: a control dword other than a NOP between the data dwords of a packet, a dword whose four CTL bits differ (also at the CRC position), an unknown command code, a packet for whose channel no link-pool entry (or, with data, no data slot) is free, and a receive FIFO that holds 7 or more words. They count only while the receiver is up. A protocol error is recorded and takes the link down. The control dword that follows dword 0 of a request is taken as its dword 1. A dword with CTL 0 where a control dword is due takes the link down and is recorded as a link failure, not as a protocol error. A DOWN dword is recorded as a link failure, not as a protocol error. Both abort a partly received packet.
 
 Credits
 ~~~~~~~
 
-The partner may send a packet only while it holds a command credit of the packet's channel and, for a packet with data, a data credit of the same channel. A data credit covers one packet's data of up to 16 dwords. Credits are released to the partner in NOP dwords. The block holds the credits that each partner has released to it, and clears them when that side's link goes down.
+The partner may send a packet only while it holds a command credit of the packet's channel and, for a packet with data, a data credit of the same channel. A data credit covers one packet's data of up to 16 dwords. Credits are released to the partner in NOP dwords. The block holds the credits that each partner has released to it, and clears them when that side's link goes down. A partner may have at most 63 credits of one field released to the block at a time.
 
 Each side's buffers per channel are split into a link pool, advertised to the link partner of that side, and a local pool for the hub's packets that leave on the far side. With the sizing parameter CMD_ENTRIES (command entries per channel and side) the pools are:
 
@@ -427,7 +427,7 @@ The upstream side is A after reset and B when the UpstreamB bit is set (see Conf
    * - any other packet
      - far side
 
-A type-0 configuration request is a request whose addr[39:24] is 16'hFDFE. It selects device addr[15:11], function addr[10:8] and the register at byte offset addr[7:2] * 4. A hub window covers the addresses from its base * 2^20 to its limit * 2^20 + 2^20 - 1, and is empty while its limit is below its base.
+A type-0 configuration request is a request whose addr[39:24] is 16'hFDFE. It selects device addr[15:11], function addr[10:8] and the register at byte offset addr[7:2] * 4. A hub window covers the addresses from its base * 2^20 to its limit * 2^20 + 2^20 - 1, and is empty while its limit is below its base. A UnitID range that passes 31 ends at 31. A BCAST is routed by its own row, whatever its address. A type-0 configuration request is routed by the configuration rows alone, never by a hub window.
 
 End of chain
 ~~~~~~~~~~~~
@@ -445,7 +445,7 @@ Each side's buffers feed two ordered streams: to the far side, and to the local 
 
 - O1: packets of one channel leave in the order in which they arrived.
 - O2: an NP or R packet with passpw 0 never leaves before a P packet that arrived earlier.
-- O3: a request with a nonzero seqid never leaves before an earlier request (P or NP) with the same unitid and seqid. The tunnel is stricter: it holds such an NP request behind every earlier P packet, and such a P request behind every earlier NP request with a nonzero seqid.
+- O3: a request with a nonzero seqid never leaves before an earlier request (P or NP) with the same unitid and seqid. The tunnel is stricter: it holds such an NP request behind every earlier P packet, and such a P request behind every earlier NP request with a nonzero seqid. A BCAST from the upstream side is in both streams, and a sequenced one waits under O3 for the earlier sequenced requests of both.
 - O4: a P packet never waits for an NP or R packet except under O3.
 
 Packets of different streams are not ordered against each other. The choice among packets that these rules and the credits allow is free, and a testbench must accept any such order. A packet that arrived before another on the same side and channel and goes to the same destination is never overtaken by it.
@@ -467,7 +467,7 @@ A packet is aborted when its receiver goes down before all its dwords have arriv
 - far side: the missing dwords are sent as 32'h00000000 data dwords, and the CRC dword of every window that contains such a filler dword is stomped;
 - local port: the missing beats are sent with data 0, and loc_out_err is 1 on each of them and on the last beat.
 
-The entry, its data slot and the read port are then freed and the credits released. If the far link goes down while a packet is being sent, the rest of that packet is dropped and its entry is freed, because the partner discards a partial packet when its link goes down. The rest is dropped also when it arrives after the far link is up again. A packet chosen for the far side whose first dword has not been sent while the link was up is kept instead, and is sent again ahead of any other packet of that direction, in the order in which such packets were first chosen, once the far link is up and a new far credit is held (or is taken as at end of chain once the far side's EndOfChain bit is set). Because tx_rst_n cuts the pins before the core sees it, a packet whose first dword was sent fewer than five core cycles before the core sees the reset, or fewer than six for a packet of more than one dword, counts as not sent.
+The entry, its data slot and the read port are then freed and the credits released. If the far link goes down while a packet is being sent, the rest of that packet is dropped and its entry is freed, because the partner discards a partial packet when its link goes down. The rest is dropped also when it arrives after the far link is up again. A packet chosen for the far side whose first dword has not been sent while the link was up is kept instead, and is sent again ahead of any other packet of that direction, in the order in which such packets were first chosen, once the far link is up and a new far credit is held (or, for a link-pool packet, is taken as at end of chain once the far side's EndOfChain bit is set). Because tx_rst_n cuts the pins before the core sees it, a packet whose first dword was sent fewer than five core cycles before the core sees the reset, or fewer than six for a packet of more than one dword, counts as not sent.
 
 Receive errors
 ~~~~~~~~~~~~~~
@@ -488,7 +488,7 @@ The bit acts through the same pending stomp as a receive error (see Receive erro
 
 At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one chosen after it, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
 
-W can be dated at the pins against the local port. A write whose dwords have all arrived while the packet to the hub ahead of it in its side's stream waits for loc_out_ready, in an otherwise idle tunnel, is performed a fixed number of cycles after the last beat of that packet is accepted, whatever value it writes.
+W can be dated at the pins against the local port. A write whose dwords have all arrived while the packet to the hub ahead of it in its side's stream waits for loc_out_ready, in an otherwise idle tunnel, is performed a fixed number of cycles after the last beat of that packet is accepted, whatever value it writes. A read in the same place is performed one cycle earlier, since it has no data beat.
 
 CRC flood
 ~~~~~~~~~
@@ -522,7 +522,7 @@ A hub packet for side s is stored in the local pool of the opposite side's buffe
 Egress
 ~~~~~~
 
-Packets whose destination is the local port leave on loc_out. The hub advertises its receive buffers by returning egress credits on loc_in_cred_valid, one per cycle, each for one packet of its channel, and at most 63 per channel. The tunnel starts a packet of channel c only while it holds an egress credit of c. The tunnel may leave cycles without a beat inside a packet, and sends at most one beat every two cycles. Packets from side A and side B are never interleaved beat by beat. The choice between the sides is round-robin, and the order between them is free.
+Packets whose destination is the local port leave on loc_out. The hub advertises its receive buffers by returning egress credits on loc_in_cred_valid, one per cycle, each for one packet of its channel, and at most 63 per channel. The tunnel starts a packet of channel c only while it holds an egress credit of c. The tunnel may leave cycles without a beat inside a packet, and sends at most one beat every two cycles. Packets from side A and side B are never interleaved beat by beat. The choice between the sides is round-robin, and the order between them is free. A packet that waits at loc_out keeps its side's SRAM read port, so forwarding from that side waits too. The hub must take every beat of a packet that it gave a credit for without waiting for traffic of its own.
 
 Credit initialization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -727,6 +727,8 @@ Each reset port asserts its domain asynchronously and is released by a synchroni
      - Clears side A's capture and gather registers. The core sees the reset through a synchronizer and clears side A's receive state synchronously, so that no core register is changed by the asynchronous edge. Side A's link goes down, a partly received packet is aborted, credits held from partner A are cleared, and buffered packets are kept. After the link is up again its free buffers are advertised. The FIFO pointers are not cleared by this reset, and words written before the reset are drained and ignored before training.
    * - rxb_rst_n
      - As rxa_rst_n, for side B.
+
+A packet whose last dword reaches the receive pins fewer than five core cycles before a reset that takes its link down may be lost.
 
 While core_rst_n is asserted the local port accepts and offers nothing. While a side's link is down its receiver accepts no packet. No port accepts a transfer while the logic behind it is in reset.
 
