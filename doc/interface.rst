@@ -397,7 +397,7 @@ Each side's buffers per channel are split into a link pool, advertised to the li
      - 11
      - 5 (4 for the hub, 1 for the tunnel's own responses)
 
-At each link up, every free link-pool entry and data slot is released to the partner again, in NOPs of up to three credits a field. While the link is up, each entry and slot is released once when it is freed.
+At each link up, every free link-pool entry and data slot is released to the partner again, in NOPs of up to three credits a field. A transmitter in UP sends NOPs without credits until its side's receiver is in UP too. While the link is up, each entry and slot is released once when it is freed.
 
 The transmitter sends a NOP when any field that it has to release has reached 3, or when it has no packet dword to send. Otherwise it sends packet dwords. If a packet's next data dword is not yet stored in the tunnel, the transmitter sends a NOP in its place. Under a sustained stream of 64-byte posted writes this gives one NOP for every three packets and one CRC dword in 129, so that at most 97.4 of 100 dwords on a link carry packets.
 
@@ -467,12 +467,12 @@ A packet is aborted when its receiver goes down before all its dwords have arriv
 - far side: the missing dwords are sent as 32'h00000000 data dwords, and the CRC dword of every window that contains such a filler dword is stomped;
 - local port: the missing beats are sent with data 0, and loc_out_err is 1 on each of them and on the last beat.
 
-The entry, its data slot and the read port are then freed and the credits released. If the far link goes down while a packet is being sent, the rest of that packet is dropped and its entry is freed, because the partner discards a partial packet when its link goes down. The rest is dropped also when it arrives after the far link is up again. A packet chosen for the far side whose first dword has not been sent while the link was up is kept instead, and is sent again ahead of any other packet of that direction, in the order in which such packets were first chosen, once the far link is up and a new far credit is held (or, for a link-pool packet, is taken as at end of chain once the far side's EndOfChain bit is set). Because tx_rst_n cuts the pins before the core sees it, a packet whose first dword was sent fewer than five core cycles before the core sees the reset, or fewer than six for a packet of more than one dword, counts as not sent.
+The entry, its data slot and the read port are then freed and the credits released. If the far link goes down while a packet is being sent, the rest of that packet is dropped and its entry is freed, because the partner discards a partial packet when its link goes down. The rest is dropped also when it arrives after the far link is up again. A packet chosen for the far side whose first dword has not left the pins is kept instead, and is sent again ahead of any other packet of that direction, in the order in which such packets were first chosen, once the far link is up and a new far credit is held (or, for a link-pool packet, is taken as at end of chain once the far side's EndOfChain bit is set). A packet counts as sent once its first dword has left the transmit pins, since each transmitter tells the core for every dword whether it went to the pins.
 
 Receive errors
 ~~~~~~~~~~~~~~
 
-A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up, unless the side's CrcFlood bit is set (see CRC flood).
+A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. A CRC dword that a reset keeps from the pins does not take the stomp. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up, unless the side's CrcFlood bit is set (see CRC flood).
 
 CRC force
 ~~~~~~~~~
@@ -483,10 +483,10 @@ The bit acts through the same pending stomp as a receive error (see Receive erro
 
 - A write that sets the bit: the first CRC dword that it stomps is the first one chosen in cycle W + 2 or later. A CRC dword chosen in cycle W + 1 is sent as without the write.
 - While the bit is 1: every CRC dword is stomped, also the first one after the link comes up again.
-- A write that clears the bit: the first CRC dword chosen in cycle W + 1 or later is still stomped, also when the link goes down before it is sent, and the bit stomps none after it.
+- A write that clears the bit: the first CRC dword chosen in cycle W + 1 or later that leaves the pins is still stomped, also when the link goes down before it is chosen, and the bit stomps none after it.
 - A write that leaves the bit as it is changes nothing.
 
-At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one chosen after it, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
+At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one after it that leaves the pins, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
 
 W can be dated at the pins against the local port. A write whose dwords have all arrived while the packet to the hub ahead of it in its side's stream waits for loc_out_ready, in an otherwise idle tunnel, is performed a fixed number of cycles after the last beat of that packet is accepted, whatever value it writes. A read in the same place is performed one cycle earlier, since it has no data beat.
 
@@ -694,7 +694,7 @@ Where requests meet on one resource, the block resolves them as below. Where the
      - Neither is lost when they meet in one cycle. Requests for config_regs use no egress credit. A credit returned while loc_out_cred_init is 1 is ignored.
    * - config_regs
      - requests from both sides, link and error events
-     - One request at a time, in egress order. A request waits at the head of its side's stream to the local port, and the hub's packets behind it wait too, while config_regs holds an earlier request or response, or while the reserved response entry of the direction that will answer it still holds an earlier response. Events and writes in the same cycle are given in Configuration registers.
+     - One request at a time, in egress order. A request waits at the head of its side's stream to the local port, and the hub's packets behind it wait too, while loc_out holds a beat, while config_regs holds an earlier request or response, or while the reserved response entry of the direction that will answer it still holds an earlier response. Events and writes in the same cycle are given in Configuration registers.
    * - a packet's decode
      - a write to BaseUnitID, UpstreamB, a window or EndOfChain
      - As stated in Routing and claiming: the new value applies from the second core cycle after the write.
@@ -711,7 +711,7 @@ Where requests meet on one resource, the block resolves them as below. Where the
 Resets
 ------
 
-Each reset port asserts its domain asynchronously and is released by a synchronizer in that domain. In shift mode (test_mode 1) the synchronizers are bypassed and each register sees its reset port directly. Every reset must be held for at least 16 core_clk cycles with core_clk running. That covers three cycles of every functional clock for the two-stage synchronizers and keeps rxX_down and tx_down high for at least 14 core cycles. The credit initialization of the local port follows the release of core_rst_n and needs no longer reset. Resets may be asserted and released in any order and at any time.
+core_rst_n asserts the core and the write side of both receive FIFOs asynchronously and is released by a synchronizer in each of these domains. The transmitters and the core's view of tx_rst_n and of the receiver resets take each reset through a two-stage synchronizer, for assertion and release alike. In shift mode (test_mode 1) the synchronizers are bypassed and each register sees its reset port directly. Every reset must be held for at least 16 core_clk cycles with core_clk running. That covers three cycles of every functional clock for the two-stage synchronizers and keeps rxX_down and tx_down high for at least 14 core cycles. The credit initialization of the local port follows the release of core_rst_n and needs no longer reset. Resets may be asserted and released in any order and at any time.
 
 .. list-table::
    :header-rows: 1
@@ -720,11 +720,11 @@ Each reset port asserts its domain asynchronously and is released by a synchroni
    * - reset
      - effect when asserted alone
    * - core_rst_n
-     - Clears every core register, all buffers (every entry and slot free), all credits and the configuration registers, and the write side of both receive FIFOs. Both transmitters send the DOWN pattern. loc_out_cred_init is 1. After release, both links train again and the local port goes through credit initialization.
+     - Clears every core register, all buffers (every entry and slot free), all credits and the configuration registers, and the write side of both receive FIFOs. Both transmitters change to the DOWN pattern as for tx_rst_n. loc_out_cred_init is 1. After release, both links train again and the local port goes through credit initialization.
    * - tx_rst_n
-     - Clears the transmit clock domain of both sides, whose pins then send the DOWN pattern. The reset acts at once, so the dword on the pins can be cut, which the partner records as a protocol error. TXCLK keeps running. The core sees the reset through a synchronizer and takes both links down. Packets that were partly sent are dropped, buffered packets and packets not yet sent are kept (see Aborted packets), and credits held from both partners are cleared.
+     - Each transmitter sees the reset through a two-stage synchronizer on tx_clk and changes its pins to the DOWN pattern at the first dword boundary after that, within three core cycles of the assertion. The dword on the pins is sent whole, or cut after byte 0 with CTL 0, 1 and 0 on bytes 1 to 3, which the partner records as a protocol error. The pins send DOWN until the release has passed the synchronizer. TXCLK keeps running. The core sees the reset through a synchronizer and takes both links down. Packets that were partly sent are dropped, packets of which no dword left the pins are kept with the buffered packets (see Aborted packets), a packet that left whole is not sent again, and credits held from both partners are cleared.
    * - rxa_rst_n
-     - Clears side A's capture and gather registers. The core sees the reset through a synchronizer and clears side A's receive state synchronously, so that no core register is changed by the asynchronous edge. Side A's link goes down, a partly received packet is aborted, credits held from partner A are cleared, and buffered packets are kept. After the link is up again its free buffers are advertised. The FIFO pointers are not cleared by this reset, and words written before the reset are drained and ignored before training.
+     - Acts in the core alone. The core sees the reset through a synchronizer and clears side A's receive state synchronously, so that no register is changed by the asynchronous edge. Side A's link goes down, a partly received packet is aborted, credits held from partner A are cleared, and buffered packets are kept. After the link is up again its free buffers are advertised. The receive FIFO goes on taking what arrives at the pins, its pointers are not cleared by this reset, and the words written up to the end of the reset are drained and ignored before training.
    * - rxb_rst_n
      - As rxa_rst_n, for side B.
 

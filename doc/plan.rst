@@ -216,7 +216,7 @@ That branch also feeds the rise and fall registers in front of the output cells.
 Resets
 ~~~~~~
 
-Four active-low ports reset the block: core_rst_n, tx_rst_n, rxa_rst_n and rxb_rst_n. Each asserts its registers asynchronously and is released by a two-stage synchronizer in the domain that it releases (Units and their interfaces, section Clocks and resets of the units). A receive or transmit reset never reaches a core register through an asynchronous pin. The core sees those resets as the levels rxX_down and tx_down, which are synchronized to core_clk for both assertion and release, and which clear the side's receive state or both transmitters' link state synchronously for as long as they are high.
+Four active-low ports reset the block: core_rst_n, tx_rst_n, rxa_rst_n and rxb_rst_n (Units and their interfaces, section Clocks and resets of the units). core_rst_n asserts the core's registers and the receive FIFOs' write side asynchronously and is released by a two-stage synchronizer in each domain. Every other use of a reset passes a two-stage synchronizer for assertion and release alike, so that no reset edge changes a register that another domain samples. The core sees tx_rst_n and the receiver resets as the levels tx_down and rxX_down, which clear both transmitters' link state or the side's receive state synchronously while they are high. Each tx_phy sees tx_rst_n and core_rst_n as txX_cut and sends DOWN from the next dword boundary, and tx_link and the release counts, whose registers reach the transmit word, take core_rst_n synchronously as core_rst_late_n. tx_phy and the capture and gather registers of rx_phy have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -227,19 +227,19 @@ Four active-low ports reset the block: core_rst_n, tx_rst_n, rxa_rst_n and rxb_r
      - cleared synchronously in the core
      - released by
    * - core_rst_n
-     - all core registers, the write side of both receive FIFOs
-     - none
-     - core_rst_sync_n (core_clk), rxX_fifo_rst_sync_n (rxX_clk)
+     - all core registers but tx_link's and the release counts, the write side of both receive FIFOs
+     - tx_link and the release counts, through core_rst_late_n; ``tx_phy`` of both sides sends DOWN through txX_cut
+     - core_rst_sync_n (core_clk), rxX_fifo_rst_sync_n (rxX_clk), then core_rst_late_n and txX_cut fall
    * - tx_rst_n
-     - ``tx_phy`` of both sides
-     - both transmitters' link state, through tx_down
-     - txa_rst_sync_n and txb_rst_sync_n (tx_clk), then tx_down falls
+     - none
+     - both transmitters' link state, through tx_down; ``tx_phy`` of both sides sends DOWN through txX_cut
+     - txX_cut falls, then tx_down falls
    * - rxX_rst_n
-     - capture and gather registers of ``rx_phy`` X
+     - none
      - side X's receive state, through rxX_down
-     - rxX_rst_sync_n (rxX_clk), then rxX_down falls
+     - rxX_down falls
 
-A two-stage synchronizer passes a release on the second or third edge of its clock. The rx and tx domains therefore restart 5 to 15 ns after their port rises and the core, as well as rxX_down and tx_down, 10 to 30 ns after. The ports may be released in any order (Interface specification, section Resets), and the design relies on no order between domains. After a receive reset the receiver waits for SYNC, so FIFO words written before rxX_down falls are drained and ignored. After a transmit reset ``tx_phy`` restarts from its reset value, the DOWN pattern, and tx_link sends the DOWN pattern until tx_down has fallen and 32 DOWN dwords have gone out. After a core reset the FIFO write pointers and the core restart from empty FIFOs, and the credit initialization of the local port follows. The specification's minimum reset length of 16 core_clk cycles covers three cycles of each functional clock, and it keeps rxX_down and tx_down high for at least 14 core cycles. In shift mode the synchronizers are bypassed, and rxX_down and tx_down follow the inverted reset ports.
+A two-stage synchronizer passes a release on the second or third edge of its clock. The transmit pins therefore leave DOWN's forced state 5 to 15 ns after their port rises and the core, as well as rxX_down and tx_down, 10 to 30 ns after. An assertion reaches the pins at the first dword boundary after txX_cut rises, within three core cycles. The ports may be released in any order (Interface specification, section Resets), and the design relies on no order between domains. After a receive reset the receiver waits for SYNC, so FIFO words written before rxX_down falls are drained and ignored. After a transmit reset ``tx_phy`` takes the words of tx_link again, and tx_link sends the DOWN pattern until tx_down has fallen and 64 DOWN dwords have gone out. After a core reset the FIFO write pointers and the core restart from empty FIFOs, and the credit initialization of the local port follows. The specification's minimum reset length of 16 core_clk cycles covers three cycles of each functional clock, and it keeps rxX_down and tx_down high for at least 14 core cycles. In shift mode the synchronizers are bypassed, and rxX_down and tx_down follow the inverted reset ports.
 
 Pipeline and latency
 --------------------

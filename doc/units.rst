@@ -75,16 +75,16 @@ Clocks and resets of the units
      - every register of that domain
    * - core_rst_sync_n
      - core_clk, from core_rst_n
-     - asynchronous reset of every core register
-   * - txX_rst_sync_n
-     - tx_clk, from tx_rst_n, one synchronizer per side
-     - asynchronous reset of tx_phy X
-   * - rxX_rst_sync_n
-     - rxX_clk, from rxX_rst_n
-     - capture and gather registers of rx_phy X
+     - asynchronous reset of every core register but those of tx_link and the release counts
+   * - core_rst_late_n
+     - core_clk, core_rst_n synchronized in both directions
+     - synchronous reset of both tx_link units and of each buffer_manager's release counts
+   * - txX_cut
+     - tx_clk, tx_rst_n and core_rst_n synchronized in both directions, two synchronizers per side
+     - tx_phy X takes DOWN in place of txX_word while it is high
    * - rxX_fifo_rst_sync_n
      - rxX_clk, from core_rst_n
-     - write pointer of the FIFO of side X
+     - write enable and write pointer of the FIFO of side X
    * - rxX_down
      - core_clk, rxX_rst_n synchronized in both directions
      - synchronous clear of side X's receive state in the core
@@ -92,7 +92,7 @@ Clocks and resets of the units
      - core_clk, tx_rst_n synchronized in both directions
      - both transmitters' link state in the core
 
-rxX_down and tx_down are plain two-stage synchronizers with no asynchronous reset, so that a receive or transmit reset never reaches a core register through an asynchronous pin. In shift mode they follow the inverted reset port.
+rxX_down, tx_down, txX_cut and core_rst_late_n are plain two-stage synchronizers with no asynchronous reset, so that a receive or transmit reset never reaches a register through an asynchronous pin. tx_phy and the capture and gather registers of rx_phy have no reset. Every register whose output reaches txX_word's next state takes the core reset synchronously, so that the word and tx_phase change only at core_clk edges. In shift mode they follow the reset ports.
 
 Receive path
 ------------
@@ -209,7 +209,7 @@ buffer_manager X to tx_link Y (forwarded stream)
 
 The sender keeps at most eight dwords outstanding, counting fwdXY_taken, which covers the round trip from the read address to fwdXY_taken so that the stream can run at one dword per cycle. It starts a request only with room for both command dwords, and dword 1 then follows dword 0 in the next cycle, because no NOP may stand between them. tx_link sends a filler dword as CTL 0 and 32'h0 whatever fwdXY_dword holds, and does not use fwdXY_last. tx_link registers the stream in its crossing register at the far side. While it is not in UP, tx_link takes and drops every dword, so that a packet that was being sent when the link went down is drained and its entry freed. It drops the rest of a packet whose first dword it dropped, also after the link is up again.
 
-tx_link reports each packet once, five cycles after its first dword, on fwdXY_started or fwdXY_returned. A packet whose first dword left in the cycle in which tx_down rose or in the four cycles before, or in the fifth cycle before for a packet of more than one dword, is reported as returned, since tx_rst_n had already cut the pins. buffer_manager keeps a record (hub or link pool, channel, entry, slot, data flag) of each packet it sends, up to 16, in the order it read them. An entry and its credits are freed only once its read has ended and its packet is reported started, or returned after an aborted read. A returned packet whose read was whole stays at the head of the records and is offered to fwd_arbiter alone, in place of the stream heads, until it has been chosen again. Its order counts were settled when it was first chosen, so the records give the packets back in their first order. While the far link is down and records are open, no other packet starts. A forwarded broadcast keeps its far mark until it is started, and its entry is freed by whichever of the two reads ends last.
+tx_link reports each packet once, two cycles after its first dword, on fwdXY_started or fwdXY_returned, when tx_phy has told on txX_word_sent whether that dword went to the pins. A packet whose first dword did not go to the pins is reported as returned. buffer_manager keeps a record (hub or link pool, channel, entry, slot, data flag) of each packet it sends, up to 16, in the order it read them. An entry and its credits are freed only once its read has ended and its packet is reported started, or returned after an aborted read. A returned packet whose read was whole stays at the head of the records and is offered to fwd_arbiter alone, in place of the stream heads, until it has been chosen again. Its order counts were settled when it was first chosen, so the records give the packets back in their first order. While the far link is down and records are open, no other packet starts. A forwarded broadcast keeps its far mark until it is started, and its entry is freed by whichever of the two reads ends last.
 
 buffer_manager X to tx_link X (credit release)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,9 +267,12 @@ tx_link X to tx_phy X
      - ``{ctl[3:0], cad[31:0]}`` for the next dword, from a core register placed beside tx_phy, reset to the DOWN pattern
    * - txX_phase
      - 1
-     - core register of tx_link X that toggles every core cycle, so that tx_phy X finds the tx_clk edge in the middle of the core cycle (one per side, to keep the half-cycle path short)
+     - core register of tx_link X that toggles every core cycle, so that tx_phy X finds the tx_clk edge in the middle of the core cycle (one per side, to keep the half-cycle path short); it stands at 0 while core_rst_late_n is low
+   * - txX_word_sent
+     - 1
+     - from tx_phy X: the word taken at the last mid-cycle edge went to the pins, as opposed to DOWN in its place; read by tx_link at the next core edge
 
-tx_phy registers txX_word at the tx_clk rising edge in the middle of the core cycle, then sends byte 0 in the high phase and byte 1 in the low phase of the next tx_clk cycle, and bytes 2 and 3 in the cycle after.
+tx_phy registers txX_word at the tx_clk rising edge in the middle of the core cycle, then sends byte 0 in the high phase and byte 1 in the low phase of the next tx_clk cycle, and bytes 2 and 3 in the cycle after. While txX_cut is high it takes DOWN at each such edge and loads DOWN's bytes at the others, so a dword already on the way is sent whole, or cut after byte 0.
 
 Local port and configuration
 ----------------------------
