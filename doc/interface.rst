@@ -472,7 +472,7 @@ The entry, its data slot and the read port are then freed and the credits releas
 Receive errors
 ~~~~~~~~~~~~~~
 
-A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. A CRC dword that a reset keeps from the pins does not take the stomp. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up, unless the side's CrcFlood bit is set (see CRC flood).
+A CRC error is recorded in the side's link register. The window has then already been forwarded, so the next CRC dword that the far side sends after the error is found is stomped, which makes the far partner report an error too. A stomp waits for the next CRC dword that the far side sends, also across a link down. A CRC dword that a reset keeps from the pins, or cuts, does not take the stomp. Dwords of the bad window that were sent in an earlier far window are not marked. The link stays up, unless the side's CrcFlood bit is set (see CRC flood).
 
 CRC force
 ~~~~~~~~~
@@ -483,10 +483,10 @@ The bit acts through the same pending stomp as a receive error (see Receive erro
 
 - A write that sets the bit: the first CRC dword that it stomps is the first one chosen in cycle W + 2 or later. A CRC dword chosen in cycle W + 1 is sent as without the write.
 - While the bit is 1: every CRC dword is stomped, also the first one after the link comes up again.
-- A write that clears the bit: the first CRC dword chosen in cycle W + 1 or later that leaves the pins is still stomped, also when the link goes down before it is chosen, and the bit stomps none after it.
+- A write that clears the bit: the first CRC dword chosen in cycle W + 1 or later that leaves the pins whole is still stomped, also when the link goes down before it is chosen, and the bit stomps none after it.
 - A write that leaves the bit as it is changes nothing.
 
-At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one after it that leaves the pins, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
+At the pins this means that every CRC dword that a side sends after the TDONE of a non-posted write of 1 has left the block is stomped while the bit stays 1. After a write of 0, the bit still stomps a CRC dword chosen in cycle W and the first one after it that leaves the pins whole, so at most one such dword leaves the block after the TDONE of a non-posted write of 0, and every later CRC dword is good unless a receive error stomps it.
 
 W can be dated at the pins against the local port. A write whose dwords have all arrived while the packet to the hub ahead of it in its side's stream waits for loc_out_ready, in an otherwise idle tunnel, is performed a fixed number of cycles after the last beat of that packet is accepted, whatever value it writes. A read in the same place is performed one cycle earlier, since it has no data beat.
 

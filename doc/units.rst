@@ -270,7 +270,7 @@ tx_link X to tx_phy X
      - core register of tx_link X that toggles every core cycle, so that tx_phy X finds the tx_clk edge in the middle of the core cycle (one per side, to keep the half-cycle path short); it stands at 0 while core_rst_late_n is low
    * - txX_word_sent
      - 1
-     - from tx_phy X: the word taken at the last mid-cycle edge went to the pins, as opposed to DOWN in its place; read by tx_link at the next core edge
+     - from tx_phy X: the word taken at the last mid-cycle edge went to the pins, as opposed to DOWN in its place; read by tx_link at the next core edge, together with txX_cut, which cuts that word after byte 0 when it is high there
 
 tx_phy registers txX_word at the tx_clk rising edge in the middle of the core cycle, then sends byte 0 in the high phase and byte 1 in the low phase of the next tx_clk cycle, and bytes 2 and 3 in the cycle after. While txX_cut is high it takes DOWN at each such edge and loads DOWN's bytes at the others, so a dword already on the way is sent whole, or cut after byte 0.
 
