@@ -46,15 +46,15 @@
       "+test=workload",
       "+test=ordering +seed=1",
       "+test=ordering +seed=5",
-      "+test=config",
+      "+test=config +then=tx_reset_stomp.config_wait",
       "+test=local +then=crc_flood_rule",
       "+test=insertion",
       "+test=errors +then=crc_force",
-      "+test=end_of_chain +then=crc_flood",
+      "+test=end_of_chain +then=crc_flood.far_link_lost",
       "+test=resets +seed=3 +verilator+rand+reset+2 +then=crc_force_resets",
-      "+test=reset_forward",
-      "+test=reset_claim",
-      "+test=reset_fifo +then=crc_flood_resets"
+      "+test=reset_forward +then=tx_reset_whole.tx_reset_cut.core_reset_phase",
+      "+test=reset_claim +then=replay_order",
+      "+test=reset_fifo +then=crc_flood_resets.link_up_credits.rx_reset_phase"
     ]
   },
   "spec": "doc/interface.rst",
