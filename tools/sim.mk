@@ -13,10 +13,13 @@ SIM_BENCH ?= model/htt_model.sv tb/htt_bench.sv tb/htt_link_partner.sv tb/htt_hu
 
 # the runs of the sign-off bench and its second list, as NAME:PLUSARGS
 SIM_RUNS ?= workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix:+test=ordering,+seed=5 \
-	config:+test=config local_crc_flood_rule:+test=local,+then=crc_flood_rule insertion:+test=insertion \
-	errors_crc_force:+test=errors,+then=crc_force end_of_chain_crc_flood:+test=end_of_chain,+then=crc_flood \
-	resets_crc_force:+test=resets,+seed=3,+then=crc_force_resets reset_forward:+test=reset_forward \
-	reset_claim:+test=reset_claim reset_fifo_crc_flood_resets:+test=reset_fifo,+then=crc_flood_resets \
+	config:+test=config,+then=tx_reset_stomp.config_wait local_crc_flood_rule:+test=local,+then=crc_flood_rule \
+	insertion:+test=insertion errors_crc_force:+test=errors,+then=crc_force \
+	end_of_chain_crc_flood:+test=end_of_chain,+then=crc_flood.far_link_lost \
+	resets_crc_force:+test=resets,+seed=3,+then=crc_force_resets \
+	reset_forward:+test=reset_forward,+then=tx_reset_whole.tx_reset_cut.core_reset_phase \
+	reset_claim:+test=reset_claim,+then=replay_order \
+	reset_fifo_crc_flood_resets:+test=reset_fifo,+then=crc_flood_resets.link_up_credits.rx_reset_phase \
 	model_m1:+test=model_m1 model_m2:+test=model_m2 model_m3:+test=model_m3
 SIM_NAMES := $(foreach run,$(SIM_RUNS),$(firstword $(subst :, ,$(run))))
 
