@@ -432,11 +432,11 @@ A type-0 configuration request is a request whose addr[39:24] is 16'hFDFE. It se
 End of chain
 ~~~~~~~~~~~~
 
-When a packet's destination includes the far side and, at its decode, the far side's link is not up or its EndOfChain bit is set, the packet is not forwarded. A non-posted request is then passed to config_regs, which answers it on the side it arrived on with an error response with error and nxa set: TDONE for WRN, and RDR with count + 1 dwords of 32'hFFFFFFFF for RD. A posted request or response loses the far side from its destinations, and is freed at once if it has no other destination. Software brings both links up before it scans the chain, as for any HyperTransport chain. Packets already buffered for the far side are kept while its link is down, until the link is up again or its EndOfChain bit is set. Once the bit is set, the far stream's packets are taken in their stream order without far credits and are not sent, so that a posted request or response loses the far side from its destinations and a non-posted request joins the stream to the local port and config_regs behind the packets already in it, waits for every posted packet there, and is answered as above.
+When a packet's destination includes the far side and, at its decode, the far side's link is not up or its EndOfChain bit is set, the packet is not forwarded. A non-posted request is then passed to config_regs, which answers it on the side it arrived on with an error response with error and nxa set: TDONE for WRN, and RDR with count + 1 dwords of 32'hFFFFFFFF for RD. A posted request or response loses the far side from its destinations, and is freed at once if it has no other destination. Software brings both links up before it scans the chain, as for any HyperTransport chain. Packets already buffered for the far side are kept while its link is down, until the link is up again, its EndOfChain bit is set, or the link has been down for 4,096 consecutive core cycles. Once the bit is set, and while the far link has been down for that long, the far stream's packets are taken in their stream order without far credits and are not sent, so that a posted request or response loses the far side from its destinations and a non-posted request joins the stream to the local port and config_regs behind the packets already in it, waits for every posted packet there, and is answered as above.
 
-The bit takes effect for the choice of the next packet from the second core cycle after the write is performed. A packet whose first dword was chosen for the far side before that is sent whole while the far link stays up. When the bit is cleared again, packets decoded from then on are forwarded and the packets still buffered for the far side are sent with far credits. A packet that lost the far side from its destinations while the bit was set does not regain it.
+The bit takes effect for the choice of the next packet from the second core cycle after the write is performed. The count of 4,096 cycles starts again at every link down, and the rule takes effect for the choice of the next packet from the second core cycle after the 4,096th. When the far link is up again, packets still buffered for the far side are sent with far credits. A packet whose first dword was chosen for the far side before that is sent whole while the far link stays up. When the bit is cleared again, packets decoded from then on are forwarded and the packets still buffered for the far side are sent with far credits. A packet that lost the far side from its destinations while the bit was set does not regain it.
 
-The EndOfChain bit does not apply to the hub's packets or to the tunnel's own responses. A hub packet for a side whose EndOfChain bit is set is sent while that side's link is up, with far credits, and waits in its local pool while the link is down, holding the hub's ingress credit.
+Neither the EndOfChain bit nor the 4,096-cycle rule applies to the hub's packets or to the tunnel's own responses. A hub packet for a side whose EndOfChain bit is set is sent while that side's link is up, with far credits, and waits in its local pool while the link is down, holding the hub's ingress credit.
 
 Ordering
 --------
@@ -467,7 +467,7 @@ A packet is aborted when its receiver goes down before all its dwords have arriv
 - far side: the missing dwords are sent as 32'h00000000 data dwords, and the CRC dword of every window that contains such a filler dword is stomped;
 - local port: the missing beats are sent with data 0, and loc_out_err is 1 on each of them and on the last beat.
 
-The entry, its data slot and the read port are then freed and the credits released. If the far link goes down while a packet is being sent, the rest of that packet is dropped and its entry is freed, because the partner discards a partial packet when its link goes down. The rest is dropped also when it arrives after the far link is up again. A packet chosen for the far side whose first dword has not left the pins is kept instead, and is sent again ahead of any other packet of that direction, in the order in which such packets were first chosen, once the far link is up and a new far credit is held (or, for a link-pool packet, is taken as at end of chain once the far side's EndOfChain bit is set). A packet counts as sent once its first dword has left the transmit pins, since each transmitter tells the core for every dword whether it went to the pins.
+The entry, its data slot and the read port are then freed and the credits released. If the far link goes down while a packet is being sent, the rest of that packet is dropped and its entry is freed, because the partner discards a partial packet when its link goes down. The rest is dropped also when it arrives after the far link is up again. A packet chosen for the far side whose first dword has not left the pins is kept instead, and is sent again ahead of any other packet of that direction, in the order in which such packets were first chosen, also when one that is sent again is kept again by a further link down, once the far link is up and a new far credit is held (or, for a link-pool packet, is taken as at end of chain once the far side's EndOfChain bit is set or its link has been down for 4,096 cycles). A packet counts as sent once its first dword has left the transmit pins, since each transmitter tells the core for every dword whether it went to the pins.
 
 Receive errors
 ~~~~~~~~~~~~~~
