@@ -570,8 +570,53 @@ Findings of the testbench
    * - T2
      - A packet handed to a transmitter's input buffer (at most eight dwords ahead of the pins) but not yet sent is dropped when the far link goes down or tx_rst_n cuts the pins, and its entry is freed. The Interface specification keeps buffered packets across a link reset.
      - serious
-     - tx_link reports each packet as started or returned, five cycles after its first dword so that a packet sent while tx_rst_n already cut the pins counts as returned. buffer_manager holds the entry and its credits until the report, and sends returned packets again, first and in their first order, with new far credits after the link is up.
+     - tx_link reports each packet as started or returned once tx_phy has told whether its first dword left the pins (T3). buffer_manager holds the entry and its credits until the report, and sends returned packets again, first and in their first order, with new far credits after the link is up.
      - ``resets``
+   * - T3
+     - A packet that had wholly left the transmit pins was sent again after tx_rst_n, because every packet whose first dword was taken fewer than five cycles before tx_down reached the core was reported as returned. A second copy doubles a read or a broadcast, or answers a request twice.
+     - serious
+     - tx_rst_n and core_rst_n reach each tx_phy through two-stage synchronizers, and the pins change to DOWN at the next dword boundary. tx_phy tells tx_link for each word whether it went to the pins, and a packet is returned only if no byte of it left.
+     - ``tx_reset_whole`` (in ``reset_forward``)
+   * - T4
+     - tx_rst_n between the TXCLK edges of bytes 2 and 3 of a data dword sent DOWN's byte 3 (CTL 0, CAD 0), so the partner took a well-formed data dword with wrong data as the packet's last.
+     - serious
+     - As T3: no reset clears tx_phy, so a dword is sent whole or cut after byte 0 with CTL 0, 1 and 0 on bytes 1 to 3.
+     - ``tx_reset_cut`` (in ``reset_forward``)
+   * - T5
+     - The link-up release of credits left as soon as the transmitter was in UP, also while the receiver waited for an ALIGN that a partner already in UP does not send again, so the partner's packets on those credits were lost.
+     - serious
+     - The release in NOPs waits until the side's receiver is in UP too.
+     - ``link_up_credits`` (in ``reset_fifo``)
+   * - T6
+     - core_rst_n in the second half of a core cycle cleared tx_word and tx_phase asynchronously, which inverted tx_phy's mid-cycle detection and sent a wrong, well-formed dword on both links.
+     - serious
+     - tx_link and the release counts take the core reset synchronously (core_rst_late_n), and tx_phy takes it through its own synchronizer, so no register that tx_phy samples changes on the reset's edge. A zero-delay run shows only the inverted detection.
+     - ``core_reset_phase`` (in ``reset_forward``)
+   * - T7
+     - A request for config_regs, or an end-of-chain answer, passed an earlier posted packet whose last beat waited at loc_out.
+     - serious
+     - The egress head is taken only while loc_out holds no beat.
+     - ``config_wait`` (in ``config``)
+   * - T8
+     - A kept packet sent again and kept again by a second link down soon after link up went behind a packet first chosen after it.
+     - serious
+     - A packet sent again keeps its record at the head, so the records give the kept packets back in their first order after any number of link downs.
+     - ``replay_order`` (in ``reset_claim``)
+   * - T9
+     - A downstream link that went down for good while side A's link pool held packets for it left partner A without credits, so EndOfChain could not be set (D7).
+     - serious
+     - Once the far link has been down for 4,096 core cycles, the link-pool packets buffered for it are taken as at end of chain until it is up again.
+     - ``far_link_lost`` (in ``end_of_chain``)
+   * - T10
+     - A receiver reset cleared the FIFO's write enable asynchronously ahead of pointer flops that only the core reset clears, so a split update could leave the pointers apart until a core reset (found by reading the RTL).
+     - serious
+     - The receiver reset acts in the core alone, and the write enable is cleared with the pointers by the core reset. A zero-delay run cannot show the split.
+     - ``rx_reset_phase`` (in ``reset_fifo``), which passes on the earlier RTL too
+   * - T11
+     - A stomp pending from a receive CRC error was spent on a CRC dword that tx_rst_n had cut from the pins.
+     - serious
+     - A pending stomp is put back unless the CRC dword that carried it left the pins whole.
+     - ``tx_reset_stomp`` (in ``config``)
 
 Findings of the protocol models
 -------------------------------
