@@ -93,9 +93,9 @@ reason = "the core reset port, which the transmit links and the release counts t
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "tx_rst_n", "rxa_rst_n", "rxb_rst_n"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "reset ports, outside pins, asserted asynchronously and released by a two-stage synchronizer in each clock domain that they clear"
+reason = "the core reset port, an outside pin, asserted asynchronously and released by a two-stage synchronizer in each clock domain that it clears; the other reset ports clear no register"
 
 [[crossing]]
 scheme = "other"
