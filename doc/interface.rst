@@ -436,7 +436,7 @@ When a packet's destination includes the far side and, at its decode, the far si
 
 The bit takes effect for the choice of the next packet from the second core cycle after the write is performed. The count of 4,096 cycles starts again at every link down, and the rule takes effect for the choice of the next packet from the second core cycle after the 4,096th. When the far link is up again, packets still buffered for the far side are sent with far credits. A packet whose first dword was chosen for the far side before that is sent whole while the far link stays up. When the bit is cleared again, packets decoded from then on are forwarded and the packets still buffered for the far side are sent with far credits. A packet that lost the far side from its destinations while the bit was set does not regain it.
 
-Neither the EndOfChain bit nor the 4,096-cycle rule applies to the hub's packets or to the tunnel's own responses. A hub packet for a side whose EndOfChain bit is set is sent while that side's link is up, with far credits, and waits in its local pool while the link is down, holding the hub's ingress credit.
+Neither the EndOfChain bit nor the 4,096-cycle rule applies to the hub's packets or to the tunnel's own responses. A hub packet that a link down kept does not hold the far stream's link-pool packets while the link is down. It is sent again, ahead of the hub's later packets for that side, once the link is up. A hub packet for a side whose EndOfChain bit is set is sent while that side's link is up, with far credits, and waits in its local pool while the link is down, holding the hub's ingress credit.
 
 Ordering
 --------
