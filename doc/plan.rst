@@ -216,7 +216,7 @@ That branch also feeds the rise and fall registers in front of the output cells.
 Resets
 ~~~~~~
 
-Four active-low ports reset the block: core_rst_n, tx_rst_n, rxa_rst_n and rxb_rst_n (Units and their interfaces, section Clocks and resets of the units). core_rst_n asserts the core's registers and the receive FIFOs' write side asynchronously and is released by a two-stage synchronizer in each domain. Every other use of a reset passes a two-stage synchronizer for assertion and release alike, so that no reset edge changes a register that another domain samples. The core sees tx_rst_n and the receiver resets as the levels tx_down and rxX_down, which clear both transmitters' link state or the side's receive state synchronously while they are high. Each tx_phy sees tx_rst_n and core_rst_n as txX_cut and sends DOWN from the next dword boundary, and tx_link and the release counts, whose registers reach the transmit word, take core_rst_n synchronously as core_rst_late_n. tx_phy and the capture and gather registers of rx_phy have no reset.
+Four active-low ports reset the block: core_rst_n, tx_rst_n, rxa_rst_n and rxb_rst_n (Units and their interfaces, section Clocks and resets of the units). core_rst_n asserts the core's registers and the receive FIFOs' write side asynchronously and is released by a two-stage synchronizer in each domain. Every other use of a reset passes a two-stage synchronizer for assertion and release alike, so that no reset edge changes a register that another domain samples. The core sees tx_rst_n and the receiver resets as the levels tx_down and rxX_down, which clear both transmitters' link state or the side's receive state synchronously while they are high. Each tx_phy sees tx_rst_n and core_rst_n as txX_cut and sends DOWN from the next dword boundary, and tx_link and the release counts, whose registers reach the transmit word, take core_rst_n synchronously as core_rst_late_n. tx_phy's registers are reset only by the tester in shift mode (tx_shift_rst_n), and the capture and gather registers of rx_phy are cleared with the FIFO's write side by the core reset.
 
 .. list-table::
    :header-rows: 1

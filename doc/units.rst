@@ -84,7 +84,7 @@ Clocks and resets of the units
      - tx_phy X takes DOWN in place of txX_word while it is high
    * - rxX_fifo_rst_sync_n
      - rxX_clk, from core_rst_n
-     - write enable and write pointer of the FIFO of side X
+     - capture and gather registers of rx_phy X, and the write enable and write pointer of its FIFO
    * - rxX_down
      - core_clk, rxX_rst_n synchronized in both directions
      - synchronous clear of side X's receive state in the core
@@ -92,7 +92,7 @@ Clocks and resets of the units
      - core_clk, tx_rst_n synchronized in both directions
      - both transmitters' link state in the core
 
-rxX_down, tx_down, txX_cut and core_rst_late_n are plain two-stage synchronizers with no asynchronous reset, so that a receive or transmit reset never reaches a register through an asynchronous pin. tx_phy and the capture and gather registers of rx_phy have no reset. Every register whose output reaches txX_word's next state takes the core reset synchronously, so that the word and tx_phase change only at core_clk edges. In shift mode they follow the reset ports.
+rxX_down, tx_down, txX_cut and core_rst_late_n are plain two-stage synchronizers with no asynchronous reset, so that a receive or transmit reset never reaches a register through an asynchronous pin. tx_phy's registers are reset only by the tester in shift mode (tx_shift_rst_n), and the capture and gather registers of rx_phy are cleared with the FIFO's write side by the core reset. Every register whose output reaches txX_word's next state takes the core reset synchronously, so that the word and tx_phase change only at core_clk edges. In shift mode they follow the reset ports.
 
 Receive path
 ------------
