@@ -48,9 +48,9 @@
       "+test=ordering +seed=5",
       "+test=config +then=tx_reset_stomp.config_wait",
       "+test=local +then=crc_flood_rule",
-      "+test=insertion",
+      "+test=insertion +then=early_free",
       "+test=errors +then=crc_force",
-      "+test=end_of_chain +then=crc_flood.far_link_lost",
+      "+test=end_of_chain +then=crc_flood.far_link_lost.far_link_lost_hub",
       "+test=resets +seed=3 +verilator+rand+reset+2 +then=crc_force_resets",
       "+test=reset_forward +then=tx_reset_whole.tx_reset_cut.core_reset_phase",
       "+test=reset_claim +then=replay_order",
