@@ -14,8 +14,8 @@ SIM_BENCH ?= model/htt_model.sv tb/htt_bench.sv tb/htt_link_partner.sv tb/htt_hu
 # the runs of the sign-off bench and its second list, as NAME:PLUSARGS
 SIM_RUNS ?= workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix:+test=ordering,+seed=5 \
 	config:+test=config,+then=tx_reset_stomp.config_wait local_crc_flood_rule:+test=local,+then=crc_flood_rule \
-	insertion:+test=insertion errors_crc_force:+test=errors,+then=crc_force \
-	end_of_chain_crc_flood:+test=end_of_chain,+then=crc_flood.far_link_lost \
+	insertion:+test=insertion,+then=early_free errors_crc_force:+test=errors,+then=crc_force \
+	end_of_chain_crc_flood:+test=end_of_chain,+then=crc_flood.far_link_lost.far_link_lost_hub \
 	resets_crc_force:+test=resets,+seed=3,+then=crc_force_resets \
 	reset_forward:+test=reset_forward,+then=tx_reset_whole.tx_reset_cut.core_reset_phase \
 	reset_claim:+test=reset_claim,+then=replay_order \
