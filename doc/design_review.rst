@@ -605,8 +605,8 @@ Findings of the testbench
    * - T9
      - A downstream link that went down for good while side A's link pool held packets for it left partner A without credits, so EndOfChain could not be set (D7).
      - serious
-     - Once the far link has been down for 4,096 core cycles, the link-pool packets buffered for it are taken as at end of chain until it is up again.
-     - ``far_link_lost`` (in ``end_of_chain``)
+     - Once the far link has been down for 4,096 core cycles, the link-pool packets buffered for it are taken as at end of chain until it is up again, also past a kept hub packet at the head of the forwarding records.
+     - ``far_link_lost`` and ``far_link_lost_hub`` (in ``end_of_chain``)
    * - T10
      - A receiver reset cleared the FIFO's write enable asynchronously ahead of pointer flops that only the core reset clears, so a split update could leave the pointers apart until a core reset (found by reading the RTL).
      - serious

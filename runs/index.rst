@@ -224,3 +224,30 @@ The releases, with their commits and what each changed, are listed in `Releases 
      - 
      - 0
      - 0.517
+   * - Function repairs of revision 2, first layout, from a fresh clone (record Release 2.1, Layout runs)
+     - afcffab
+     - GDS, full sign-off: crossings (reset entry), clock pin slew at the receive capture (252.24 ps at tt), lanes at ss and record failed
+     - +0.035 (transmit pins)
+     - 0
+     - +0.053 (transmit pins)
+     - 
+     - 0
+     - 0.510
+   * - Function repairs, falling-edge registers with reset pins, on the working build (record Release 2.1)
+     - c6aaede
+     - GDS, full sign-off: SIGNOFF PASS, every project check passed
+     - +0.038 (transmit pins)
+     - 0
+     - +0.032 (shift mode, local port input at ff)
+     - 
+     - 0
+     - 0.518
+   * - Release 2.1, from a fresh clone (record Release 2.1)
+     - 7b8fdf1
+     - GDS, full sign-off with --record and --release, every project check passed
+     - +0.038 (transmit pins)
+     - 0
+     - +0.032 (shift mode, local port input at ff)
+     - 
+     - 0
+     - 0.518

@@ -47,6 +47,16 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
      - revision 2: release 1.5's function in the RTL, Revision ID 8'h02, clock gates on the SRAM ports and core_clk banks, and the spare groups placed by the flow
      - signed off, SIGNOFF PASS with --record and --release, power 123.72 mW; every project check passed
      - Release 2.0
+   * - 2.1
+     - 7b8fdf1
+     - revision 2 with nine function repairs in the RTL (resets at the transmit pins, credits at link up, egress order, replay order, a far link lost for good, receiver reset crossing, stomp across tx_rst_n), and a new layout from the same flow
+     - signed off, SIGNOFF PASS with --record and --release, power 123.16 mW; every project check passed
+     - Release 2.1
+
+Release 2.1
+-----------
+
+Release 2.1 is revision 2 with the function repairs of the Design review's T3 to T11, each with its test in the bench. tx_rst_n and core_rst_n now reach each transmitter through synchronizers, so the pins change to DOWN at a dword boundary and the core knows which dwords left. The transmitter releases credits only once its receiver is up, a request for config_regs waits while loc_out holds a beat, kept packets keep their first order across any number of link downs, the link-pool packets of a far link down for 4,096 cycles are taken as at end of chain, the receiver reset acts in the core alone, and a stomp is spent only by a CRC dword that left the pins whole. The Interface specification states each changed rule. The Revision ID stays 8'h02. The layout is new, from release 2.0's flow, constraints and floorplan.
 
 Release 2.0
 -----------
