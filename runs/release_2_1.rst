@@ -131,6 +131,6 @@ Not checked, or open
 - ``core_reset_phase`` and ``rx_reset_phase`` are zero-delay runs. The first shows the inverted mid-cycle detection of the core reset's crossing, not a metastable sample; the second passes on release 2.0's RTL as well. The structural reasons that both crossings are gone are given in commit 34d2a9a.
 - The bench asserts tx_rst_n and core_rst_n on core_clk edges only, so the third of the three core cycles that the specification allows before DOWN is not exercised.
 - ``early_free`` sees an early free by the credits, not by wrong data, since at one dword per cycle the next packet always arrives behind the earlier packet's own data. Writes sent at full rate, without NOPs in their data, are not judged by it.
-- The largest forwarding latency into empty buffers, with a CRC dword inside the command on both links, was not measured; the Block plan counts at most 150 ns, and 48 seeds of the workload run gave at most 140.24 ns (commit afcffab).
+- The largest forwarding latency into empty buffers, with a CRC dword inside the command on both links, was not measured; the Block plan counts at most 150 ns, and seeds 1 to 320 of the workload run in the simulator gave at most 141.24 ns (seed 154) on release 2.1's RTL.
 - core_clk's skew at ss is 0.592 ns against the plan's 0.6 ns.
 - ``make release-1.5`` was not run for this release.

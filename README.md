@@ -28,7 +28,7 @@ Release 2.0 (commit ab6e43a) is revision 2 before the repairs, and release 1.5 (
 | receive lanes, clock minus data | ±250 ps | +28 to +68 ps (ss), +10 to +39 ps (ff), all 18 | `make reports` (lanes) | closed |
 | transmit lanes around the window's middle | ±300 ps | -61 to -31 ps (ss), -25 to +1 ps (ff), all 18, no derate | `make reports` (lanes) | closed |
 | local port delays | 4.5 ns in, 4.0 ns out | met; the timing view's latest local output 5.562 ns at ss against release 1.5's 5.175 ns | release, `make view-compare` | closed |
-| forwarding latency into empty buffers | 160 ns | at most 150 ns by the Block plan's count, with a CRC dword inside the command on both links; 136.9 ns in the workload run, 140.24 ns the largest over 48 seeds of it | bench, workload; seeds 1 to 48 of the workload run at commit afcffab | closed |
+| forwarding latency into empty buffers | 160 ns | at most 150 ns by the Block plan's count, with a CRC dword inside the command on both links; 136.9 ns in the workload run, 141.24 ns the largest over seeds 1 to 320 of it | bench, workload; seeds 1 to 320 of the workload run in the simulator at release 2.1's RTL | closed |
 | link throughput (link_pct) | at least 97.0 | 97.41 | bench, workload | closed |
 | utilization, outline | 45 to 47%, about 2.2:1 | 46.4%, 3,150 x 1,431 um core | `make reports` | closed |
 | static IR drop per rail | 3% | 0.68% (12.3 mV), SRAM currents estimated | release | closed |
@@ -48,7 +48,7 @@ Release 2.0 (commit ab6e43a) is revision 2 before the repairs, and release 1.5 (
 - A kept hub packet at the head of the forwarding records no longer holds the far stream's link-pool packets at end of chain, but link-pool records that stand behind it in the records (at most 15) are freed only once it has been sent again, after its far link is up. No bench run reaches that case.
 - core_reset_phase and rx_reset_phase are zero-delay runs: the first shows only the inverted mid-cycle detection of the core reset's crossing, and the second, a receiver reset at every phase of rx_clk, passes on release 2.0's RTL as well, since a split pointer update needs a metastable sample. Both crossings are gone by structure (run record Release 2.1, Repairs).
 - The bench asserts tx_rst_n and core_rst_n on core_clk edges only, where a probe copy of the bench saw the first DOWN byte about 1.4 cycles after each assertion, so the third cycle that the specification allows is not exercised.
-- The largest forwarding latency into empty buffers was not measured: with a CRC dword inside the command on both links the Block plan's count gives at most 150 ns, and the bench's samples reach 140.24 ns.
+- The largest forwarding latency into empty buffers was not measured: with a CRC dword inside the command on both links the Block plan's count gives at most 150 ns, and 320 seeds of the bench's workload run reach 141.24 ns.
 - The local port timing view's latest clock to output is 5.562 ns at ss, 0.387 ns later than release 1.5's; it meets the 4.0 ns output budget in the wrapper read-back at every corner.
 - The transmit window remains the tightest budget: the flow's own checks keep at least 0.050 ns at ss, and sign-off's transmit pin slack is +0.038 ns setup and +0.060 ns hold at ss.
 - One mutant survives the bench, as since release 1.2: the first stage of side B's FIFO reset synchronizer without its reset.
