@@ -617,6 +617,11 @@ Findings of the testbench
      - serious
      - A pending stomp is put back unless the CRC dword that carried it left the pins whole.
      - ``tx_reset_stomp`` (in ``config``)
+   * - T12
+     - Link-pool packets that tx_rst_n kept behind a kept hub packet in the forwarding records were neither answered nor freed while the far link stayed down, also after the EndOfChain write or 4,096 cycles of link down, so requests went unanswered and the upstream partner's credits stayed held.
+     - serious
+     - Such a hub record starts one lap of the records, in which returned link-pool records are taken as at end of chain at the head and the other kept records move to the tail in their order.
+     - ``kept_behind_hub`` (in ``reset_claim``)
 
 Findings of the protocol models
 -------------------------------

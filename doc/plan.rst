@@ -1110,7 +1110,7 @@ Counts are for both sides. The slack is the worst setup slack at ss of the bank'
    * - forwarding records
      - ``record[r].u_record_gate``, 32
      - 384 (12 each)
-     - record_push and record_write, registers
+     - record_push, the move of a record to the tail and record_write, registers
      - 4.592
      - 1.52
    * - window copy

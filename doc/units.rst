@@ -209,7 +209,7 @@ buffer_manager X to tx_link Y (forwarded stream)
 
 The sender keeps at most eight dwords outstanding, counting fwdXY_taken, which covers the round trip from the read address to fwdXY_taken so that the stream can run at one dword per cycle. It starts a request only with room for both command dwords, and dword 1 then follows dword 0 in the next cycle, because no NOP may stand between them. tx_link sends a filler dword as CTL 0 and 32'h0 whatever fwdXY_dword holds, and does not use fwdXY_last. tx_link registers the stream in its crossing register at the far side. While it is not in UP, tx_link takes and drops every dword, so that a packet that was being sent when the link went down is drained and its entry freed. It drops the rest of a packet whose first dword it dropped, also after the link is up again.
 
-tx_link reports each packet once, two cycles after its first dword, on fwdXY_started or fwdXY_returned, when tx_phy has told on txX_word_sent whether that dword went to the pins. A packet whose first dword did not go to the pins is reported as returned. buffer_manager keeps a record (hub or link pool, channel, entry, slot, data flag) of each packet it sends, up to 16, in the order it read them. An entry and its credits are freed only once its read has ended and its packet is reported started, or returned after an aborted read. A returned packet whose read was whole stays at the head of the records and is offered to fwd_arbiter alone, in place of the stream heads, once every earlier packet has been reported. When it is chosen again it keeps its record, which takes its next report and the end of its next read, and no other packet starts until the record is freed or the packet is returned again. Its order counts were settled when it was first chosen, so the records give the packets back in their first order after any number of link downs. While the far link is down and records are open, no other packet starts. Once linkY_up has been low for 4,096 cycles in a row, buffer_manager X takes its far stream and its link-pool records as with EndOfChain Y set, until linkY_up is high again. A 12-bit counter counts those cycles from every link down. A returned hub packet at the head of the records waits for linkY_up, so while linkY_up is low and EndOfChain Y is set or the 4,096 cycles have passed, the far stream is offered beside it and its packets are taken as at end of chain. The hub's stream stays behind the record, and link-pool records behind it are freed or taken only after it has been sent again. A forwarded broadcast keeps its far mark until it is started, and its entry is freed by whichever of the two reads ends last.
+tx_link reports each packet once, two cycles after its first dword, on fwdXY_started or fwdXY_returned, when tx_phy has told on txX_word_sent whether that dword went to the pins. A packet whose first dword did not go to the pins is reported as returned. buffer_manager keeps a record (hub or link pool, channel, entry, slot, data flag) of each packet it sends, up to 16, in the order it read them. An entry and its credits are freed only once its read has ended and its packet is reported started, or returned after an aborted read. A returned packet whose read was whole stays at the head of the records and is offered to fwd_arbiter alone, in place of the stream heads, once every earlier packet has been reported. When it is chosen again it keeps its record, which takes its next report and the end of its next read, and no other packet starts until the record is freed or the packet is returned again. Its order counts were settled when it was first chosen, so the records give the packets back in their first order after any number of link downs. While the far link is down and records are open, no other packet starts. Once linkY_up has been low for 4,096 cycles in a row, buffer_manager X takes its far stream and its link-pool records as with EndOfChain Y set, until linkY_up is high again. A 12-bit counter counts those cycles from every link down. A returned hub packet waits for linkY_up. While linkY_up is low and EndOfChain Y is set or the 4,096 cycles have passed, a returned hub packet at the head of the records that has link-pool records behind it starts a lap of the records. Each record that comes to the head is freed, or taken as at end of chain if it is a returned link-pool packet, or else moved to the tail, until every record that stood in the records at the first move has been at the head. The records left keep their order, and during the lap no packet starts except a link-pool record that is taken. Once no link-pool record is left, the far stream is offered beside the hub record at the head, and its packets are taken as at end of chain. The hub's stream stays behind the record. A forwarded broadcast keeps its far mark until it is started, and its entry is freed by whichever of the two reads ends last.
 
 buffer_manager X to tx_link X (credit release)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
