@@ -53,7 +53,7 @@
       "+test=end_of_chain +then=crc_flood.far_link_lost.far_link_lost_hub",
       "+test=resets +seed=3 +verilator+rand+reset+2 +then=crc_force_resets",
       "+test=reset_forward +then=tx_reset_whole.tx_reset_cut.core_reset_phase",
-      "+test=reset_claim +then=replay_order",
+      "+test=reset_claim +then=replay_order.kept_behind_hub",
       "+test=reset_fifo +then=crc_flood_resets.link_up_credits.rx_reset_phase"
     ]
   },
