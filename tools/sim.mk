@@ -18,7 +18,7 @@ SIM_RUNS ?= workload:+test=workload ordering:+test=ordering,+seed=1 ordering_mix
 	end_of_chain_crc_flood:+test=end_of_chain,+then=crc_flood.far_link_lost.far_link_lost_hub \
 	resets_crc_force:+test=resets,+seed=3,+then=crc_force_resets \
 	reset_forward:+test=reset_forward,+then=tx_reset_whole.tx_reset_cut.core_reset_phase \
-	reset_claim:+test=reset_claim,+then=replay_order \
+	reset_claim:+test=reset_claim,+then=replay_order.kept_behind_hub \
 	reset_fifo_crc_flood_resets:+test=reset_fifo,+then=crc_flood_resets.link_up_credits.rx_reset_phase \
 	model_m1:+test=model_m1 model_m2:+test=model_m2 model_m3:+test=model_m3
 SIM_NAMES := $(foreach run,$(SIM_RUNS),$(firstword $(subst :, ,$(run))))
