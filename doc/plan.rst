@@ -184,7 +184,7 @@ A test clock mux (``clock_mux``) sits at the root of each clock that has registe
 Transfer from core_clk to tx_clk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core hands each 36-bit word (txX_word) and the phase bit tx_phase to ``tx_phy`` once per core cycle. The core's last register is placed beside ``tx_phy``, and ``tx_phy`` takes the word at the tx_clk rising edge in the middle of the core cycle, 5 ns after the launching core edge. The hold check is made against the tx_clk edge that coincides with the launching core edge. The path is a mux-D scan flop (sky130_fd_sc_hd__sdfrtp_1 in the derivation below; the register now takes its reset synchronously, through a gate in front of its D input), a short wire, the select of DOWN during a cut (one gate) and the load-enable multiplexer (mux2_1) in front of the capturing scan flop. On release 2.1's layout the paths into ``tx_phy`` keep at least 0.616 ns of setup at ss on the hand-off extraction with the constraints' derates (side B's rise_next), against the derivation's 0.19 ns at the limits, since the core tree is at 3.45 ns and the tx_clk branch to these registers at about 2.0 ns (run record Release 2.1). Lc is the core tree's insertion at the launching register and Lt the tx_clk insertion at the capturing register. The uncertainty is the capture clock's (0.15 ns setup, 0.05 ns hold).
+The core hands each 36-bit word (txX_word) and the phase bit tx_phase to ``tx_phy`` once per core cycle. The core's last register is placed beside ``tx_phy``, and ``tx_phy`` takes the word at the tx_clk rising edge in the middle of the core cycle, 5 ns after the launching core edge. The hold check is made against the tx_clk edge that coincides with the launching core edge. The path is a mux-D scan flop (sky130_fd_sc_hd__sdfrtp_1 in the derivation below; the register now takes its reset synchronously, through a gate in front of its D input), a short wire, the select of DOWN during a cut (one gate) and the load-enable multiplexer (mux2_1) in front of the capturing scan flop. On release 2.2's layout the paths from ``tx_link`` into ``tx_phy`` keep at least 1.194 ns of setup at ss in sign-off's timing (side A's rise_next), against the derivation's 0.19 ns at the limits, since the launching registers see the core tree at about 3.1 ns and the tx_clk branch to these registers arrives at about 2.0 ns (run record Release 2.2). Lc is the core tree's insertion at the launching register and Lt the tx_clk insertion at the capturing register. The uncertainty is the capture clock's (0.15 ns setup, 0.05 ns hold).
 
 .. list-table::
    :header-rows: 1

@@ -251,3 +251,12 @@ The releases, with their commits and what each changed, are listed in `Releases 
      - 
      - 0
      - 0.518
+   * - Release 2.2, from a fresh clone (record Release 2.2)
+     - 1e6fa96
+     - GDS, full sign-off with --record and --release, every project check passed
+     - +0.034 (transmit pins)
+     - 0
+     - +0.039 (shift mode, local port input at ff)
+     - 
+     - 0
+     - 0.520

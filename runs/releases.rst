@@ -52,6 +52,16 @@ A release is a commit from which a fresh clone, with an empty build folder, was 
      - revision 2 with nine function repairs in the RTL (resets at the transmit pins, credits at link up, egress order, replay order, a far link lost for good, receiver reset crossing, stomp across tx_rst_n), and a new layout from the same flow
      - signed off, SIGNOFF PASS with --record and --release, power 123.16 mW; every project check passed
      - Release 2.1
+   * - 2.2
+     - 1e6fa96
+     - release 2.1 with one more function repair in the RTL (link-pool packets kept behind a kept hub packet at end of chain), and a new layout from the same flow
+     - signed off, SIGNOFF PASS with --record and --release, power 124.05 mW; every project check passed
+     - Release 2.2
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the repair of the Design review's T12 and its test in the bench. At end of chain with the far link down, a kept hub packet at the head of the forwarding records starts one lap of the records, in which the link-pool packets kept behind it are taken as at end of chain and the other kept records keep their order, so each kept request is answered with nxa and each kept posted packet frees its buffers. The Interface specification's rules are unchanged. The Revision ID stays 8'h02. The layout is new, from release 2.1's flow, constraints and floorplan.
 
 Release 2.1
 -----------

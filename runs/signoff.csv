@@ -1,20 +1,20 @@
 name,figure,value
 frombork_htt,bench_latency_ns,136.9
 frombork_htt,bench_link_pct,97.41
-frombork_htt,cell_area_um2,518469
+frombork_htt,cell_area_um2,520419
 frombork_htt,core_area_um2,4.50688e+06
 frombork_htt,die_area_um2,4.60483e+06
-frombork_htt,excepted_endpoints,492
+frombork_htt,excepted_endpoints,488
 frombork_htt,exceptions,14
-frombork_htt,hold_slack_ns,0.031516
+frombork_htt,hold_slack_ns,0.039401
 frombork_htt,max_delays_ns,15
 frombork_htt,multicycles,0
 frombork_htt,period_ns,10
-frombork_htt,power_mw,123.156
-frombork_htt,setup_slack_ns,0.038059
-frombork_htt,synth_cells,37500
-frombork_htt,timed_endpoints,56457
-frombork_htt,wire_length_um,2.93344e+06
+frombork_htt,power_mw,124.053
+frombork_htt,setup_slack_ns,0.034062
+frombork_htt,synth_cells,38127
+frombork_htt,timed_endpoints,56523
+frombork_htt,wire_length_um,2.88294e+06
 frombork_htt_crc_flood,bench_latency_ns,136.9
 frombork_htt_crc_flood,bench_link_pct,97.41
 frombork_htt_crc_flood,cell_area_um2,523183
